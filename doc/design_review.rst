@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, each with the requirements and the plan alone and one kind of
+failure to look for: ordinary operation, limits and mode changes, and budgets. Each fault below was shown with a
+failing case and the plan was changed for it. DR-12 to DR-17 come from a second reading of the plan with the same
+rules. The last column names the testbench run (``test=NAME``) or flow run that covers the row, and says so where that
+run does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - critical
+     - One global unit for the 15-bit last-update time cannot serve slow and fast meters. With 1 ns units a 50 kbit/s
+       meter (CBS 125 bytes, 20 ms to refill) is past the tracked range on every frame, and with units of about 1 us a
+       10 Gbit/s meter with CBS 1,522 bytes gets credit in steps of over 1,000 bytes.
+     - Each meter has its own time unit (2^unit core cycles) with rates and bursts as mantissa and exponent. Software
+       chooses the unit so that CBS/CIR and EBS/EIR fit in 2^14 units.
+     - bench ``test=meter``: a 50 kbit/s and a 10 Gbit/s meter at and past their contracts, idle gaps past the wrap
+   * - DR-2
+     - major
+     - The age bits lived outside forwarding. Four back-to-back 1,500-byte frames on one idle shared meter each read
+       age 3 and are refilled, so four pass where one should.
+     - The age is part of the forwarded meter word and is cleared with the time sample.
+     - bench ``test=meter``: back-to-back frames on one idle meter
+   * - DR-3
+     - critical
+     - After an APB reset in mid-transfer, the core's late acknowledge of the old access completes the first new
+       transfer, which is then lost or returns the old data.
+     - Requests carry a tag bit that the acknowledge returns. After its reset the APB side waits for the core side to
+       be idle before it starts a request.
+     - bench ``test=reset_apb``: APB reset during a table read, a write in the first cycle after it, read back
+   * - DR-4
+     - major
+     - A core reset in mid-traffic clears up to 10 accepted descriptors whose verdicts never come, and a queue manager
+       outside the reset would pair later verdicts with the wrong frames.
+     - ``rst_n`` is the switch's core-domain reset, shared with the parser and the queue manager. Descriptors in flight
+       are discarded without a verdict and ``desc_ready`` stays low through reset and initialization.
+     - bench ``test=reset_core``: reset in mid-traffic, no stale verdict, first descriptor after initialization
+   * - DR-5
+     - major
+     - A gate list edited while the gate runs is torn, because the timer has already prefetched the old entry.
+     - Gates have an operating and a pending schedule with a change time. The stale prefetch is dropped at the change.
+     - bench ``test=gate``: a schedule change in mid-cycle, gate windows checked before and after
+   * - DR-6
+     - major
+     - A forward step of the time bus leaves gates with short intervals late for good, and a step of over 2^31 ns holds
+       every gate for up to 2.1 s.
+     - The time entry detects steps. Every gate holds its state and re-synchronizes to its base time and cycle time.
+     - bench ``test=timestep``: steps forward and backward, small and over 2^31 ns
+   * - DR-7
+     - major
+     - Memory read capture has about 0.13 ns of slack once the scan flop's setup is counted, which ordinary leaf skew
+       along a pin edge uses up.
+     - Each memory's clock arrives about 0.3 ns ahead of the registers around it, checked memory by memory at the slow
+       corner.
+     - routed timing of every memory read path and memory input hold; not run yet (the clock tree is not built)
+   * - DR-8
+     - major
+     - 4,800 x 1,200 um at 62% holds only 1.70 mm2 of cells, less than the cells expected.
+     - The core is sized from the first synthesis and fixed at RTL freeze.
+     - the first synthesis area and the floorplan check's utilization and aspect figures (runs/)
+   * - DR-9
+     - minor
+     - The sketched macro positions overlap and leave no halo, and the inner rows run into the descriptor pin window.
+     - Macros are placed from their LEF sizes with a 10 um halo. The spine moves to about x = 2.24 to 2.39 mm and the
+       descriptor pins start east of x = 4.1 mm.
+     - the floorplan check in CI (overlaps, halos, pin sides, orientation)
+   * - DR-10
+     - minor
+     - Every configuration operation costs a descriptor slot, so a host polling counters holds throughput at 31
+       descriptors in 32 cycles.
+     - A configuration operation waits up to 64 cycles for an empty slot before it forces one.
+     - bench ``test=config_race``: polling with parser gaps keeps one descriptor a cycle, and a saturated run shows the
+       forced slot
+   * - DR-11
+     - minor
+     - In the base the reserved on-wire bit drives nothing, so synthesis removes its path and revision B would rebuild
+       about 3 mm of it.
+     - The bit is written and captured in the base, the capture registers are kept through synthesis, and only the APB
+       read masks it.
+     - the base netlist keeps the bit's capture registers (runs/); revision B's change count, not run yet
+   * - DR-12
+     - major
+     - A meter idle for two to three half wraps (age 2) used the 15-bit difference and got almost no credit, so a frame
+       after 32,800 units was marked red.
+     - An age of 2 or 3 means full buckets. Age 2 always means more than 2^14 units, so this is exact.
+     - bench ``test=meter``: an idle of two to three half wraps
+   * - DR-13
+     - major
+     - With a 32-bit time bus a gate cannot find its phase after a step of more than one wrap, because 2^32 ns is not a
+       multiple of the cycle time.
+     - ``time_ns`` carries the full 64-bit time. One shared unit computes each gate's next cycle start from it after a
+       step, and the running timers keep 32 bits.
+     - bench ``test=timestep``: a step of 9 s and a step across a 2^32 ns wrap
+   * - DR-14
+     - major
+     - The meter took its elapsed time from the time bus, so a small backward correction of the bus gave a large
+       15-bit difference and refilled every recently used meter.
+     - Meter time is a count of core cycles inside the block. The time bus drives only the gates.
+     - bench ``test=timestep``: metered streams across backward and forward steps
+   * - DR-15
+     - major
+     - When many gates switch to pending lists at one time, each requests its new first entry at the switch, and the
+       last one waits for every other gate's read.
+     - The first entry of the pending list is fetched before the change time and loaded at it.
+     - bench ``test=gate``: 64 gates switching at one change time
+   * - DR-16
+     - minor
+     - A saturated age filled an excess bucket whose own rate is zero, so after a long pause far more bytes passed as
+       yellow than were earned.
+     - On saturation a zero-rate uncoupled bucket keeps its value. For a coupled meter with EIR zero, software chooses
+       the unit so that (CBS + EBS)/CIR fits in 2^14 units.
+     - bench ``test=meter``: a zero-rate excess bucket after a long idle
+   * - DR-17
+     - major
+     - A pending list could not bring its own base time and cycle time, so a new schedule with another cycle either
+       cut the running one early or started with the old cycle.
+     - The pending schedule has its own base time and cycle time. They are loaded with the list at the change time,
+       which starts the new cycle.
+     - bench ``test=gate``: a pending schedule with a new base time and cycle time

@@ -1,0 +1,361 @@
+Criccieth-PSFP specification
+============================
+
+Criccieth-PSFP is the per-stream filtering and policing unit of a 28-port TSN switch (24 x 1G and 4 x 10G). One
+instance serves every port. It sits between the ingress parser and the queue manager, takes one frame descriptor per
+core cycle and returns one verdict per descriptor, in order, exactly 10 cycles after the descriptor was accepted. The
+verdict says whether the frame passes or why it is dropped, and gives its internal priority and filter index.
+
+Every descriptor goes through the same fixed pipeline: stream identification, the stream filter, the stream gate, the
+flow meter and the counters, in the order of IEEE 802.1Q per-stream filtering and policing. All state that a descriptor
+changes (gate octet budgets, meter buckets, counters) is updated by read-modify-write inside that pipeline, so no
+descriptor ever waits for another.
+
+The block is one hardened level, ``psfp``, in IHP SG13G2 at 160 MHz (``clk``, 6.25 ns). Configuration and counters are
+reached over APB4 on ``apb_clk`` (50 MHz, asynchronous). Ports and registers are listed in :doc:`interface`.
+
+Stream identification
+---------------------
+
+The key of a descriptor is 66 bits wide:
+
+=========== ======= ============================================================
+Key bits    Field   Source
+=========== ======= ============================================================
+[65:61]     port    descriptor port [4:0]
+[60]        mode    ``KEY_MODE`` bit of the port (0 destination, 1 source MAC)
+[59:12]     mac     destination MAC in mode 0, source MAC in mode 1
+[11:0]      vid     descriptor VID
+=========== ======= ============================================================
+
+The port is always part of the key, so a frame that arrives on the wrong port misses, as the reference document
+recommends ("Understanding Per-Stream Filtering and Policing: Configuration, Capabilities, and Limitations", section
+Configuration Guideline, Misrouting). A descriptor whose port is above 27 never matches and is dropped with reason 7.
+
+Two 8-bit hashes of the key index the two ways. Both are CRC-8 over the 66 key bits, most significant bit first,
+with an initial value of zero, no reflection and no final XOR:
+
+====== =========== =============================
+Hash   Polynomial  Terms
+====== =========== =============================
+hash0  0x07        x^8 + x^2 + x + 1
+hash1  0x9B        x^8 + x^7 + x^4 + x^3 + x + 1
+====== =========== =============================
+
+Each way holds 256 entries of 80 bits (valid, key, handle and four reserved bits). A 16-entry overflow CAM in flops
+holds keys that collide in both ways. The handle is chosen in this order: a hit in way 0, a hit in way 1, a hit in the
+CAM (lowest entry first), else the miss handle 511. Software places a stream in way 0 at index hash0, or in way 1 at
+index hash1, or in a free CAM entry. Filter 511 therefore decides what happens to unknown streams. After
+initialization it is all zero, so unknown streams pass and are counted there.
+
+Stream filter
+-------------
+
+The filter table has one 48-bit entry per handle. It names the gate and the meter of the stream, each with an enable,
+the maximum SDU size (zero means no check) and a block bit that drops every frame of the stream. A gate number at or
+above ``NUM_GATES`` acts as a disabled gate. The SDU check compares the descriptor length (bytes from destination
+address to FCS) with the maximum SDU size, and a longer frame is dropped with reason 2.
+
+Stream gates
+------------
+
+The block has ``NUM_GATES`` stream gates (a parameter, legal from 20 to 96). Each gate follows a control list of
+entries held in the two gate list memories (512 entries in all). An entry gives an interval in nanoseconds, the gate
+state (open or closed), an optional internal priority (IPV) and an octet limit for the interval.
+
+A gate runs an operating schedule: base time, cycle time, first list entry and list length. A cycle starts at the base
+time plus a whole number of cycle times. Within a cycle the gate steps through the list, each entry lasting its
+interval. If the list ends before the cycle, the last entry holds until the cycle ends. If the cycle ends first, the
+rest of the list is cut and the next cycle starts at entry 0. Time comparisons use the low 32 bits of the
+synchronized time and are wrap-safe, so every interval and cycle time must be below 2^31 ns. Cycle times from 1 us to
+2^30 ns are supported.
+
+To start or change a schedule, you write a pending schedule (base time, cycle time, list start and length) and arm
+it. The change time is the pending base time if that lies in the future, else the first pending cycle start after the
+moment of arming. At the change time the pending schedule becomes the operating one, its first cycle starts there,
+and the old cycle is cut. The first entry of the pending list is fetched ahead of the change time, so every gate
+shows its new state at the change time even when all gates change at once. You rewrite list entries only in parts of
+the list memory that the operating schedule does not use.
+
+A gate that has never been armed is open, gives no IPV and has no octet limit.
+
+Each gate keeps an octet budget, which is loaded with the entry's octet limit whenever the entry changes. A frame that
+passes an open gate with a limit is charged its length. A frame longer than the remaining budget is dropped with
+reason 4 and is not charged. A limit of zero means no limit.
+
+The gates read their next entries from the list memories through one round-robin refill per memory. The refill for an
+entry is requested when the previous entry starts, and at most 96 gates can wait on one memory, so every interval must
+be at least 1 us. If a refill arrives late, the gate keeps its current entry until the refill arrives and sets the
+sticky ``gate_late`` status bit.
+
+The gate state that a descriptor sees is the state for the ``time_ns`` value that was presented at the edge at which
+the descriptor was accepted.
+
+Time steps
+~~~~~~~~~~
+
+``time_ns`` carries the full 64-bit synchronized time, so a gate can find its phase again after a step of any size.
+The time entry compares each sample with the one before. A difference outside 4 to 9 ns is a step (a normal advance
+is 6 or 7 ns). After a step every running gate keeps its current state, IPV and budget and stops stepping. A shared
+schedule unit then computes, gate by gate, the next cycle start from the gate's base time and cycle time against the
+new time. Each gate restarts at entry 0 at that time. The unit needs about 70 cycles a gate, so all 96 gates are back
+in phase within about 45 us. A step during the resynchronization restarts it. An armed pending schedule gets a new
+change time in the same way. ``STEP_COUNT`` counts the steps.
+
+Flow meters
+-----------
+
+The block has 512 two-rate, colour-aware meters with committed and excess buckets of 24 bits (bytes). Each meter has a
+configuration word and a state word.
+
+Rates are given as a 12-bit mantissa and a 3-bit exponent, in bytes per time unit:
+
+.. math::
+
+   \text{rate} = \text{mantissa} \times 2^{\text{exponent}} / 2^{12}
+
+Bursts are an 8-bit mantissa shifted left by a 4-bit exponent. The time unit of a meter is 2^unit core cycles (unit 0
+to 15, so 6.25 ns to 204.8 us). The state word keeps the last-update time as 15 bits of the meter's own time, and a
+2-bit age per meter in flops counts half wraps (2^14 units) since the last update, saturating at 3.
+
+The meter time is a count of core cycles kept inside the block. It does not follow the synchronized time, so a step
+or correction of ``time_ns`` never grants or takes credit. It reads 0 at the first edge at which ``desc_ready`` is
+high after initialization, and a descriptor accepted k cycles later is timed at k.
+
+A descriptor reaches its meter when the filter enables the meter and no earlier check dropped it. The meter then:
+
+1. Takes the frame length L in bytes. The input colour is yellow if the meter is colour-aware and the descriptor's DEI
+   is set, else green.
+2. Adds credit. With an age of 2 or 3, more than 2^14 units have passed, so a bucket with a non-zero rate is filled to
+   its burst size. A committed bucket with rate zero keeps its value. The excess bucket is filled if its own rate is
+   non-zero or if the meter is coupled and the committed rate is non-zero. Otherwise the elapsed time d is the 15-bit
+   difference of the meter time and the last-update time, the committed bucket gains floor(CIR x d), up to CBS, and
+   the excess bucket gains floor(EIR x d) plus, when coupled, whatever overflowed the committed bucket, up to EBS.
+3. Colours the frame. With mark-all-red enabled and set, the frame is red. A green frame that fits in the committed
+   bucket is green and takes L from it. Otherwise a frame that fits in the excess bucket is yellow and takes L from
+   it. Otherwise it is red.
+4. Sets the mark-all-red state when the frame is red and mark-all-red is enabled.
+5. Writes the buckets back with the current time and clears the age, whatever the colour.
+
+Fractions of a byte of credit are dropped at every update, so a meter can lose less than one byte per update.
+
+A red frame is dropped with reason 5. A yellow frame is dropped with reason 6 if the meter's drop-on-yellow bit is
+set, else it passes with ``vd_dei`` set.
+
+You choose the unit so that CBS/CIR and EBS/EIR each fit in 2^14 units. For a coupled meter whose EIR is zero, choose
+it so that (CBS + EBS)/CIR fits. With this rule a saturated age always means full buckets, so the rule in step 2 is
+exact. For example a 10 Gbit/s meter (1.25 bytes/ns, 7.8125 bytes a cycle) with a CBS of 1,522 bytes refills in 195
+cycles and takes unit 0, and a 50 kbit/s meter with a CBS of 125 bytes refills in 20 ms and takes unit 8 (1.6 us).
+
+Bit 62 of the configuration word is reserved in this revision. It is stored and reads back as zero. Revision B uses it
+to charge every frame 20 extra bytes (preamble and inter-frame gap), as the reference document proposes ("Understanding
+Per-Stream Filtering and Policing: Configuration, Capabilities, and Limitations", section Solutions, count on-wire
+bytes).
+
+Verdicts
+--------
+
+The reason code is the first check in pipeline order that drops the frame:
+
+====== ============= ==========================================================
+Code   Name          Cause
+====== ============= ==========================================================
+0      pass          no check dropped the frame
+7      port          descriptor port above 27
+1      blocked       block bit of the filter entry
+2      sdu           length above the maximum SDU size
+3      gate closed   the gate is enabled and closed
+4      gate octets   the frame exceeds the remaining octet budget of the entry
+5      red           the meter marked the frame red
+6      yellow        the frame is yellow and the meter drops yellow frames
+====== ============= ==========================================================
+
+The precedence is 7, 1, 2, 3, 4, 5, 6. ``vd_ipv`` is the IPV of the gate entry if the gate is enabled, running and the
+entry gives one, else the descriptor's PCP. ``vd_dei`` is the descriptor's DEI, set as well when the meter marked the
+frame yellow. ``vd_filter`` is the handle.
+
+Counters
+--------
+
+Each filter has four 32-bit counters that wrap:
+
+======= ============ ===================================
+Counter Name         Counts verdicts with
+======= ============ ===================================
+0       matching     this handle
+1       SDU drops    reasons 7, 1 and 2
+2       gate drops   reasons 3 and 4
+3       red          reasons 5 and 6
+======= ============ ===================================
+
+The passing counts are derived when you read: frames passing the SDU check are matching less SDU drops, and frames
+passing the gate are that less gate drops. The counters are updated behind the verdict.
+
+Pipeline
+--------
+
+Cycle n ends at edge n, and a descriptor is accepted at edge 0.
+
+===== ==================== ===============================================================================
+Edge  Unit                 Work in the cycle before the edge
+===== ==================== ===============================================================================
+0     ingress              accept into the input register, or take a configuration operation into a slot
+1     stream_id            build the key, both hashes, the CAM compare, present the hashes to the ways
+2     stream_id            capture both way entries at the memory pins
+3     stream_id, filter    compare tags, choose the handle, present it to the filter table
+4     filter               capture the filter entry at the memory pins
+5     filter, gate, meter  check the SDU size, present the meter to its memories, first level of gate select
+6     meter, gate          capture meter configuration and state, second level of gate select
+7     meter, gate          elapsed time, octet budget update (a one-cycle loop)
+8     meter                credits and every term of the bucket update that does not depend on the bucket
+9     meter                bucket update (a one-cycle loop), colour
+10    verdict              reason, IPV, DEI into the verdict register, meter state written back
+11-14 counters             counter read, increment and write behind the verdict
+===== ==================== ===============================================================================
+
+A meter word can be read while older descriptors to the same meter are still in flight, up to five cycles ahead
+(the fifth is a read and a write of one address at one edge, which the two-port memory leaves undefined). Every such
+case is forwarded, and the distance-one case is the bucket loop itself, which stays one cycle. The age travels with
+the forwarded word. Counters are read just before they are written, so they need forwarding only at distances one
+and two.
+
+Configuration operations on the ways, the CAM, the filters, the meters and the counters travel down the pipeline in
+the slot of a descriptor. They take an empty slot, or force one by holding ``desc_ready`` low for one cycle after
+waiting 64 cycles. They act on their table at the stage where descriptors read it, so descriptors accepted before the
+slot see the old contents and those accepted after it see the new ones.
+
+Memories
+--------
+
+All memories are 256 words, so that reads close at 6.25 ns. Dynamic state never lives in a single-port memory,
+because descriptors read those every cycle. It lives in flops (gates, meter ages, CAM) or in the two-port memories
+(meter state, counters).
+
+============== ========================== ===== ==================================================
+Instances      Macro                      Count Content
+============== ========================== ===== ==================================================
+u_way0_w64,    RM_IHPSG13_1P_256x64       2     way entry bits 63:0
+u_way1_w64
+u_way0_w16,    RM_IHPSG13_1P_256x16       2     way entry bits 79:64
+u_way1_w16
+u_mcfg0, 1     RM_IHPSG13_1P_256x64       2     meter configuration, meters 0-255 and 256-511
+u_filt0, 1     RM_IHPSG13_1P_256x48       2     filter entries, handles 0-255 and 256-511
+u_glist0, 1    RM_IHPSG13_1P_256x48       2     gate list entries 0-255 and 256-511
+u_mst0 to 3    RM_IHPSG13_2P_256x32       4     meter state (0, 1 for meters 0-255, 2, 3 for 256-511)
+u_cnt0 to 7    RM_IHPSG13_2P_256x32       8     counter k of filter f in u_cnt(2k + f[8])
+============== ========================== ===== ==================================================
+
+All macros are the ``_c2_bm_bist`` variants. Bit masks are tied high, the BIST inputs are tied off and ``A_DLY`` and
+``B_DLY`` are tied high. Each macro output goes straight into a flip-flop beside its pins. The two-port memories read
+on port A and write on port B.
+
+Memory contents are random at power-up. After ``rst_n`` is released, an initialization sequencer writes zero to every
+word of every memory in 256 cycles, and ``desc_ready`` rises after it. Meter ages start saturated, so the first frame
+of every meter finds full buckets. A core reset therefore clears every table, and you must configure the block again
+after it.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives all logic except the APB completer. APB transfers cross to the core through a four-phase handshake: the
+APB side holds address, data and strobes, and raises a level request that carries a tag bit. Two flops synchronize it
+into the core domain. The core performs the access and raises a level acknowledge that returns the tag, with the read
+data and the error flag held stable. The APB side completes the transfer only when the returned tag matches its own.
+The core drops the acknowledge when the request falls.
+
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain. In test
+mode (``test_mode`` = 1) the synchronizer output is held inactive. A reset of one domain alone acts as follows:
+
+* Core reset (``rst_n``): descriptors in flight are discarded without a verdict and ``vd_valid`` is cleared.
+  ``desc_ready`` stays low through the reset and the 256-cycle initialization. APB transfers during that time complete
+  with PSLVERR and no effect. ``rst_n`` is the switch's core-domain reset, which the parser and the queue manager share,
+  so no frame is left waiting for a verdict.
+* APB reset (``apb_rst_n``): the request is dropped. The core finishes an access it has started but its acknowledge
+  carries the old tag, so it completes nothing. After the reset the APB side starts no request until it sees the
+  acknowledge low.
+
+Registers that load rarely (configuration, gate schedules and entries, CAM entries, meter units) are behind clock gates
+(``sg13g2_slgcp_1``), which ``scan_en`` opens in test.
+
+Test
+----
+
+The block is full scan with eight chains of equal length. In ``shift`` mode both clocks run at 40 ns from the tester,
+``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test input and every reset is held off. The
+few APB-domain flops join one chain behind a lockup latch. The chains are stitched by location after global placement.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle at 62% utilization (standard cells and macros over the core, counted at synthesis). The
+macros alone cover 1.868 mm2 by their LEF views. The core is sized from the first synthesis and fixed at RTL freeze.
+
+The macros stand in four rows, two against each long edge, all with their pins on the edge that faces the middle. The
+north rows are placed R0 and the south rows MX. Every macro has a 10 um halo.
+
+============ ==================================== =================================================
+Row          West of the spine                    East of the spine
+============ ==================================== =================================================
+N1 (north)   u_cnt0, u_cnt1, u_cnt2               u_cnt3, u_glist0
+N2           u_mst0, u_mst1, u_mcfg0              u_filt0, u_way0_w64, u_way0_w16
+S2           u_mst2, u_mst3, u_mcfg1              u_filt1, u_way1_w64, u_way1_w16
+S1 (south)   u_cnt4, u_cnt5, u_cnt6               u_cnt7, u_glist1
+============ ==================================== =================================================
+
+The inner rows face the central band, which holds the pipeline and the gate timers. The outer rows face thin channels
+(about 80 um) that hold the counter and gate-list logic. Macros block Metal1 to Metal4, so every north-south connection
+needs a gap in a row. A spine gap of about 150 um runs through all four rows between the meter and the filter columns
+(x about 2.24 to 2.39 mm). ``clk`` and ``rst_n`` enter through it from the north, the verdicts leave through it to the
+south, and both channels reach the band through it. Each way and each filter half faces its twin across the band, so
+the tag compare and the handle select sit between them, and the four meter state memories face each other so that the
+bucket loop sits between all four.
+
+============================= =========================================
+Port group                    Edge
+============================= =========================================
+desc_*                        north, east of the macro rows (x > 4.1 mm)
+clk, rst_n                    north, at the spine
+vd_*                          south, at the spine
+apb_*, time_ns, scan_*,       east
+test_mode
+============================= =========================================
+
+Nothing is placed on the west edge. The width of the rows sets the core length: the longest row (N2 and S2) is 3,808
+um of macros plus six halo pairs and the spine, about 4,080 um, which leaves the east end of the core for the ingress
+logic and the descriptor pins.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 (horizontal) and TopMetal1 (vertical), and TopMetal2 belongs
+to the chip. Metal5 straps cross every macro to reach its Metal4 supply pins, and ``VDDARRAY!`` joins VDD. The block's
+supply pins are on TopMetal1. The static IR drop must stay within 3% of the supply on each rail.
+
+Timing budgets
+--------------
+
+=================== ======== ===================================================
+Interface           Budget   Note
+=================== ======== ===================================================
+desc_* in and out   2.5 ns   from the ingress parser
+vd_* out            2.8 ns   to the queue manager
+time_ns in          3.4 ns   its source is across the die
+apb_* in and out    9 ns     of the 20 ns APB period
+scan_* (shift)      10 ns    of the 40 ns shift period
+=================== ======== ===================================================
+
+Port budgets count from the mean clock arrival at the registers. Setup uncertainty is 0.19 ns on ``clk`` and 0.6 ns on
+``apb_clk``, hold uncertainty 0.05 ns, with 5% derates on cells and nets, at the slow corner (1.08 V, 125 C) for setup
+and at the slow and fast corners for hold.
+
+The memory read path sets the clock tree. Clock-to-output is 5.25 to 5.39 ns at the slow corner, 5.66 ns after the 5%
+derate. With 0.19 ns of uncertainty and 0.27 to 0.30 ns of scan-flop setup, about 0.1 ns is left with ideal clocks, so
+the clock tree delivers each memory's clock about 0.3 ns ahead of the registers around it. This also eases the
+memories' input hold times of 0.85 to 1.03 ns at the slow corner. Their address and data inputs have several
+nanoseconds to spare.
+
+Revision B
+----------
+
+Revision B is a functional ECO on the signed-off database. When bit 62 of a meter's configuration is set, 20 bytes are
+added to the length that feeds both buckets, and the bit reads back. In this revision the bit is written to the
+configuration memories and captured beside them like every other bit, and the capture registers are kept through
+synthesis, so only the APB read path masks it. The ECO then removes the mask and adds the 20-byte addition in stage 7,
+before the credit and bucket logic. Macros, pins, grid and clock tree are frozen for it.
