@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Reference model checks"""
+
+import filecmp
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import psfp_model as pm  # noqa: E402
+from psfp_model import Descriptor, filter_word, list_word, meter_config_word, schedule_word  # noqa: E402
+
+
+def fresh_model():
+    model = pm.Psfp()
+    model.filters[511] = 0
+    return model
+
+
+class HashTest(unittest.TestCase):
+    def test_check_values(self):
+        # The standard check string, with leading zeros that a zero-initialized CRC ignores
+        message = int.from_bytes(b"123456789", "big")
+        self.assertEqual(pm.crc8(message, 0x07, width=72), 0xF4)
+        self.assertEqual(pm.crc8(message, 0x9B, width=72), 0xEA)
+
+    def test_key_layout(self):
+        key = pm.make_key(27, 1, 0xFFFFFFFFFFFF, 0xABC)
+        self.assertEqual(key >> 61, 27)
+        self.assertEqual((key >> 60) & 1, 1)
+        self.assertEqual(key & 0xFFF, 0xABC)
+
+
+class LookupTest(unittest.TestCase):
+    def setUp(self):
+        self.model = fresh_model()
+        self.key = pm.make_key(3, 0, 0x0200000000AB, 100)
+        self.desc = Descriptor(64, 100, 0, 2, 0x111, 0x0200000000AB, 3)
+
+    def entry(self, handle, valid=1):
+        return self.key | (handle << 66) | (valid << 75)
+
+    def test_way_order(self):
+        self.model.table(2, 0, 1, self.entry(30))
+        self.assertEqual(self.model.lookup(self.desc), (30, False))
+        self.model.table(1, pm.hash1(self.key), 1, self.entry(20))
+        self.assertEqual(self.model.lookup(self.desc), (20, False))
+        self.model.table(0, pm.hash0(self.key), 1, self.entry(10))
+        self.assertEqual(self.model.lookup(self.desc), (10, False))
+        self.model.table(0, pm.hash0(self.key), 1, self.entry(10, valid=0))
+        self.assertEqual(self.model.lookup(self.desc), (20, False))
+
+    def test_source_mode_and_bad_port(self):
+        self.model.key_mode = 1 << 3
+        self.model.table(0, pm.hash0(self.key), 1, self.entry(10))
+        self.assertEqual(self.model.lookup(self.desc)[0], 511)
+        bad = Descriptor(64, 100, 0, 2, 0x111, 0x0200000000AB, 35)
+        self.assertEqual(self.model.lookup(bad), (511, True))
+
+
+class MeterTest(unittest.TestCase):
+    def test_ten_gigabit(self):
+        # 4000 x 2^3 / 2^12 = 7.8125 bytes a cycle, CBS 190 x 2^3 = 1,520 bytes
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.meter_config[0] = meter_config_word(cir_mant=4000, cir_exp=3, cbs_mant=190, cbs_exp=3)
+        frame = Descriptor(1500, port=1)
+        self.assertEqual(model.descriptor(frame, 1000, 0).reason, pm.PASS)
+        self.assertEqual(model.meter_state[0][0], 20)
+        # 189 cycles give floor(1476.5625) = 1476 bytes, 4 short of the frame
+        self.assertEqual(model.descriptor(frame, 1189, 0).reason, pm.RED)
+        self.assertEqual(model.meter_state[0][0], 1496)
+        self.assertEqual(model.descriptor(frame, 1190, 0).reason, pm.PASS)
+        self.assertEqual(model.meter_state[0][0], 3)
+
+    def test_age_two_fills(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.meter_config[0] = meter_config_word(cir_mant=3200, cbs_mant=190, cbs_exp=3)
+        frame = Descriptor(1500, port=1)
+        first = (1 << 14) + 100
+        model.descriptor(frame, first, 0)
+        later = first + (1 << 15) + 50
+        self.assertEqual(model.age_of(0, later), 2)
+        self.assertEqual((later - first) & 0x7FFF, 50)
+        self.assertEqual(model.descriptor(frame, later, 0).reason, pm.PASS)
+
+    def test_zero_rate_excess_keeps_value(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.meter_config[0] = meter_config_word(cir_mant=100, cbs_mant=100, ebs_mant=250, ebs_exp=4)
+        model.table(5, 0, 1, 3000 << 24, 0)
+        frame = Descriptor(1500, port=1)
+        for expected in (pm.PASS, pm.PASS, pm.RED):
+            verdict = model.descriptor(frame, 1 << 20, 0)
+            self.assertEqual(verdict.reason, expected)
+        self.assertEqual(verdict.dei, 0)
+
+    def test_coupled_overflow(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.meter_config[0] = meter_config_word(cir_mant=2048, cir_exp=1, cbs_mant=100, ebs_mant=200, coupling=1)
+        model.table(5, 0, 1, 0, 0)
+        model.descriptor(Descriptor(50, port=1), 120, 0)
+        # 120 bytes of credit: 100 fill the committed bucket, 20 overflow into the excess one
+        self.assertEqual(model.meter_state[0][:2], [50, 20])
+
+    def test_mark_all_red(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.meter_config[0] = meter_config_word(cir_mant=2048, cir_exp=1, cbs_mant=100, mark_red_en=1)
+        reasons = [model.descriptor(Descriptor(length, port=1), 10 + n, 0).reason
+                   for n, length in enumerate((90, 90, 10))]
+        self.assertEqual(reasons, [pm.PASS, pm.RED, pm.RED])
+
+
+class GateTest(unittest.TestCase):
+    def setUp(self):
+        self.model = fresh_model()
+        self.model.filters[511] = filter_word(gate=0, gate_en=1)
+        self.model.table(7, 0, 1, list_word(4000, 1, 1, 5))
+        self.model.table(7, 1, 1, list_word(3000, 0))
+        self.model.table(7, 2, 1, list_word(5000, 1, 0, 0, 3000))
+
+    def test_cycle_truncation(self):
+        self.model.table(8, 0, 1, schedule_word(100_000, 10_000, 0, 3), 0, 50_000)
+        frame = Descriptor(1000, pcp=1, port=1)
+        expected = {99_999: (pm.PASS, 1), 100_000: (pm.PASS, 5), 103_999: (pm.PASS, 5),
+                    104_000: (pm.GATE_CLOSED, 1), 106_999: (pm.GATE_CLOSED, 1), 107_000: (pm.PASS, 1),
+                    109_999: (pm.PASS, 1), 110_000: (pm.PASS, 5)}
+        for now, (reason, ipv) in expected.items():
+            verdict = self.model.descriptor(frame, 0, now)
+            self.assertEqual((verdict.reason, verdict.ipv), (reason, ipv), now)
+
+    def test_octet_budget(self):
+        self.model.table(8, 0, 1, schedule_word(0, 10_000, 0, 3), 0, 50)
+        frame = Descriptor(1000, port=1)
+        reasons = [self.model.descriptor(frame, 0, 17_000 + n).reason for n in range(4)]
+        self.assertEqual(reasons, [pm.PASS, pm.PASS, pm.PASS, pm.GATE_OCTETS])
+        self.assertEqual(self.model.descriptor(frame, 0, 27_000).reason, pm.PASS)
+
+    def test_change_time(self):
+        self.assertEqual(pm.next_cycle_start(1000, 150, 300), 1050)
+        self.assertEqual(pm.next_cycle_start(1000, 2000, 300), 2000)
+        self.assertEqual(pm.next_cycle_start(1050, 150, 300), 1050)
+
+
+class VerdictTest(unittest.TestCase):
+    def test_priority_and_counters(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(block=1, max_sdu=100)
+        self.assertEqual(model.descriptor(Descriptor(200, port=28), 0, 0).reason, pm.PORT_INVALID)
+        self.assertEqual(model.descriptor(Descriptor(200, port=2), 0, 0).reason, pm.BLOCKED)
+        model.filters[511] = filter_word(max_sdu=100)
+        self.assertEqual(model.descriptor(Descriptor(200, port=2), 0, 0).reason, pm.SDU)
+        self.assertEqual(model.descriptor(Descriptor(100, port=2, pcp=6, dei=1), 0, 0), pm.Verdict(0, 6, 1, 511))
+        model.table(6, 511, 0, 0)
+        self.assertEqual(model.counters[511], [4, 3, 0, 0])
+        self.assertEqual(model.passing, (1, 1))
+
+
+class CaseFilesTest(unittest.TestCase):
+    def test_cases_are_current(self):
+        committed = os.path.join(ROOT, "tests", "cases")
+        with tempfile.TemporaryDirectory() as fresh:
+            subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", fresh],
+                           check=True, stdout=subprocess.DEVNULL)
+            names = sorted(os.listdir(fresh))
+            stale = [name for name in os.listdir(committed) if name.endswith(".hex") and name not in names]
+            self.assertEqual(stale, [], "case files that the generator no longer writes")
+            match, mismatch, errors = filecmp.cmpfiles(fresh, committed, names, shallow=False)
+            self.assertEqual(mismatch + errors, [], "regenerate with python3 model/gen_cases.py")
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
