@@ -68,7 +68,8 @@ Registers
 ---------
 
 Registers are 32 bits at word addresses. A write applies only the bytes whose strobe is set. An address that is not
-listed reads zero, ignores writes and completes with PSLVERR. While the core domain is in reset or initializing,
+listed reads zero, ignores writes and completes with PSLVERR. A write to a read-only register is ignored, and a read of
+TABLE_CMD returns zero, both without an error. While the core domain is in reset or initializing,
 every transfer completes with PSLVERR and has no effect.
 
 ======== ============== ====== ===========================================================================
@@ -96,8 +97,9 @@ Table access
 To write an entry, you write TABLE_DATA0 to TABLE_DATA3 and TABLE_INDEX, then TABLE_CMD with bit 8 set. To read one,
 you write TABLE_INDEX and TABLE_CMD with bit 8 clear, then read TABLE_DATA0 to TABLE_DATA3. The transfer that writes
 TABLE_CMD completes only when the operation is done, so no status polling is needed. Table entries map onto the data
-registers from bit 0 of TABLE_DATA0 upwards, and unused bits read zero. An index beyond the table or an unknown table
-number completes with PSLVERR and does nothing.
+registers from bit 0 of TABLE_DATA0 upwards, and unused bits read zero. An index beyond the table (ways from 256, CAM
+from 16, gate schedules from ``NUM_GATES``), a table number above 9 or a write to table 9 completes with PSLVERR and
+does nothing. TABLE_CMD starts an operation only when byte 0 is strobed, and its write bit needs byte 1.
 
 ===== ======================== ======= ======= ===================================================
 Table Name                     Entries Bits    Notes
@@ -160,7 +162,7 @@ Bits       Field        Description
 [95:64]    cycle_time   cycle time in ns, 1,000 to 2^30
 [104:96]   list_start   first entry in the gate list
 [114:105]  list_length  number of entries, 1 to 512 (the list wraps at 512)
-[127]      arm / run    table 8 write: arm the schedule; table 9 read: the gate runs
+[127]      arm / run    table 8 write: 1 arms the schedule, 0 stores it and disarms; table 9 read: the gate runs
 ========== ============ ===============================================================
 
 Meter configuration entry:

@@ -71,8 +71,10 @@ synchronized time and are wrap-safe, so every interval and cycle time must be be
 2^30 ns are supported.
 
 To start or change a schedule, you write a pending schedule (base time, cycle time, list start and length) and arm
-it. The change time is the pending base time if that lies in the future, else the first pending cycle start after the
-moment of arming. At the change time the pending schedule becomes the operating one, its first cycle starts there,
+it. The change time is the pending base time if that lies in the future, else the first pending cycle start that lies
+at least 2,048 ns after the schedule unit takes up the request, which leaves it time to compute the change time and
+fetch the first entry. A base time more than 2^30 ns ahead is reached in steps of 2^30 ns, so the 32-bit timers never
+see a distance that their compare cannot represent. At the change time the pending schedule becomes the operating one, its first cycle starts there,
 and the old cycle is cut. The first entry of the pending list is fetched ahead of the change time, so every gate
 shows its new state at the change time even when all gates change at once. You rewrite list entries only in parts of
 the list memory that the operating schedule does not use.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Testbench case generator"""
 
+import contextlib
 import copy
 import os
 import random
@@ -18,28 +19,54 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 # Edges from reset release to the first edge with desc_ready high
 READY_DELAY = 259
 
-# Bounds on one APB transfer seen from the core, in core cycles
-ACCESS_CYCLES = 40
-COMMAND_CYCLES = 120
+# Legal gate counts. The programs serve every count, and each case is built for CHECKED_GATES, which must agree
+# outside the per-gate blocks.
+MIN_GATES = 20
+MAX_GATES = 96
+CHECKED_GATES = (MIN_GATES, 24, 64, MAX_GATES)
 
-OP_END, OP_DESC, OP_WAIT_MARK, OP_STEP, OP_CORE_RESET, OP_WAIT, OP_MARK, OP_WINDOW, OP_RACE, OP_FORCED = range(10)
-OP_APB_WRITE, OP_APB_READ, OP_APB_WAIT, OP_APB_MARK, OP_APB_WAIT_MARK, OP_APB_POLL, OP_APB_RESET, OP_APB_IDLE = \
-    range(0x11, 0x19)
+# One APB transfer seen from the core, in core cycles
+ACCESS_LOW = 20
+ACCESS_HIGH = 31
+
+# A table command with empty slots at hand, and one that has to force a slot
+COMMAND_IDLE = 48
+COMMAND_BUSY = 120
+
+# After a time step the bench waits RESYNC_PER_GATE cycles a gate, rounded up to whole RESYNC_QUANTUM. The quantum
+# is 4 us, a multiple of every cycle time that runs across a step, so the longer wait leaves every gate in phase.
+RESYNC_PER_GATE = 76
+RESYNC_QUANTUM = 640
+RESYNC_MARGIN = 400
+
+# Gated descriptors may follow a step by this many cycles and still see the held entry
+HOLD_CHECK = 20
+
+OP_END, OP_DESC, OP_WAIT_MARK, OP_STEP, OP_CORE_RESET, OP_WAIT, OP_MARK, OP_WINDOW, OP_RACE, OP_FORCED, OP_GATE, \
+    OP_STRETCH = range(12)
+OP_APB_WRITE, OP_APB_READ, OP_APB_WAIT, OP_APB_MARK, OP_APB_WAIT_MARK, OP_APB_POLL, OP_APB_RESET, OP_APB_IDLE, \
+    OP_APB_GATES, OP_APB_GATE = range(0x11, 0x1B)
 
 ADDR_ID, ADDR_STATUS, ADDR_STATUS_CLEAR, ADDR_KEY_MODE, ADDR_STEP_COUNT, ADDR_NUM_GATES = 0x0, 0x4, 0x8, 0xC, 0x10, 0x14
 ADDR_INDEX, ADDR_CMD, ADDR_DATA, ADDR_SDU_PASSING, ADDR_GATE_PASSING = 0x20, 0x24, 0x30, 0x40, 0x44
 
 FLAG_CHECK, FLAG_RACE, FLAG_FLOAT = 1, 2, 4
+APB_ERROR, APB_RANGE, APB_PLUS_GATES = 1 << 20, 1 << 21, 1 << 22
+
+# Data words that a table entry covers
+TABLE_WORDS = {0: 3, 1: 3, 2: 3, 3: 2, 4: 2, 5: 2, 6: 4, 7: 2, 8: 4, 9: 4}
 
 
 class Case:
-    def __init__(self, name, time0=1_000_000_000):
+    def __init__(self, name, num_gates, time0=1_000_000_000):
         self.name = name
+        self.num_gates = num_gates
         self.time0 = time0
-        self.model = pm.Psfp()
-        self.desc = [MAGIC, READY_DELAY, time0 & pm.MASK32, time0 >> 32]
-        self.apb = [MAGIC, 0, 0, 0]
+        self.model = pm.Psfp(num_gates)
+        self.desc = [MAGIC, READY_DELAY, time0 & pm.MASK32, time0 >> 32, 0]
+        self.apb = [MAGIC, 0, 0, 0, 0]
         self.steps = []
+        self.stretches = []
         self.meter_base = 0
         self.apb_low = 0
         self.apb_high = 64
@@ -47,93 +74,174 @@ class Case:
         self.marks = 0
         self.shadow = [None] * 4
         self.index_shadow = None
+        self.command_cycles = COMMAND_IDLE
+        self.block = None
+        self.region_gate = -1
+        self.stale = False
+        self.skipped = []
+        self.last_step = None
+        self.released = True
+
+        # Every program starts by reading NUM_GATES into the bench
+        self.apb.append(OP_APB_GATES << 24)
+        self._apb_cost(ACCESS_HIGH)
 
     # time base
     def time(self, cycle):
         offset = sum(delta for at, delta in self.steps if at <= cycle)
         return pm.time_at(cycle, self.time0, offset)
 
+    def meter_time(self, cycle):
+        return cycle - self.meter_base + sum(extra for at, extra in self.stretches if cycle >= at)
+
+    # per-gate blocks, skipped by the bench for gates the design does not have
+    @contextlib.contextmanager
+    def gate_block(self, gate):
+        assert self.block is None
+        assert gate > self.region_gate, "%s: gate blocks must rise within a region" % self.name
+        self.region_gate = gate
+        self.block = gate
+        starts = (len(self.desc), len(self.apb))
+        self.desc.append(0)
+        self.apb.append(0)
+        yield
+        for program, start, op in ((self.desc, starts[0], OP_GATE), (self.apb, starts[1], OP_APB_GATE)):
+            length = len(program) - start - 1
+            assert length < 1 << 16
+            program[start] = (op << 24) | (length << 8) | gate
+            if gate >= MIN_GATES:
+                self.skipped.append((program is self.desc, start + 1, len(program)))
+        self.block = None
+        if gate >= MIN_GATES:
+            self.stale = True
+
+    def end_region(self):
+        self.region_gate = -1
+        if self.stale:
+            self.shadow = [None] * 4
+            self.index_shadow = None
+            self.stale = False
+
+    def _may_skip(self):
+        return self.block is not None and self.block >= MIN_GATES
+
+    def _unmodelled(self):
+        return self.block is not None and self.block >= self.num_gates
+
     # APB thread
     def _apb_cost(self, cycles):
         window = (self.apb_low, self.apb_high + cycles)
-        self.apb_low += 4
+        if not self._may_skip():
+            self.apb_low += ACCESS_LOW
         self.apb_high += cycles
         return window
 
-    def write(self, address, data, strobe=0xF, error=0):
-        self.apb += [(OP_APB_WRITE << 24), address | (strobe << 16) | (error << 20), data & pm.MASK32]
-        return self._apb_cost(ACCESS_CYCLES)
+    def _apb_op(self):
+        if self.block is None:
+            self.end_region()
 
-    def read(self, address, expected, mask=pm.MASK32, error=0):
-        self.apb += [(OP_APB_READ << 24), address | (error << 20), expected & pm.MASK32, mask]
-        return self._apb_cost(ACCESS_CYCLES)
+    def write(self, address, data, strobe=0xF, error=0, plus_gates=False):
+        self._apb_op()
+        flags = (APB_ERROR if error else 0) | (APB_PLUS_GATES if plus_gates else 0)
+        self.apb += [(OP_APB_WRITE << 24), address | (strobe << 16) | flags, data & pm.MASK32]
+        return self._apb_cost(ACCESS_HIGH)
+
+    def read(self, address, expected, mask=pm.MASK32, error=0, plus_gates=False):
+        self._apb_op()
+        flags = (APB_ERROR if error else 0) | (APB_PLUS_GATES if plus_gates else 0)
+        self.apb += [(OP_APB_READ << 24), address | flags, expected & mask, mask]
+        return self._apb_cost(ACCESS_HIGH)
 
     def read_range(self, address, low, high):
-        self.apb += [(OP_APB_READ << 24), address | (1 << 21), low, high]
-        return self._apb_cost(ACCESS_CYCLES)
+        self._apb_op()
+        self.apb += [(OP_APB_READ << 24), address | APB_RANGE, low, high]
+        return self._apb_cost(ACCESS_HIGH)
 
-    def poll(self, address, expected, mask, tries=2000):
+    def poll(self, address, expected, mask, tries, cycles):
+        """Read until the masked value matches. The APB thread is done within `cycles`."""
+        self._apb_op()
         self.apb += [(OP_APB_POLL << 24), address, expected, mask, tries]
-        self.apb_high += ACCESS_CYCLES * 8
+        self.apb_low += ACCESS_LOW
+        self.apb_high += cycles
 
     def apb_wait(self, cycle):
+        self._apb_op()
         self.apb += [(OP_APB_WAIT << 24), cycle & pm.MASK32]
         self.apb_low = max(self.apb_low, cycle)
         self.apb_high = max(self.apb_high, cycle) + 8
 
-    def apb_idle(self, apb_cycles):
-        self.apb.append((OP_APB_IDLE << 24) | apb_cycles)
-        self.apb_low += apb_cycles * 3
-        self.apb_high += apb_cycles * 4
-
-    def set_index(self, index):
-        if self.index_shadow != index:
+    def set_index(self, index, plus_gates=False):
+        if plus_gates:
+            self.write(ADDR_INDEX, index, plus_gates=True)
+            self.index_shadow = None
+        elif self.index_shadow != index:
             self.write(ADDR_INDEX, index)
             self.index_shadow = index
 
-    def table_write(self, table, index, data, model=True, error=0, stamp_free=False):
-        for word in range(4):
+    def set_data(self, data, words):
+        for word in range(words):
             value = (data >> (32 * word)) & pm.MASK32
             if self.shadow[word] != value:
                 self.write(ADDR_DATA + 4 * word, value)
                 self.shadow[word] = value
-        self.set_index(index)
-        self.apb_high += COMMAND_CYCLES - ACCESS_CYCLES
-        low, high = self.write(ADDR_CMD, table | (1 << 8), error=error)
-        if model:
-            self.model_table(table, index, 1, data, low, high if not stamp_free else low)
+
+    def command(self, table, write, error=0, strobe=0xF):
+        self.apb_high += self.command_cycles - ACCESS_HIGH
+        return self.write(ADDR_CMD, table | (int(write) << 8), strobe=strobe, error=error)
+
+    def write_window(self, table, index, data):
+        """The window in which a table write would act, made now."""
+        words = sum(self.shadow[word] != (data >> (32 * word)) & pm.MASK32 for word in range(TABLE_WORDS[table]))
+        words += self.index_shadow != index
+        return self.apb_low + words * ACCESS_LOW, self.apb_high + words * ACCESS_HIGH + self.command_cycles
+
+    def table_write(self, table, index, data, error=0, stamp_free=False, model=True, plus_gates=False):
+        self.set_data(data, TABLE_WORDS.get(table, 0))
+        self.set_index(index, plus_gates)
+        low, high = self.command(table, True, error)
+        if model and not self._unmodelled():
+            index = (index + (self.num_gates if plus_gates else 0)) & pm.MASK32
+            result = self.model_table(table, index, 1, data, low, low if stamp_free else high)
+            assert (result is None) == bool(error), "%s: table %d write error mismatch" % (self.name, table)
         return low, high
 
     def model_table(self, table, index, write, data, low, high):
-        meter_time = low - self.meter_base
         if table == 4 and write:
-            assert self.model.age_of(index, meter_time) == self.model.age_of(index, high - self.meter_base), \
+            assert self.model.age_of(index, self.meter_time(low)) == self.model.age_of(index, self.meter_time(high)), \
                 "%s: meter %d configured while its age may change" % (self.name, index)
         if table == 5 and write:
             unit = pm.MeterConfig(self.model.meter_config[index]).unit
-            assert meter_time >> unit == (high - self.meter_base) >> unit, \
+            assert self.meter_time(low) >> unit == self.meter_time(high) >> unit, \
                 "%s: meter %d state written in an uncertain unit" % (self.name, index)
         if table == 8 and write and (data >> 127) & 1:
             schedule = pm.Schedule.from_word(data)
-            assert pm.next_cycle_start(self.time(low), schedule.base, schedule.cycle) == \
-                pm.next_cycle_start(self.time(high), schedule.base, schedule.cycle), \
+            assert pm.change_time(self.time(low), schedule.base, schedule.cycle) == \
+                pm.change_time(self.time(high), schedule.base, schedule.cycle), \
                 "%s: gate %d armed with an uncertain change time" % (self.name, index)
-        return self.model.table(table, index, write, data, meter_time, self.time(low))
+        return self.model.table(table, index, write, data, self.meter_time(low), self.time(low))
 
-    def table_read(self, table, index, mask=(1 << 128) - 1, expected=None, error=0):
-        self.set_index(index)
-        self.apb_high += COMMAND_CYCLES - ACCESS_CYCLES
-        low, high = self.write(ADDR_CMD, table, error=error)
+    def table_read(self, table, index, mask=None, expected=None, error=0, plus_gates=False):
+        self.set_index(index, plus_gates)
+        low, high = self.command(table, False, error)
+        model_index = (index + (self.num_gates if plus_gates else 0)) & pm.MASK32
         if error:
+            if not self._unmodelled():
+                assert self.model_table(table, model_index, 0, 0, low, high) is None, \
+                    "%s: table %d read should succeed" % (self.name, table)
             return None
-        if expected is None:
-            expected = self.model_table(table, index, 0, 0, low, high)
+        if self._unmodelled():
+            expected = 0
+        elif expected is None:
+            expected = self.model_table(table, model_index, 0, 0, low, high)
+        words = TABLE_WORDS[table]
+        if mask is None:
+            mask = (1 << (32 * words)) - 1
         for word in range(4):
             word_mask = (mask >> (32 * word)) & pm.MASK32
-            value = (expected >> (32 * word)) & pm.MASK32
+            value = (expected >> (32 * word)) & pm.MASK32 if word < words else 0
             if word_mask:
                 self.read(ADDR_DATA + 4 * word, value, word_mask)
-            self.shadow[word] = value if word_mask == pm.MASK32 else None
+            self.shadow[word] = value if word_mask == pm.MASK32 or word >= words else None
         return expected
 
     def read_counters(self, handle):
@@ -142,9 +250,11 @@ class Case:
         self.read(ADDR_SDU_PASSING, sdu)
         self.read(ADDR_GATE_PASSING, gate)
 
+    # meeting points of the two threads
     def sync(self, margin=16):
         """Let the descriptor thread continue once the APB thread has got here."""
         self.marks += 1
+        self._apb_op()
         self.apb.append((OP_APB_MARK << 24) | self.marks)
         deadline = self.apb_high
         self.desc += [(OP_WAIT_MARK << 24) | self.marks, deadline & pm.MASK32]
@@ -155,6 +265,7 @@ class Case:
         """Hold the APB thread until every verdict and counter update is done."""
         self.marks += 1
         self.desc.append((OP_MARK << 24) | self.marks)
+        self._apb_op()
         self.apb.append((OP_APB_WAIT_MARK << 24) | self.marks)
         self.apb_wait(self.desc_cycle + margin)
 
@@ -164,18 +275,56 @@ class Case:
         self.desc_cycle = max(self.desc_cycle, cycle)
 
     def step(self, cycle, delta):
+        before = self.time(cycle - 1)
+        for gate in self.model.gates:
+            self.model.gate_update(gate, before)
+            assert not gate.armed, "%s: pending schedule across a step" % self.name
         self.desc += [(OP_STEP << 24), cycle & pm.MASK32, delta & pm.MASK32, (delta >> 32) & pm.MASK32]
         self.steps.append((cycle, delta))
-        self.model.time_step(self.time(cycle))
+        self.model.time_step(before, self.time(cycle))
+        self.last_step = cycle
+        self.released = False
+
+    def stretch(self, at):
+        """From program cycle `at` on, the bench runs later by the resynchronization time of the design's gates."""
+        period = RESYNC_QUANTUM * 25 // 4
+        for gate in self.model.gates:
+            assert not gate.history or period % gate.history[-1][1].cycle == 0, \
+                "%s: a running cycle time does not divide the resynchronization quantum" % self.name
+        extra = -(-RESYNC_PER_GATE * self.num_gates // RESYNC_QUANTUM) * RESYNC_QUANTUM
+        self.desc += [(OP_STRETCH << 24) | RESYNC_PER_GATE, RESYNC_QUANTUM, at & pm.MASK32]
+        self.stretches.append((at, extra))
+
+    def release(self, cycle):
+        """Every gate runs in phase again from `cycle` on."""
+        self.model.release()
+        self.released = True
+        self.desc_cycle = max(self.desc_cycle, cycle)
+
+    def _check_gate_use(self, cycle, desc, model):
+        if self.released or self.last_step is None or cycle < self.last_step:
+            return
+        handle, _ = model.lookup(desc)
+        entry = model.filters[handle]
+        gate_id = pm.bits(entry, 0, 7)
+        if not pm.bits(entry, 7, 1) or gate_id >= model.num_gates:
+            return
+        gate = model.gates[gate_id]
+        if gate.history or gate.held is not None:
+            assert self.last_step + 2 <= cycle <= self.last_step + HOLD_CHECK, \
+                "%s: gated descriptor at cycle %d while the gates resynchronize" % (self.name, cycle)
 
     def descriptor(self, cycle, desc, check=True, float_=False, new_model=None, model=None):
-        model = model or self.model
-        verdict = model.descriptor(desc, cycle - self.meter_base, self.time(cycle))
-        alternative = verdict
-        flags = (FLAG_CHECK if check else 0) | (FLAG_FLOAT if float_ else 0)
-        if new_model is not None:
-            alternative = new_model.descriptor(desc, cycle - self.meter_base, self.time(cycle))
-            flags |= FLAG_RACE
+        flags = (FLAG_CHECK if check else 0) | (FLAG_FLOAT if float_ else 0) | (FLAG_RACE if new_model else 0)
+        verdict = alternative = pm.Verdict(0, 0, 0, 0)
+        if not self._unmodelled():
+            model = model or self.model
+            self._check_gate_use(cycle, desc, model)
+            verdict = model.descriptor(desc, self.meter_time(cycle), self.time(cycle))
+            alternative = verdict
+            if new_model is not None:
+                alternative = new_model.descriptor(desc, self.meter_time(cycle), self.time(cycle))
+                assert alternative != verdict, "%s: race at cycle %d shows no change" % (self.name, cycle)
         word = desc.pack()
         self.desc += [(OP_DESC << 24) | flags, cycle & pm.MASK32] + \
             [(word >> (32 * i)) & pm.MASK32 for i in range(5)] + [verdict.pack(), alternative.pack()]
@@ -201,10 +350,27 @@ class Case:
         self.index_shadow = 0
         return ready
 
+    # output
     def finish(self):
         self.desc.append(OP_END << 24)
+        self._apb_op()
         self.apb.append(OP_APB_WAIT_MARK << 24 | 0)
         self.apb.append(OP_END << 24)
+
+        # Watchdog, for the most gates
+        worst = sum(-(-RESYNC_PER_GATE * MAX_GATES // RESYNC_QUANTUM) * RESYNC_QUANTUM for _ in self.stretches)
+        self.cycles = max(self.desc_cycle, self.apb_high) + sum(extra for _, extra in self.stretches)
+        self.desc[4] = (max(self.desc_cycle, self.apb_high) + worst) * 5 // 4 + READY_DELAY + 4000
+        return self
+
+    def signature(self):
+        """The programs without the blocks of gates that the smallest design lacks."""
+        programs = [list(self.desc), list(self.apb)]
+        for is_desc, start, end in sorted(self.skipped, key=lambda item: -item[1]):
+            del programs[0 if is_desc else 1][start:end]
+        return programs
+
+    def write_files(self):
         for suffix, words in (("desc", self.desc), ("apb", self.apb)):
             path = os.path.join(OUT_DIR, "%s_%s.hex" % (self.name, suffix))
             with open(path, "w") as handle:
@@ -213,7 +379,7 @@ class Case:
                     handle.write("%08x\n" % (word & pm.MASK32))
 
 
-# Stream helpers
+# Streams
 
 class Stream:
     def __init__(self, port, mac, vid, handle, source_mode=False):
@@ -238,8 +404,7 @@ class Stream:
 def place(case, stream, used, where=None):
     """Write a stream into way 0, way 1 or the CAM, whichever is free first."""
     key = stream.key()
-    slots = [(0, pm.hash0(key)), (1, pm.hash1(key))]
-    for table, index in slots:
+    for table, index in ((0, pm.hash0(key)), (1, pm.hash1(key))):
         if where not in (None, table):
             continue
         if (table, index) not in used:
@@ -254,47 +419,59 @@ def place(case, stream, used, where=None):
     raise AssertionError("no room for stream")
 
 
-def streams_for(rng, count, first_handle=0, port_range=(0, 27)):
-    result = []
-    for n in range(count):
-        port = rng.randint(*port_range)
-        result.append(Stream(port, 0x020000000000 | rng.getrandbits(40), rng.randint(1, 4094), first_handle + n))
-    return result
+class Traffic:
+    """Descriptors of several tests, merged onto one cycle each."""
+
+    def __init__(self):
+        self.slots = {}
+
+    def add(self, cycle, desc, exact=False):
+        while cycle in self.slots:
+            assert not exact, "cycle %d taken" % cycle
+            cycle += 1
+        self.slots[cycle] = desc
+        return cycle
+
+    def emit(self, case):
+        for cycle in sorted(self.slots):
+            case.descriptor(cycle, self.slots[cycle])
+        self.slots = {}
 
 
 # Workload
 
-def gen_workload():
+def gen_workload(num_gates):
     rng = random.Random(1)
-    case = Case("workload")
+    case = Case("workload", num_gates)
     used = set()
 
     case.read(ADDR_ID, MAGIC)
-    case.write(ADDR_KEY_MODE, (1 << 4) | (1 << 17))
-    case.model.key_mode = (1 << 4) | (1 << 17)
+    key_mode = (1 << 4) | (1 << 17)
+    case.write(ADDR_KEY_MODE, key_mode)
+    case.model.key_mode = key_mode
 
     # streams in ways and CAM
     streams = []
-    for n in range(40):
+    for n in range(24):
         port = rng.randint(0, 27)
         stream = Stream(port, 0x020000000000 | rng.getrandbits(40), rng.randint(1, 4094), n,
                         source_mode=port in (4, 17))
         streams.append(stream)
-        place(case, stream, used, where=0 if n < 24 else (1 if n < 34 else 2))
+        place(case, stream, used, where=0 if n < 14 else (1 if n < 20 else 2))
 
-    # gates: cycles of 10 to 50 us, some with octet limits and IPV
+    # gates: cycles of 3 to 9 us, some with octet limits and IPV
     schedules = []
     list_index = 0
-    for gate in range(8):
+    for gate in range(6):
         entries = []
-        for i in range(rng.randint(2, 4)):
-            entries.append(list_word(rng.randint(2_000, 12_000), int(rng.random() < 0.75),
-                                     int(rng.random() < 0.5), rng.randint(0, 7), rng.choice([0, 0, 3000, 6000])))
+        for _ in range(rng.randint(2, 3)):
+            entries.append(list_word(rng.randint(1_000, 3_000), int(rng.random() < 0.75),
+                                     int(rng.random() < 0.5), rng.randint(0, 7), rng.choice([0, 0, 1500, 3000])))
         for i, entry in enumerate(entries):
             case.table_write(7, list_index + i, entry)
-        schedules.append((rng.randint(10_000, 50_000), list_index, len(entries), rng.randint(0, 4000)))
+        schedules.append((rng.randint(3_000, 9_000), list_index, len(entries), rng.randint(0, 2000)))
         list_index += len(entries)
-    base = case.time(case.apb_high + 8 * COMMAND_CYCLES * 5)
+    base = case.time(case.apb_high + 6 * (COMMAND_IDLE + 4 * ACCESS_HIGH) + 400)
     for gate, (cycle, start, length, offset) in enumerate(schedules):
         case.table_write(8, gate, schedule_word(base + offset, cycle, start, length))
 
@@ -314,11 +491,11 @@ def gen_workload():
     for meter, word in enumerate(meters):
         case.table_write(4, 100 + meter, word)
 
-    # filters
+    # filters, with gate 6 never armed and gate 100 beyond every design
     for stream in streams:
-        gate = rng.randint(0, 9)
+        gate = rng.choice([0, 1, 2, 3, 4, 5, 6, 100, 0])
         meter = rng.randint(0, 6)
-        case.table_write(3, stream.handle, filter_word(gate=gate, gate_en=int(gate < 8 or gate == 9) and 1,
+        case.table_write(3, stream.handle, filter_word(gate=gate, gate_en=int(rng.random() < 0.85),
                                                        meter=100 + meter, meter_en=int(meter < 5),
                                                        max_sdu=rng.choice([0, 0, 0, 1500, 1000]),
                                                        block=int(rng.random() < 0.05)))
@@ -329,7 +506,7 @@ def gen_workload():
     case.wait(start)
     case.window(True)
     cycle = start
-    for n in range(5000):
+    for _ in range(3000):
         roll = rng.random()
         if roll < 0.9:
             stream = rng.choice(streams)
@@ -347,39 +524,90 @@ def gen_workload():
 
     # counters after the window
     case.after_traffic()
-    for handle in [0, 5, 24, 35, 511]:
+    for handle in [0, 5, 14, 21, 511]:
         case.read_counters(handle)
-    case.finish()
+    case.read(ADDR_STATUS, 1, 0x7)
+    return case.finish()
 
 
-# Lookup
+# Lookup and registers
 
-def gen_lookup():
+def keys_with_hash(rng, port, function, value):
+    while True:
+        stream = Stream(port, 0x02CE00000000 | rng.getrandbits(32), rng.randint(1, 4094), 0)
+        if function(stream.key()) == value:
+            return stream
+
+
+def gen_lookup(num_gates):
     rng = random.Random(2)
-    case = Case("lookup")
+    case = Case("lookup", num_gates)
     used = set()
 
-    # registers and errors
+    # identity and status
     case.read(ADDR_ID, MAGIC)
-    case.read(ADDR_NUM_GATES, 64, 0x7F)
-    case.read(ADDR_STATUS, 1, 0x1)
-    case.read(0x0018, 0, error=1)
+    case.read(ADDR_NUM_GATES, 0, plus_gates=True)
+    case.read(ADDR_STATUS, 1, 0x7)
+    case.read(ADDR_STEP_COUNT, 0)
+
+    # unlisted addresses
+    for address in (0x0018, 0x0048, 0xFFFC):
+        case.read(address, 0, error=1)
     case.write(0x0050, 0x1234, error=1)
+
+    # read-only registers ignore writes, and the command register reads zero
+    for address in (ADDR_ID, ADDR_STATUS, ADDR_STEP_COUNT, ADDR_NUM_GATES, ADDR_SDU_PASSING, ADDR_GATE_PASSING):
+        case.write(address, 0xFFFFFFFF)
+    case.read(ADDR_ID, MAGIC)
+    case.read(ADDR_STATUS, 1, 0x7)
+    case.read(ADDR_STEP_COUNT, 0)
+    case.read(ADDR_NUM_GATES, 0, plus_gates=True)
+    case.read(ADDR_SDU_PASSING, 0)
+    case.read(ADDR_GATE_PASSING, 0)
+    case.read(ADDR_CMD, 0)
+
+    # byte strobes and register widths
     case.write(ADDR_KEY_MODE, 0xFFFFFFFF, strobe=0x2)
     case.read(ADDR_KEY_MODE, 0x0000FF00)
-    case.write(ADDR_KEY_MODE, (1 << 3) | (1 << 27))
-    case.read(ADDR_KEY_MODE, (1 << 3) | (1 << 27), 0x0FFFFFFF)
-    case.model.key_mode = (1 << 3) | (1 << 27)
+    case.write(ADDR_KEY_MODE, 0xFFFFFFFF)
+    case.read(ADDR_KEY_MODE, 0x0FFFFFFF)
+    key_mode = (1 << 3) | (1 << 27)
+    case.write(ADDR_KEY_MODE, key_mode)
+    case.read(ADDR_KEY_MODE, key_mode)
+    case.model.key_mode = key_mode
+    case.write(ADDR_INDEX, 0xFFFF)
+    case.read(ADDR_INDEX, 0x1FF)
+    case.index_shadow = 0x1FF
+    case.write(ADDR_DATA + 8, 0x12345678, strobe=0x9)
+    case.read(ADDR_DATA + 8, 0x12000078)
+    case.shadow[2] = 0x12000078
+
+    # table errors leave the data registers alone
     case.table_read(2, 16, error=1)
     case.table_read(0, 256, error=1)
-    case.table_read(8, 64, error=1)
+    case.table_read(1, 300, error=1)
+    case.table_read(8, 0, error=1, plus_gates=True)
+    case.table_read(9, 0, error=1, plus_gates=True)
     case.table_read(10, 0, error=1)
+    case.table_read(15, 0, error=1)
+    case.read(ADDR_DATA + 8, 0x12000078)
+    case.table_write(9, 0, 0, error=1)
+    case.table_read(8, -1 & pm.MASK32, plus_gates=True)
+    case.table_read(9, -1 & pm.MASK32, plus_gates=True)
 
-    # way 0, way 1 and CAM placement
+    # writes out of range must not land on entry 0 of the way or the CAM
+    used.update({(0, 0), (2, 0)} | {(2, index) for index in range(9, 16)})
+    lost_way = keys_with_hash(rng, 12, pm.hash0, 0)
+    lost_way.handle = 210
+    case.table_write(0, 256, lost_way.entry(), error=1)
+    lost_cam = Stream(13, 0x02CF00000001, 93, 211)
+    case.table_write(2, 16, lost_cam.entry(), error=1)
+
+    # way 0, way 1 and CAM placement, one stream per port
     streams = [Stream(p, 0x02AA00000000 | rng.getrandbits(32), rng.randint(1, 4094), 10 + p,
                       source_mode=p in (3, 27)) for p in range(28)]
     for n, stream in enumerate(streams):
-        place(case, stream, used, where=(0, 1, 2)[n % 3] if n % 3 < 2 or n < 30 else None)
+        place(case, stream, used, where=(0, 1, 2)[n % 3] if n < 24 else None)
 
     # a key in both ways: way 0 wins; a key in way 1 and the CAM: way 1 wins; two CAM entries: the lower wins
     both = Stream(5, 0x02BB00000001, 77, 200)
@@ -407,14 +635,27 @@ def gen_lookup():
     case.table_read(0, pm.hash0(reserved.key()))
     case.table_write(2, 9, reserved.entry(reserved=0x5))
     case.table_read(2, 9)
-    case.table_write(3, 300, filter_word(gate=3, meter=17, max_sdu=999, reserved=0x1ABC))
+    filter_300 = filter_word(gate=3, meter=17, max_sdu=999, reserved=0x1ABC)
+    case.table_write(3, 300, filter_300)
     case.table_read(3, 300)
     case.table_write(4, 300, meter_config_word(cir_mant=5, unit=3, reserved=3))
     case.table_read(4, 300)
 
+    # a command with byte 0 alone strobed reads, and one without byte 0 does nothing
+    case.set_data(0x0000ABCD_12345678, 2)
+    case.set_index(300)
+    case.command(3, True, strobe=0x1)
+    case.read(ADDR_DATA, filter_300 & pm.MASK32)
+    case.read(ADDR_DATA + 4, filter_300 >> 32)
+    case.shadow = [filter_300 & pm.MASK32, filter_300 >> 32, 0, 0]
+    case.set_data(0x0000ABCD_12345678, 2)
+    case.command(3, True, strobe=0x2)
+    case.read(ADDR_DATA, 0x12345678)
+    case.table_read(3, 300)
+
     # filters of the handles: blocks and SDU limits
-    for handle in range(10, 38):
-        case.table_write(3, handle, filter_word(max_sdu=(0, 800, 0, 1500)[handle % 4], block=int(handle % 7 == 0)))
+    for handle in range(10, 38, 3):
+        case.table_write(3, handle, filter_word(max_sdu=(0, 800, 1500)[handle // 3 % 3], block=int(handle % 7 == 0)))
     case.table_write(3, 511, filter_word(max_sdu=1000))
     case.table_write(3, 207, filter_word(block=1))
 
@@ -426,7 +667,8 @@ def gen_lookup():
         wrong.port = (stream.port + 1) % 28
         descs.append(wrong)
         descs.append(Descriptor(1200, stream.vid, 0, 3, stream.mac, stream.mac ^ 1, stream.port))
-    descs += [both.desc(), later.desc(), cam_pair.desc(), invalid.desc(), reserved.desc()]
+    descs += [both.desc(), later.desc(), cam_pair.desc(), invalid.desc(), reserved.desc(), lost_way.desc(),
+              lost_cam.desc()]
     for port in (28, 29, 31, 32, 33, 60, 128, 255):
         target = alias if port % 32 == 28 else alias1
         descs.append(Descriptor(64, target.vid, 1, 4, target.mac, target.mac, port))
@@ -439,306 +681,377 @@ def gen_lookup():
     case.after_traffic()
     for handle in (10, 13, 14, 200, 204, 511):
         case.read_counters(handle)
-    case.finish()
+    return case.finish()
 
 
 # Meters
 
-def meter_cycle(case, meter, word, filters):
-    case.table_write(4, meter, word)
-    for handle in filters:
-        case.table_write(3, handle, filter_word(meter=meter, meter_en=1))
+HALF_WRAP = 1 << 14
 
 
-def gen_meter():
-    case = Case("meter")
-    streams = [Stream(1, 0x02EE00000000 + n, 100 + n, n) for n in range(12)]
+def gen_meter(num_gates):
+    case = Case("meter", num_gates)
+    streams = [Stream(1, 0x02EE00000000 + n, 100 + n, n) for n in range(14)]
     used = set()
     for stream in streams:
         place(case, stream, used)
 
-    # 10 Gbit/s meter, CBS 1,520 bytes: 7.8125 bytes a cycle at unit 0
-    fast = meter_config_word(cir_mant=4000, cir_exp=3, cbs_mant=190, cbs_exp=3)
-    meter_cycle(case, 0, fast, [0])
-    # the same with an excess bucket and drop on yellow
-    meter_cycle(case, 1, meter_config_word(cir_mant=4000, cir_exp=3, cbs_mant=190, cbs_exp=3, eir_mant=2000,
-                                           eir_exp=3, ebs_mant=190, ebs_exp=3, drop_yellow=1), [1])
-    # colour-aware, 1 Gbit/s
-    meter_cycle(case, 2, meter_config_word(cir_mant=3200, cbs_mant=200, cbs_exp=3, eir_mant=3200, ebs_mant=200,
-                                           ebs_exp=3, colour_aware=1), [2])
-    # coupled with EIR zero
-    meter_cycle(case, 3, meter_config_word(cir_mant=3200, cbs_mant=100, cbs_exp=3, ebs_mant=150, ebs_exp=3,
-                                           coupling=1), [3])
-    # mark-all-red
-    meter_cycle(case, 4, meter_config_word(cir_mant=800, cbs_mant=200, cbs_exp=2, mark_red_en=1), [4])
-    # slow meter: unit 8, about 25 Mbit/s, CBS 1,000 bytes
-    meter_cycle(case, 5, meter_config_word(cir_mant=3277, cir_exp=3, cbs_mant=250, cbs_exp=2, unit=8), [5])
-    # zero-rate excess bucket, uncoupled
-    meter_cycle(case, 6, meter_config_word(cir_mant=4000, cbs_mant=200, cbs_exp=1, ebs_mant=250, ebs_exp=4),
-                [6])
-    # age test meter at unit 0, 1 Gbit/s
-    meter_cycle(case, 7, meter_config_word(cir_mant=3200, cbs_mant=190, cbs_exp=3, eir_mant=1000, ebs_mant=100,
-                                           ebs_exp=2), [7])
-    # meter behind a blocking filter and an SDU limit is never updated
-    case.table_write(3, 8, filter_word(meter=0, meter_en=1, block=1))
-    case.table_write(3, 9, filter_word(meter=0, meter_en=1, max_sdu=100))
-    # zero-rate excess bucket filled by a state write
-    case.table_write(5, 6, 40_000 << 24, stamp_free=True)
+    slow = dict(cir_mant=1, cbs_mant=200, cbs_exp=3)
+    meters = {
+        # 10 Gbit/s, CBS 1,520 bytes: 7.8125 bytes a cycle at unit 0
+        0: meter_config_word(cir_mant=4000, cir_exp=3, cbs_mant=190, cbs_exp=3),
+        # the same with an excess bucket and drop on yellow
+        1: meter_config_word(cir_mant=4000, cir_exp=3, cbs_mant=190, cbs_exp=3, eir_mant=2000, eir_exp=3,
+                             ebs_mant=190, ebs_exp=3, drop_yellow=1),
+        # colour-aware, 1 Gbit/s
+        2: meter_config_word(cir_mant=3200, cbs_mant=200, cbs_exp=3, eir_mant=3200, ebs_mant=200, ebs_exp=3,
+                             colour_aware=1),
+        # coupled with EIR zero
+        3: meter_config_word(cir_mant=3200, cbs_mant=100, cbs_exp=3, ebs_mant=150, ebs_exp=3, coupling=1),
+        # mark-all-red
+        4: meter_config_word(cir_mant=3200, cbs_mant=200, cbs_exp=2, mark_red_en=1),
+        # unit 5 (32 cycles), 50 bytes a unit, CBS 1,000 bytes
+        5: meter_config_word(cir_mant=3200, cir_exp=6, cbs_mant=250, cbs_exp=2, unit=5),
+        # zero-rate excess bucket, uncoupled
+        6: meter_config_word(cir_mant=4000, cbs_mant=200, cbs_exp=1, ebs_mant=250, ebs_exp=4),
+        # Ages at unit 0. These three break the unit rule on purpose (1/4,096 byte a cycle against 1,600 bytes),
+        # so a filled bucket shows plainly against the credit of one half wrap.
+        7: meter_config_word(**slow),
+        8: meter_config_word(**slow),
+        9: meter_config_word(**slow),
+        # zero committed rate keeps its bucket
+        10: meter_config_word(cbs_mant=200, cbs_exp=3),
+        # coupled, EIR zero: a saturated age fills the excess bucket too
+        11: meter_config_word(ebs_mant=200, ebs_exp=3, coupling=1, **slow),
+    }
+    for meter, word in meters.items():
+        case.table_write(4, meter, word)
+    for meter in meters:
+        case.table_write(3, meter, filter_word(meter=meter, meter_en=1))
 
-    cycle = case.sync()
+    # meter 0 behind a blocking filter and an SDU limit is never updated
+    case.table_write(3, 12, filter_word(meter=0, meter_en=1, block=1))
+    case.table_write(3, 13, filter_word(meter=0, meter_en=1, max_sdu=100))
+
+    # The stamps of these state writes are uncertain. Meter 6 is not used until its committed bucket is full, and
+    # meter 10 earns no credit.
+    case.table_write(5, 6, 4000 << 24, stamp_free=True)
+    case.table_write(5, 10, 700, stamp_free=True)
+
+    start = case.sync()
+    traffic = Traffic()
 
     # back-to-back on one meter at distances 1 to 5
+    cycle = start
     for distance in (1, 2, 3, 4, 5):
         for n in range(12):
-            case.descriptor(cycle, streams[0].desc(500 if n % 3 else 1500))
-            case.descriptor(cycle, streams[1].desc(700), check=True) if False else None
+            traffic.add(cycle, streams[0].desc(500 if n % 3 else 1500), exact=True)
             cycle += distance
-        cycle += 600
+        cycle += 250
     for distance in (1, 2, 3, 5):
         for n in range(10):
-            case.descriptor(cycle, streams[1].desc(900))
+            traffic.add(cycle, streams[1].desc(900), exact=True)
             cycle += distance
-        cycle += 800
+        cycle += 250
 
-    # 10 Gbit/s at the contract (1,500 bytes every 192 cycles) and past it (every 180)
-    cycle += 400
-    for spacing in (192, 180, 150):
-        for n in range(12):
-            case.descriptor(cycle, streams[0].desc(1500))
-            case.descriptor(cycle + 1, streams[8].desc(1500))
-            case.descriptor(cycle + 2, streams[9].desc(1500))
+    # 10 Gbit/s at the contract (1,500 bytes every 192 cycles) and past it, beside frames that never reach it
+    for spacing in (192, 150, 120):
+        for n in range(8):
+            traffic.add(cycle, streams[0].desc(1500), exact=True)
+            traffic.add(cycle + 1, streams[12].desc(1500), exact=True)
+            traffic.add(cycle + 2, streams[13].desc(1500), exact=True)
             cycle += spacing
-        cycle += 400
+        cycle += 250
+    end = cycle
 
     # colour-aware, coupled and mark-all-red meters interleaved
-    for n in range(60):
-        case.descriptor(cycle, streams[2].desc(300 + 17 * n, dei=n % 3 == 0, pcp=n % 8))
-        case.descriptor(cycle + 1, streams[3].desc(400 + 9 * n))
-        case.descriptor(cycle + 2, streams[4].desc(150))
+    cycle = start + 7
+    for n in range(40):
+        traffic.add(cycle, streams[2].desc(300 + 17 * n, dei=n % 3 == 0, pcp=n % 8))
+        traffic.add(cycle + 1, streams[3].desc(400 + 9 * n))
+        traffic.add(cycle + 2, streams[4].desc(150))
         cycle += 3 + (n % 4) * 20
-    # clear the mark-all-red state
+
+    # the unit 5 meter at and past its contract of 1,000 bytes every 20 units
+    cycle = start + 11
+    for spacing in (700, 640, 400, 160):
+        for n in range(5):
+            traffic.add(cycle, streams[5].desc(1000))
+            cycle += spacing
+
+    # zero-rate excess bucket: yellow from the written 4,000 bytes, never refilled
+    cycle = start + 1500
+    traffic.add(cycle, streams[6].desc(1200))
+    for n in range(8):
+        traffic.add(cycle + 1 + n, streams[6].desc(1500))
+    for n in range(4):
+        traffic.add(cycle + 3000 + n, streams[6].desc(1500))
+
+    # first frames at the saturated age of reset: zero committed rate keeps the written 700 bytes, and a coupled
+    # meter with EIR zero fills both buckets
+    traffic.add(start + 40, streams[10].desc(500))
+    for n in range(3):
+        traffic.add(start + 50 + n, streams[11].desc(1500))
+    traffic.emit(case)
+    assert max(end, case.desc_cycle) < HALF_WRAP - 200
+
+    # ages: meters 7 and 8 are used just before the first half wrap, meter 9 for the first time just after it
+    first = HALF_WRAP - 100 + case.meter_base
+    case.descriptor(first, streams[7].desc(1500))
+    case.descriptor(first + 1, streams[8].desc(1500))
+    case.descriptor(HALF_WRAP + 200 + case.meter_base, streams[9].desc(1500))
+    case.descriptor(HALF_WRAP + 201 + case.meter_base, streams[9].desc(1500))
+
+    # clear the mark-all-red state, then wait until the bucket is full whatever the stamp
     case.after_traffic()
     case.table_write(5, 4, 0, stamp_free=True)
     case.table_read(5, 4, mask=(1 << 49) - 1)
-    cycle = case.sync() + 6000
+    cycle = case.sync() + 1200
     for n in range(6):
         case.descriptor(cycle, streams[4].desc(200))
         cycle += 50
 
-    # slow meter at and past its contract: 1,000 bytes every 4 units of 256 cycles (about 1.6 us)
-    for spacing in (3000, 2500, 1500, 400):
-        for n in range(6):
-            case.descriptor(cycle, streams[5].desc(1000))
-            cycle += spacing
-
-    # idle gaps past the wrap for the age meter: one half wrap, two to three half wraps, more than three
-    half = 1 << 14
-    case.descriptor(cycle, streams[7].desc(1500))
-    case.descriptor(cycle + 1, streams[7].desc(1500))
-    case.descriptor(cycle + 2, streams[7].desc(1500))
-    last = cycle + 2
-    for target in (half + 3000, 2 * half + 40, 3 * half + 5000):
-        at = last - (last - case.meter_base) % half + target
-        if target == 2 * half + 40:
-            at = last + 2 * half + 40
-            assert ((at - case.meter_base) >> 14) - ((last - case.meter_base) >> 14) == 2
-        for n in range(4):
-            case.descriptor(at + n, streams[7].desc(1500))
-        last = at + 3
-    cycle = last + 10
-
-    # zero-rate excess bucket after a long idle keeps its written value
-    assert case.model.age_of(6, cycle - case.meter_base) == 3
-    case.descriptor(cycle, streams[6].desc(1200))
-    for n in range(8):
-        case.descriptor(cycle + 1 + n, streams[6].desc(1500))
-    cycle += 4 * half
-    for n in range(30):
-        case.descriptor(cycle + n, streams[6].desc(1500))
-    cycle += 40
-
-    # blocked and oversized frames leave the 10 Gbit/s meter alone
-    for n in range(6):
-        case.descriptor(cycle, streams[8].desc(1500))
-        case.descriptor(cycle + 1, streams[9].desc(1500))
-        case.descriptor(cycle + 2, streams[0].desc(1400))
-        cycle += 3
-
+    # read back what is done with while the age meters wait
     case.after_traffic()
-    for meter in range(8):
-        case.table_read(5, meter, mask=(1 << 64) - 1)
-    for handle in range(10):
+    for meter in (0, 1, 2, 3, 4, 5, 9, 11):
+        case.table_read(5, meter)
+    for handle in (0, 1, 2, 3, 4, 5, 9, 11, 12, 13):
         case.read_counters(handle)
-    case.finish()
+
+    # One half wrap later (age 1) the credit is small, and two (age 2) fill the buckets. The zero-rate buckets of
+    # meters 6 and 10 keep their values.
+    second = 2 * HALF_WRAP + case.meter_base
+    assert case.apb_high < second - 300
+    case.descriptor(second - 200, streams[7].desc(1500))
+    case.descriptor(second + 100, streams[8].desc(1500))
+    case.descriptor(second + 110, streams[10].desc(500))
+    case.descriptor(second + 111, streams[10].desc(150))
+    case.descriptor(second + 120, streams[6].desc(900))
+    case.descriptor(second + 121, streams[6].desc(900))
+    case.after_traffic()
+    for meter in (6, 7, 8, 10):
+        case.table_read(5, meter)
+    for handle in (6, 7, 8, 10):
+        case.read_counters(handle)
+    return case.finish()
 
 
 # Gates
 
-def gen_gate():
-    case = Case("gate")
-    streams = [Stream(2, 0x02F000000000 + n, 10 + n, n) for n in range(64)]
-    used = set()
-    for stream in streams:
-        place(case, stream, used)
-    for g in range(64):
-        case.table_write(3, g, filter_word(gate=g, gate_en=1))
+def gen_gate(num_gates):
+    case = Case("gate", num_gates)
+    streams = [Stream(2, 0x02F000000000 + g, 10 + g, g) for g in range(MAX_GATES)]
     other = Stream(3, 0x02F100000000, 5, 100)
+    used = set()
+
+    # gate 0: three entries that overrun a 5 us cycle, so the last is cut
+    case.table_write(7, 0, list_word(2000, 1, 1, 5, 0))
+    case.table_write(7, 1, list_word(1500, 0, 0, 0, 0))
+    case.table_write(7, 2, list_word(2500, 1, 1, 2, 1500))
+    # gate 1: octet limits per 2.5 us entry
+    case.table_write(7, 3, list_word(2500, 1, 0, 0, 3000))
+    case.table_write(7, 4, list_word(2500, 1, 1, 6, 4500))
+    # gate 2 and, later, gates 3 and up start closed on a one-entry list
+    case.table_write(7, 5, list_word(6000, 0, 1, 1, 0))
+    # the lists that the gates switch to, open with an IPV and then closed
+    for variant in range(8):
+        case.table_write(7, 16 + 2 * variant, list_word(1000 + 500 * variant, 1, 1, variant, 0))
+        case.table_write(7, 17 + 2 * variant, list_word(3000, 0, 0, 0, 0))
+    # gate 0's later schedule, and gate 2's
+    case.table_write(7, 40, list_word(1250, 0, 1, 7, 0))
+    case.table_write(7, 41, list_word(3000, 1, 1, 3, 1500))
+    case.table_write(7, 42, list_word(2000, 1, 1, 4, 0))
+    case.table_write(7, 43, list_word(4000, 0, 0, 0, 0))
+
+    for g in range(3):
+        place(case, streams[g], used)
     place(case, other, used)
+    for g in range(3):
+        case.table_write(3, g, filter_word(gate=g, gate_en=1))
     case.table_write(3, 100, filter_word(gate=0, gate_en=1, max_sdu=1500))
 
-    # gate 0: three entries that overrun a 10 us cycle, so the last is cut
-    case.table_write(7, 0, list_word(4000, 1, 1, 5, 0))
-    case.table_write(7, 1, list_word(3000, 0, 0, 0, 0))
-    case.table_write(7, 2, list_word(5000, 1, 1, 2, 3000))
-    # gate 1: octet limit of 3,000 bytes per 5 us entry
-    case.table_write(7, 3, list_word(5000, 1, 0, 0, 3000))
-    case.table_write(7, 4, list_word(5000, 1, 1, 6, 4500))
-    # gates 2 to 63 start closed on a one-entry list
-    case.table_write(7, 5, list_word(20_000, 0, 1, 1, 0))
-    # their pending lists: open, IPV from the gate number
-    for g in range(8):
-        case.table_write(7, 16 + g, list_word(1000 + 500 * g, 1, 1, g, 0))
-        case.table_write(7, 24 + g, list_word(3000, 0, 0, 0, 0))
-    # gate 0's later schedule with its own base and cycle
-    case.table_write(7, 40, list_word(2500, 0, 1, 7, 0))
-    case.table_write(7, 41, list_word(6000, 1, 1, 3, 1500))
-
-    base = case.time(case.apb_high + 64 * COMMAND_CYCLES * 3)
-    case.table_write(8, 0, schedule_word(base, 10_000, 0, 3))
-    case.table_write(8, 1, schedule_word(base + 1234, 10_000, 3, 2))
-    for g in range(2, 64):
-        case.table_write(8, g, schedule_word(base, 20_000, 5, 1))
-    for g in (0, 1, 2, 63):
-        case.table_read(9, g, mask=0, expected=0)
-
+    base = case.time(case.apb_high + 3 * (COMMAND_IDLE + 4 * ACCESS_HIGH) + 400)
+    case.table_write(8, 0, schedule_word(base, 5_000, 0, 3))
+    case.table_write(8, 1, schedule_word(base + 1234, 5_000, 3, 2))
+    case.table_write(8, 2, schedule_word(base, 6_000, 5, 1))
     start = case.sync()
-    first = max(start, int((base - case.time0) * 4 / 25) + 1)
-    cycle = first - 20
+    first = max(start, -(-(base - case.time0) * 4 // 25) + 1)
 
-    # walk gates 0 and 1 through five cycles, on and around every change
-    for n in range(700):
+    # gate 2 gets a past base: it changes at the first cycle start of its new schedule 2,048 ns after arming
+    case.apb_wait(first + 100)
+    past = case.time(case.apb_low) - 3_000_000 - 123
+    case.table_write(8, 2, schedule_word(past, 6_000, 42, 2))
+    # gate 0 gets a 4.25 us cycle with a future base inside one of its cycles
+    change = case.time(first + 4500)
+    change += 5_000 - (change - base) % 5_000 + 3_250
+    case.table_write(8, 0, schedule_word(change, 4_250, 40, 2))
+
+    # Every gate gets a stream and a filter, starts running, and is armed to switch at one change time. Gates 0 to
+    # 2 are armed last, once their own changes are done.
+    for g in range(3, MAX_GATES):
+        with case.gate_block(g):
+            place(case, streams[g], used)
+    case.end_region()
+    for g in range(3, MAX_GATES):
+        with case.gate_block(g):
+            case.table_write(3, g, filter_word(gate=g, gate_en=1))
+    case.end_region()
+    opening = case.time(case.apb_high + (MAX_GATES - 3) * (ACCESS_HIGH + COMMAND_IDLE) + 5 * ACCESS_HIGH + 400)
+    for g in range(3, MAX_GATES):
+        with case.gate_block(g):
+            case.table_write(8, g, schedule_word(opening, 6_000, 5, 1))
+    case.end_region()
+    case.apb_wait(-(-(opening - case.time0) * 4 // 25) + 16)
+    change_cycle = -(-(change - case.time0) * 4 // 25)
+    arming = (MAX_GATES - 3) * (2 * ACCESS_HIGH + COMMAND_IDLE) + 6 * ACCESS_HIGH
+    tail = 3 * (2 * ACCESS_HIGH + COMMAND_IDLE) + 2 * (COMMAND_IDLE + 5 * ACCESS_HIGH)
+    switch = case.time(max(case.apb_high + arming, change_cycle + 48) + tail + 400)
+    for g in range(3, MAX_GATES):
+        with case.gate_block(g):
+            case.table_write(8, g, schedule_word(switch, 8_000, 16 + 2 * (g % 8), 2))
+    case.end_region()
+    case.apb_wait(change_cycle + 40)
+    for g in range(3):
+        case.table_write(8, g, schedule_word(switch, 8_000, 16 + 2 * (g % 8), 2))
+    case.table_read(8, 19)
+    case.table_read(8, -1 & pm.MASK32, mask=1 << 127, plus_gates=True)
+
+    # walk gates 0, 1 and 2 through their schedules and changes, on and around every change
+    cycle = max(first - 20, start)
+    for n in range(420):
         case.descriptor(cycle, streams[0].desc(64 + n % 200))
         if n % 2 == 0:
             case.descriptor(cycle + 1, other.desc(1400 + n % 200))
+        if n % 3 == 0:
+            case.descriptor(cycle + 2, streams[2].desc(300))
         cycle += 13 if n % 5 else 4
-    # back-to-back on gate 1 against its octet limit, one filter
+    # back-to-back on gate 1 against its octet limit
     for burst in range(6):
         for n in range(8):
             case.descriptor(cycle + n, streams[1].desc(700 + 100 * (n % 3)))
-        cycle += 400 + 37 * burst
-    case.after_traffic()
+        cycle += 150 + 37 * burst
+    assert case.time(cycle) < change + 30_000
 
-    # 64 gates switch at one change time
-    switch = case.time(case.apb_high + 66 * COMMAND_CYCLES * 2 + 3000)
-    switch += 20_000 - ((switch - base) % 20_000) + 7_000
-    for g in range(1, 64):
-        case.table_write(8, g, schedule_word(switch, 17_000 + 1000 * (g % 8), 16 + g % 8, 2))
-    for g in (1, 2, 63):
-        case.table_read(8, g, mask=(1 << 115) - 1)
+    # every gate at the switch: just before, just after, and some time later
     start = case.sync()
-    at = int((switch - case.time0) * 4 / 25)
+    at = -(-(switch - case.time0) * 4 // 25) - 1
     while case.time(at) >= switch:
         at -= 1
-    assert at > start + 80
-    for g in range(1, 64):
-        case.descriptor(at - 64 + g, streams[g].desc(100))
-    for g in range(1, 64):
-        case.descriptor(at + g, streams[g].desc(100))
-    for g in range(1, 64):
-        case.descriptor(at + 300 + g * 17, streams[g].desc(100))
-    cycle = at + 300 + 64 * 17 + 10
+    assert at > start + 100, "%s: switch too early" % case.name
+    for offset, spacing in ((-100, 1), (1, 1), (200, 13)):
+        for g in range(MAX_GATES):
+            with case.gate_block(g):
+                case.descriptor(at + offset + g * spacing, streams[g].desc(100))
+        case.end_region()
     case.after_traffic()
-
-    # schedule change in mid-cycle: gate 0 gets a 8.5 us cycle with a future base inside its current cycle
-    change = case.time(case.apb_high + 4 * COMMAND_CYCLES + 2000)
-    change += 10_000 - ((change - base) % 10_000) + 6_500
-    case.table_write(8, 0, schedule_word(change, 8_500, 40, 2))
-    # gate 2 gets a past base: the change is the first cycle start of its new schedule after arming
-    arm_low = case.apb_low
-    past = case.time(arm_low) - 3_000_000 - 123
-    case.table_write(8, 2, schedule_word(past, 50_000, 24, 2))
-    start = case.sync()
-    cycle = max(start, int((change - case.time0) * 4 / 25) - 2000)
-    for n in range(900):
-        case.descriptor(cycle, streams[0].desc(300))
-        case.descriptor(cycle + 1, streams[2].desc(300))
-        cycle += 11 if n % 3 else 3
-    case.after_traffic()
-    for g in (0, 1, 2, 3, 63):
+    for g in (0, 1, 2, 19):
         case.table_read(9, g)
     for handle in (0, 1, 2, 100):
         case.read_counters(handle)
-    case.read(ADDR_STATUS, 1, 0x3)
-    case.finish()
+    case.read(ADDR_STATUS, 1, 0x7)
+    return case.finish()
 
 
 # Time steps
 
-def gen_timestep():
-    case = Case("timestep", time0=(1 << 32) - 3_000_000)
+def gen_timestep(num_gates):
+    case = Case("timestep", num_gates, time0=(1 << 32) - 36_000)
     streams = [Stream(4, 0x02F200000000 + n, 20 + n, n) for n in range(6)]
     used = set()
     for stream in streams:
         place(case, stream, used)
-    case.read(ADDR_STEP_COUNT, 0, 0xFFFF)
-    case.table_write(7, 0, list_word(7000, 1, 1, 4, 2000))
-    case.table_write(7, 1, list_word(5000, 0, 0, 0, 0))
-    case.table_write(7, 2, list_word(2000, 1, 1, 1, 0))
-    case.table_write(7, 3, list_word(9000, 0, 1, 2, 0))
+    case.table_write(7, 0, list_word(2000, 1, 1, 4, 2000))
+    case.table_write(7, 1, list_word(1500, 0, 0, 0, 0))
+    case.table_write(7, 2, list_word(1000, 1, 1, 1, 0))
+    case.table_write(7, 3, list_word(2500, 0, 1, 2, 0))
     for g in range(4):
         case.table_write(3, g, filter_word(gate=g, gate_en=1))
     case.table_write(3, 4, filter_word(meter=4, meter_en=1))
     case.table_write(3, 5, filter_word(gate=0, gate_en=1, meter=5, meter_en=1))
-    case.table_write(4, 4, meter_config_word(cir_mant=2000, cbs_mant=200, cbs_exp=3))
-    case.table_write(4, 5, meter_config_word(cir_mant=3000, cbs_mant=150, cbs_exp=3, eir_mant=800, ebs_mant=150,
-                                             ebs_exp=3))
-    base = case.time(case.apb_high + 6 * COMMAND_CYCLES) - 12_345_678_901
-    cycles = (12_000, 31_000, 9_000, 100_000)
-    for g in range(4):
-        case.table_write(8, g, schedule_word(base + 1000 * g, cycles[g], [0, 0, 2, 1][g], [2, 4, 2, 3][g]))
+    case.table_write(4, 4, meter_config_word(cir_mant=2000, cir_exp=2, cbs_mant=200, cbs_exp=3))
+    case.table_write(4, 5, meter_config_word(cir_mant=3000, cir_exp=2, cbs_mant=150, cbs_exp=3, eir_mant=800,
+                                             eir_exp=3, ebs_mant=150, ebs_exp=3))
+
+    # bases far in the past, each moved until its arming window holds no cycle start
+    lists = ((4_000, 0, 2), (4_000, 0, 4), (2_000, 2, 2), (4_000, 1, 3))
+    case.apb_wait(case.apb_high)
+    past = case.time(case.apb_high) - 3_456_789_012
+    for g, (cycle_time, start, length) in enumerate(lists):
+        for shift in range(0, cycle_time, 125):
+            word = schedule_word(past + shift, cycle_time, start, length)
+            low, high = (case.time(cycle) for cycle in case.write_window(8, g, word))
+            if pm.change_time(low, past + shift, cycle_time) == pm.change_time(high, past + shift, cycle_time):
+                break
+        case.table_write(8, g, word)
     cycle = case.sync()
 
-    def traffic(cycle, count, gated=True):
+    def traffic(cycle, count, spacing=23):
         for n in range(count):
-            case.descriptor(cycle, streams[n % 4 if gated else 4].desc(200 + 50 * (n % 7)))
+            case.descriptor(cycle, streams[n % 4].desc(200 + 50 * (n % 7)))
             case.descriptor(cycle + 1, streams[4].desc(600))
-            if gated:
-                case.descriptor(cycle + 2, streams[5].desc(700))
-            cycle += 31
+            case.descriptor(cycle + 2, streams[5].desc(700))
+            cycle += spacing
         return cycle
 
-    # settle into the schedules
-    cycle = traffic(cycle + 20_000, 300)
-    steps = [10_000, -7_000, 9_000_000_000, -3_000_000_000, (1 << 32) + 5_000, 3_123_456_789]
-    for delta in steps:
-        # metered traffic runs straight across the step
-        case.step(cycle + 40, delta)
-        cycle = traffic(cycle, 10, gated=False)
-        case.poll(ADDR_STATUS, 0, 0x4)
-        case.apb_wait(cycle + 64 * 80)
-        case.poll(ADDR_STATUS, 0, 0x4)
-        cycle = case.sync()
-        cycle = traffic(cycle + 100_000 * 4 // 25 + 200, 200)
-        case.after_traffic()
+    def stable(cycle):
+        entries = [case.model.gate_entry(gate, case.time(cycle - 1))[1] for gate in case.model.gates[:4]]
+        return entries == [case.model.gate_entry(gate, case.time(cycle - 30))[1] for gate in case.model.gates[:4]]
+
+    # settle into the schedules, across the wrap of the low 32 bits
+    assert case.time(cycle + 2_000) < 1 << 32 < case.time(cycle + 2_000 + 60 * 23)
+    cycle = traffic(cycle + 2_000, 60)
+    steps = ([-7_000, 10_000, -3_000_000_000], [9_000_000_000, (1 << 32) + 5_000, 3_123_456_789])
+    for deltas in steps:
+        first = cycle + 60
+        while not stable(first):
+            first += 1
+
+        # metered traffic runs straight across the steps, and gates hold their entry just after each
+        for n in range(6):
+            case.descriptor(first - 40 + 7 * n, streams[4].desc(600))
+        last = first + 150 * (len(deltas) - 1)
+        for number, delta in enumerate(deltas):
+            at = first + 150 * number
+            case.step(at, delta)
+            if at == last:
+                case.stretch(last + 100)
+            for g in range(4):
+                case.descriptor(at + 3 + 4 * g, streams[g].desc(400))
+            case.descriptor(at + 18, streams[5].desc(500))
+            for n in range(3):
+                case.descriptor(at + 25 + 35 * n, streams[4].desc(600))
+
+        # the resynchronization shows in STATUS until every gate is back
+        case.apb_wait(first + 10)
+        case.read(ADDR_STATUS, 0x4, 0x4)
+        case.poll(ADDR_STATUS, 0, 0x4, 400, last + RESYNC_MARGIN - case.apb_high)
         case.read(ADDR_STEP_COUNT, case.model.step_count, 0xFFFF)
+        ready = case.sync()
+
+        # Each gate restarts at its next cycle start, at least 2,048 ns after its turn
+        longest = max(cycle_time for cycle_time, _, _ in lists) * 4 // 25
+        case.release(ready + pm.SCHEDULE_LEAD_NS * 4 // 25 + longest + 40)
+        cycle = traffic(case.desc_cycle, 24)
+        case.after_traffic()
     for g in range(4):
         case.table_read(9, g)
     for handle in range(6):
         case.read_counters(handle)
-    case.finish()
+    case.read(ADDR_STATUS, 1, 0x7)
+    return case.finish()
 
 
 # Counters
 
-def gen_counters():
+def gen_counters(num_gates):
     rng = random.Random(6)
-    case = Case("counters")
+    case = Case("counters", num_gates)
     streams = [Stream(6, 0x02F300000000 + n, 30 + n, 400 + n) for n in range(6)]
     used = set()
     for stream in streams:
         place(case, stream, used)
-    case.table_write(7, 0, list_word(3000, 1, 0, 0, 2000))
-    case.table_write(7, 1, list_word(3000, 0, 0, 0, 0))
+    case.table_write(7, 0, list_word(1500, 1, 0, 0, 2000))
+    case.table_write(7, 1, list_word(1500, 0, 0, 0, 0))
     case.table_write(3, 400, filter_word())
     case.table_write(3, 401, filter_word(max_sdu=500))
     case.table_write(3, 402, filter_word(gate=5, gate_en=1, max_sdu=1200))
@@ -748,12 +1061,14 @@ def gen_counters():
     case.table_write(4, 300, meter_config_word(cir_mant=1600, cbs_mant=100, cbs_exp=3, eir_mant=800, ebs_mant=100,
                                                ebs_exp=3, drop_yellow=1))
     case.table_write(4, 301, meter_config_word(cir_mant=1600, cbs_mant=100, cbs_exp=3, mark_red_en=1))
-    base = case.time(case.apb_high + 6 * COMMAND_CYCLES)
-    case.table_write(8, 5, schedule_word(base, 6000, 0, 2))
+    base = case.time(case.apb_high + COMMAND_IDLE + 4 * ACCESS_HIGH + 400)
+    case.table_write(8, 5, schedule_word(base, 3000, 0, 2))
+
+    # counters that wrap during the traffic
     case.table_write(6, 405, 0xFFFFFFF0 | (0xFFFFFFF8 << 32) | (7 << 64) | (0xFFFFFFFE << 96))
     case.table_read(6, 405)
     cycle = case.sync()
-    for n in range(1500):
+    for n in range(800):
         stream = streams[rng.randint(0, 5)]
         case.descriptor(cycle, stream.desc(rng.choice([64, 400, 600, 1000, 1300, 1500])))
         cycle += rng.choice([1, 1, 2, 3, 9])
@@ -777,13 +1092,13 @@ def gen_counters():
     case.after_traffic()
     for handle in (400, 401, 402):
         case.read_counters(handle)
-    case.finish()
+    return case.finish()
 
 
 # Core reset
 
-def gen_reset_core():
-    case = Case("reset_core")
+def gen_reset_core(num_gates):
+    case = Case("reset_core", num_gates)
     stream = Stream(7, 0x02F400000000, 44, 12)
     used = set()
     place(case, stream, used)
@@ -814,13 +1129,13 @@ def gen_reset_core():
     case.table_read(3, 12)
     case.read_counters(511)
     case.read_counters(12)
-    case.finish()
+    return case.finish()
 
 
 # APB reset
 
-def gen_reset_apb():
-    case = Case("reset_apb")
+def gen_reset_apb(num_gates):
+    case = Case("reset_apb", num_gates)
     stream = Stream(8, 0x02F500000000, 45, 13)
     place(case, stream, set())
     case.table_write(6, 13, 5 | (6 << 32) | (7 << 64) | (8 << 96))
@@ -844,25 +1159,26 @@ def gen_reset_apb():
     case.forced(1, False)
     case.after_traffic(margin=200)
     case.read_counters(13)
-    case.finish()
+    return case.finish()
 
 
 # Configuration races
 
-def gen_config_race():
-    rng = random.Random(9)
-    case = Case("config_race")
+def gen_config_race(num_gates):
+    case = Case("config_race", num_gates)
     streams = [Stream(9, 0x02F600000000 + n, 50 + n, 20 + n) for n in range(6)]
     used = set()
     for stream in streams[:5]:
         place(case, stream, used)
-    for n in range(5):
-        case.table_write(3, 20 + n, filter_word())
+    for n in (20, 23, 24):
+        case.table_write(3, n, filter_word())
+
+    # meter 21 earns no committed credit and meter 22 no excess credit, so both keep what is written
     case.table_write(3, 21, filter_word(meter=21, meter_en=1))
-    case.table_write(4, 21, meter_config_word(cbs_mant=1, ebs_mant=1))
+    case.table_write(4, 21, meter_config_word(cbs_mant=250, cbs_exp=12))
     case.table_write(5, 21, 1_000_000, stamp_free=True)
     case.table_write(3, 22, filter_word(meter=22, meter_en=1))
-    case.table_write(4, 22, meter_config_word(cbs_mant=1, ebs_mant=1, colour_aware=1))
+    case.table_write(4, 22, meter_config_word(cbs_mant=1, ebs_mant=250, ebs_exp=12, colour_aware=1))
     case.table_write(5, 22, 1_000_000 << 24, stamp_free=True)
     case.write(ADDR_INDEX, 23)
     case.index_shadow = 23
@@ -870,18 +1186,13 @@ def gen_config_race():
 
     # a host polling counters while the parser leaves one gap in four
     case.apb_wait(cycle + 20)
-    polls = 40
-    total = 0
-    for n in range(polls):
-        case.apb_high += 2 * COMMAND_CYCLES - ACCESS_CYCLES
-        case.write(ADDR_CMD, 6)
+    for n in range(16):
+        case.command(6, False)
         case.read_range(ADDR_DATA, 0, 4000)
-    span = case.apb_high - cycle + 400
+    span = case.apb_high - cycle + 200
     for n in range(span):
         if n % 4 != 3:
             case.descriptor(cycle + n, streams[3].desc(64 + n % 900))
-            total += 1
-    cycle += span
     case.after_traffic()
     case.shadow = [None] * 4
     case.read_counters(23)
@@ -892,16 +1203,14 @@ def gen_config_race():
         case.race(saturated)
         new_model = copy.deepcopy(case.model)
         old_model = case.model
-        new_model.table(table, index, 1, data, start + 80 - case.meter_base, case.time(start + 80))
+        new_model.table(table, index, 1, data, case.meter_time(start + 80), case.time(start + 80))
         case.apb_wait(start + 80)
-        for word in range(4):
-            value = (data >> (32 * word)) & pm.MASK32
-            if case.shadow[word] != value:
-                case.write(ADDR_DATA + 4 * word, value)
-                case.shadow[word] = value
+        case.command_cycles = COMMAND_BUSY
+        case.set_data(data, TABLE_WORDS[table])
         case.set_index(index)
-        case.write(ADDR_CMD, table | (1 << 8))
-        count = 900
+        case.command(table, True)
+        case.command_cycles = COMMAND_IDLE
+        count = 300
         for n in range(count):
             if saturated or n % 3:
                 case.descriptor(start + n, stream.desc(length, dei=dei), float_=saturated, new_model=new_model,
@@ -916,8 +1225,8 @@ def gen_config_race():
     race_window(3, 24, filter_word(max_sdu=100), streams[4], False, length=200)
     race_window(0, pm.hash0(streams[5].key()), streams[5].entry(), streams[5], False)
     race_window(5, 21, 0, streams[1], False, length=100)
-    race_window(4, 22, meter_config_word(cbs_mant=1, ebs_mant=1, colour_aware=1, drop_yellow=1), streams[2],
-                True, length=100, dei=1)
+    race_window(4, 22, meter_config_word(cbs_mant=1, ebs_mant=250, ebs_exp=12, colour_aware=1, drop_yellow=1),
+                streams[2], True, length=100, dei=1)
 
     # a counter write that meets verdicts of its filter
     case.wait(case.desc_cycle + 16)
@@ -925,14 +1234,14 @@ def gen_config_race():
     case.race(False)
     case.apb_wait(start + 60)
     case.table_write(6, 23, 1000, model=False)
-    for n in range(300):
+    for n in range(120):
         if n % 3:
             case.descriptor(start + n, streams[3].desc(64))
-    case.desc_cycle = start + 302
+    case.desc_cycle = start + 122
     case.after_traffic()
-    case.table_read(6, 23, mask=0)
-    case.read_range(ADDR_DATA, 1000, 1300)
-    case.finish()
+    case.table_read(6, 23, mask=0, expected=0)
+    case.read_range(ADDR_DATA, 1000, 1080)
+    return case.finish()
 
 
 GENERATORS = [gen_workload, gen_lookup, gen_meter, gen_gate, gen_timestep, gen_counters, gen_reset_core,
@@ -945,8 +1254,16 @@ def main():
         OUT_DIR = sys.argv[2]
     os.makedirs(OUT_DIR, exist_ok=True)
     for generator in GENERATORS:
-        print("gen_cases: %s" % generator.__name__[4:], flush=True)
-        generator()
+        name = generator.__name__[4:]
+        cases = [generator(gates) for gates in CHECKED_GATES]
+        for case in cases[:-1]:
+            assert case.signature() == cases[-1].signature(), \
+                "%s: the program for %d gates differs outside the gate blocks" % (name, case.num_gates)
+        cases[-1].write_files()
+        print("gen_cases: %s, %s cycles for %s gates" % (name, ", ".join(str(case.cycles) for case in cases),
+                                                        ", ".join(str(gates) for gates in CHECKED_GATES)),
+              flush=True)
+
 
 if __name__ == "__main__":
     main()

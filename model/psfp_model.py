@@ -10,6 +10,9 @@ GREEN_COLOUR, YELLOW_COLOUR, RED_COLOUR = range(3)
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
+# The schedule unit needs this much time to take up a pending schedule whose base time has passed
+SCHEDULE_LEAD_NS = 2048
+
 
 def bits(value, low, width):
     return (value >> low) & ((1 << width) - 1)
@@ -121,6 +124,12 @@ def next_cycle_start(now, base, cycle):
     return now + ((cycle - ((now - base) % cycle)) % cycle)
 
 
+def change_time(now, base, cycle):
+    if base >= now:
+        return base
+    return next_cycle_start(now + SCHEDULE_LEAD_NS, base, cycle)
+
+
 class Schedule:
     def __init__(self, base=0, cycle=0, start=0, length=0):
         self.base = base
@@ -138,14 +147,14 @@ class Schedule:
 
 class Gate:
     def __init__(self):
-        self.operating = Schedule()
+        self.history = []
         self.pending = Schedule()
-        self.running = False
         self.armed = False
         self.change_time = 0
         self.epoch = 0
         self.instance = None
         self.budget = 0
+        self.held = None
 
 
 class Psfp:
@@ -182,42 +191,62 @@ class Psfp:
                 return bits(entry, 66, 9), False
         return MISS_HANDLE, False
 
-    # gates
+    # Gates. Each gate keeps the schedules it has run with their change times, so that it can be asked about any
+    # time. Events that change a gate must still come in time order.
     def gate_update(self, gate, now):
         if gate.armed and now >= gate.change_time:
-            gate.operating = gate.pending
-            gate.running = True
+            gate.history.append((gate.change_time, gate.pending))
             gate.armed = False
-            gate.epoch += 1
+
+    def operating(self, gate, now):
+        """The schedule that runs at `now` and its place in the history, or None."""
+        self.gate_update(gate, now)
+        for number in range(len(gate.history) - 1, -1, -1):
+            start, schedule = gate.history[number]
+            if start <= now:
+                return number, schedule
+        return None, None
 
     def gate_entry(self, gate, now):
         """Current list entry and its instance, or None for a gate that does not run."""
-        self.gate_update(gate, now)
-        if not gate.running:
+        if gate.held is not None:
+            return gate.held
+        number, schedule = self.operating(gate, now)
+        if schedule is None:
             return None, None
-        schedule = gate.operating
         cycle_number, phase = divmod(now - schedule.base, schedule.cycle)
         elapsed = 0
         for index in range(schedule.length):
             entry = self.gate_list[(schedule.start + index) % 512]
             interval = bits(entry, 0, 26)
             if index == schedule.length - 1 or phase < elapsed + interval:
-                return entry, (gate.epoch, cycle_number, index)
+                return entry, (number, gate.epoch, cycle_number, index)
             elapsed += interval
         raise AssertionError("empty gate list")
 
     def arm(self, gate, now):
+        assert all(start <= now for start, _ in gate.history), "gate armed before a change already made"
         gate.armed = True
-        gate.change_time = next_cycle_start(now, gate.pending.base, gate.pending.cycle)
+        gate.change_time = change_time(now, gate.pending.base, gate.pending.cycle)
 
-    def time_step(self, now):
+    def time_step(self, before, now):
+        """A step from time `before` to `now`. Running gates hold their entry until release()."""
         self.step_count = (self.step_count + 1) & 0xFFFF
         for gate in self.gates:
-            self.gate_update(gate, now)
-            if gate.running:
+            self.gate_update(gate, before)
+            if gate.held is None and gate.history:
+                gate.held = self.gate_entry(gate, before)
+            if gate.history:
+                # The operating schedule goes on against the new time, whatever its change time was
+                gate.history = [(-1, gate.history[-1][1])]
                 gate.epoch += 1
             if gate.armed:
-                gate.change_time = next_cycle_start(now, gate.pending.base, gate.pending.cycle)
+                gate.change_time = change_time(now, gate.pending.base, gate.pending.cycle)
+
+    def release(self):
+        """Every gate has restarted in phase with the new time."""
+        for gate in self.gates:
+            gate.held = None
 
     # meters
     def age_of(self, meter, meter_time):
@@ -329,10 +358,10 @@ class Psfp:
 
     # configuration
     def table(self, table, index, write, data, meter_time=0, now=0):
-        """Table operation; returns the 128-bit read data, or None for an index out of range."""
+        """Table operation. Returns the 128-bit read data, or None for an operation that completes with PSLVERR."""
         limits = {0: 256, 1: 256, 2: 16, 3: 512, 4: 512, 5: 512, 6: 512, 7: 512, 8: self.num_gates,
                   9: self.num_gates}
-        if table not in limits or index >= limits[table]:
+        if table not in limits or index >= limits[table] or (table == 9 and write):
             return None
         if table in (0, 1):
             if write:
@@ -375,7 +404,9 @@ class Psfp:
         if table == 8:
             if write:
                 gate.pending = Schedule.from_word(data)
+                gate.armed = False
                 if bits(data, 127, 1):
                     self.arm(gate, now)
             return gate.pending.word(1 if gate.armed else 0)
-        return gate.operating.word(1 if gate.running else 0)
+        number, schedule = self.operating(gate, now)
+        return schedule.word(1) if schedule else 0

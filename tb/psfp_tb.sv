@@ -15,6 +15,8 @@ module psfp_tb;
   localparam logic [7:0] OP_WINDOW = 8'h07;
   localparam logic [7:0] OP_RACE = 8'h08;
   localparam logic [7:0] OP_FORCED = 8'h09;
+  localparam logic [7:0] OP_GATE = 8'h0A;
+  localparam logic [7:0] OP_STRETCH = 8'h0B;
   localparam logic [7:0] OP_APB_WRITE = 8'h11;
   localparam logic [7:0] OP_APB_READ = 8'h12;
   localparam logic [7:0] OP_APB_WAIT = 8'h13;
@@ -23,8 +25,11 @@ module psfp_tb;
   localparam logic [7:0] OP_APB_POLL = 8'h16;
   localparam logic [7:0] OP_APB_RESET = 8'h17;
   localparam logic [7:0] OP_APB_IDLE = 8'h18;
+  localparam logic [7:0] OP_APB_GATES = 8'h19;
+  localparam logic [7:0] OP_APB_GATE = 8'h1A;
 
   localparam int PROGRAM_WORDS = 1 << 18;
+  localparam int PROGRAM_START = 5;
   localparam int QUEUE_DEPTH = 64;
   localparam int LATENCY = 10;
 
@@ -99,6 +104,7 @@ module psfp_tb;
   bit verbose = 1'b0;
   bit desc_done = 1'b0;
   bit apb_done = 1'b0;
+  int num_gates = 0;
 
   // Cycle and time base
   longint cycle = 0;
@@ -113,9 +119,15 @@ module psfp_tb;
   bit in_reset = 1'b1;
   bit waiting_ready = 1'b0;
 
+  // Program cycles run later by the resynchronization wait from stretch_from on
+  longint shift_before = 0;
+  longint shift_after = 0;
+  longint stretch_from = -1;
+
   // Marks between the two threads
   int desc_mark = 0;
   int apb_mark = 0;
+  longint mark_cycle [int];
 
   // Verdict expectations
   longint expect_cycle [QUEUE_DEPTH];
@@ -153,6 +165,23 @@ module psfp_tb;
     return time_zero + ((at_cycle * 25) >>> 2) + time_offset;
   endfunction
 
+  function automatic longint real_cycle(input logic [31:0] word);
+    longint program_cycle;
+    program_cycle = longint'(signed'(word));
+    if (stretch_from >= 0 && program_cycle >= stretch_from) begin
+      return program_cycle + shift_after;
+    end
+    return program_cycle + shift_before;
+  endfunction
+
+  // Skip a per-gate block when the design lacks its gate
+  function automatic int gate_block_end(input int pc, input logic [31:0] word);
+    if (int'(word[6:0]) >= num_gates) begin
+      return pc + 1 + int'(word[23:8]);
+    end
+    return pc + 1;
+  endfunction
+
   // Clock generation
   initial begin
     real period_arg;
@@ -171,10 +200,13 @@ module psfp_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, from the program unless given
   initial begin
     longint limit_cycles;
-    limit_cycles = 400000;
+
+    // Wait for the programs to load
+    #1;
+    limit_cycles = longint'(desc_program[4]);
     void'($value$plusargs("limit=%d", limit_cycles));
     #(clk_period * limit_cycles);
     $display("BENCH FAIL %s: watchdog after %0d cycles (descriptor thread %s, APB thread %s)", test_name,
@@ -244,6 +276,9 @@ module psfp_tb;
       return;
     end
 
+    if (verbose) begin
+      $display("BENCH %s: cycle %0d: verdict %s", test_name, at_cycle, verdict_text(seen));
+    end
     due = expect_cycle[queue_head];
     old_word = expect_old[queue_head];
     new_word = expect_new[queue_head];
@@ -279,7 +314,7 @@ module psfp_tb;
   endtask
 
   // Descriptor thread state
-  int desc_pc = 4;
+  int desc_pc = PROGRAM_START;
   bit offer = 1'b0;
   bit offer_float = 1'b0;
   longint offer_cycle = 0;
@@ -304,6 +339,7 @@ module psfp_tb;
   // Step the descriptor program until a command needs a later cycle
   task automatic run_desc_program();
     logic [7:0] op;
+    longint quantum;
     forever begin
       if (desc_done || offer || in_reset || waiting_ready) begin
         return;
@@ -318,9 +354,9 @@ module psfp_tb;
         if (apb_mark < wait_mark_value) begin
           return;
         end
-        if (cycle > wait_mark_deadline) begin
-          fail($sformatf("configuration mark %0d reached only at cycle %0d, deadline %0d", wait_mark_value, cycle,
-                         wait_mark_deadline));
+        if (mark_cycle[wait_mark_value] > wait_mark_deadline) begin
+          fail($sformatf("configuration mark %0d reached only at cycle %0d, deadline %0d", wait_mark_value,
+                         mark_cycle[wait_mark_value], wait_mark_deadline));
         end
         if (verbose) begin
           $display("BENCH %s: cycle %0d: mark %0d, deadline %0d", test_name, cycle, wait_mark_value,
@@ -337,7 +373,7 @@ module psfp_tb;
         end
         OP_DESC: begin
           offer_flags = desc_program[desc_pc][7:0];
-          offer_cycle = longint'(signed'(desc_program[desc_pc + 1]));
+          offer_cycle = real_cycle(desc_program[desc_pc + 1]);
           if (offer_cycle > cycle) begin
             wait_until = offer_cycle;
             return;
@@ -356,16 +392,16 @@ module psfp_tb;
         end
         OP_WAIT_MARK: begin
           wait_mark_value = int'(desc_program[desc_pc][23:0]);
-          wait_mark_deadline = longint'(signed'(desc_program[desc_pc + 1]));
+          wait_mark_deadline = real_cycle(desc_program[desc_pc + 1]);
           desc_pc += 2;
         end
         OP_STEP: begin
-          step_cycle = longint'(signed'(desc_program[desc_pc + 1]));
+          step_cycle = real_cycle(desc_program[desc_pc + 1]);
           step_delta = {desc_program[desc_pc + 3], desc_program[desc_pc + 2]};
           desc_pc += 4;
         end
         OP_CORE_RESET: begin
-          reset_at = longint'(signed'(desc_program[desc_pc + 1]));
+          reset_at = real_cycle(desc_program[desc_pc + 1]);
           reset_length = longint'(desc_program[desc_pc + 2]);
           desc_pc += 3;
           if (cycle >= reset_at) begin
@@ -374,7 +410,7 @@ module psfp_tb;
           end
         end
         OP_WAIT: begin
-          wait_until = longint'(signed'(desc_program[desc_pc + 1]));
+          wait_until = real_cycle(desc_program[desc_pc + 1]);
           desc_pc += 2;
         end
         OP_MARK: begin
@@ -409,6 +445,28 @@ module psfp_tb;
                            race_split, forced_cycle));
           end
           desc_pc += 1;
+        end
+        OP_GATE: begin
+          if (num_gates == 0) begin
+            return;
+          end
+          desc_pc = gate_block_end(desc_pc, desc_program[desc_pc]);
+        end
+        OP_STRETCH: begin
+          if (num_gates == 0) begin
+            return;
+          end
+
+          // Whole quanta of the wait keep every running gate in phase
+          quantum = longint'(desc_program[desc_pc + 1]);
+          shift_before = shift_after;
+          shift_after += (longint'(desc_program[desc_pc][23:0]) * num_gates + quantum - 1) / quantum * quantum;
+          stretch_from = longint'(signed'(desc_program[desc_pc + 2]));
+          if (verbose) begin
+            $display("BENCH %s: cycle %0d: program cycles from %0d run %0d cycles later", test_name, cycle,
+                     stretch_from, shift_after);
+          end
+          desc_pc += 3;
         end
         default: begin
           $display("BENCH FAIL %s: bad descriptor program word %0d", test_name, desc_pc);
@@ -569,7 +627,7 @@ module psfp_tb;
     logic error;
     int tries;
 
-    pc = 4;
+    pc = PROGRAM_START;
     wait (checking);
     forever begin
       @(negedge apb_clk);
@@ -581,7 +639,8 @@ module psfp_tb;
         end
         OP_APB_WRITE: begin
           word1 = apb_program[pc + 1];
-          apb_transfer(1'b1, word1[15:0], apb_program[pc + 2], word1[19:16], read_data, error);
+          apb_transfer(1'b1, word1[15:0], apb_program[pc + 2] + (word1[22] ? num_gates : 0), word1[19:16], read_data,
+                       error);
           if (error !== word1[20]) begin
             fail($sformatf("APB write 0x%04h: PSLVERR %b, expected %b", word1[15:0], error, word1[20]));
           end
@@ -589,7 +648,7 @@ module psfp_tb;
         end
         OP_APB_READ: begin
           word1 = apb_program[pc + 1];
-          expected = apb_program[pc + 2];
+          expected = apb_program[pc + 2] + (word1[22] ? num_gates : 0);
           mask = apb_program[pc + 3];
           apb_transfer(1'b0, word1[15:0], 32'h0, 4'h0, read_data, error);
           if (error !== word1[20]) begin
@@ -606,13 +665,14 @@ module psfp_tb;
           pc += 4;
         end
         OP_APB_WAIT: begin
-          while (cycle < longint'(signed'(apb_program[pc + 1]))) begin
+          while (cycle < real_cycle(apb_program[pc + 1])) begin
             @(negedge apb_clk);
           end
           pc += 2;
         end
         OP_APB_MARK: begin
           apb_mark = int'(apb_program[pc][23:0]);
+          mark_cycle[apb_mark] = cycle;
           pc += 1;
         end
         OP_APB_WAIT_MARK: begin
@@ -668,6 +728,19 @@ module psfp_tb;
         OP_APB_IDLE: begin
           repeat (int'(apb_program[pc][23:0])) @(negedge apb_clk);
           pc += 1;
+        end
+        OP_APB_GATES: begin
+          apb_transfer(1'b0, 16'h0014, 32'h0, 4'h0, read_data, error);
+          if (error !== 1'b0 || read_data < 20 || read_data > 96) begin
+            $display("BENCH FAIL %s: NUM_GATES reads %0d, error %b", test_name, read_data, error);
+            $finish;
+          end
+          num_gates = int'(read_data);
+          $display("BENCH %s: %0d gates", test_name, num_gates);
+          pc += 1;
+        end
+        OP_APB_GATE: begin
+          pc = gate_block_end(pc, apb_program[pc]);
         end
         default: begin
           $display("BENCH FAIL %s: bad APB program word %0d", test_name, pc);

@@ -149,6 +149,64 @@ class GateTest(unittest.TestCase):
         self.assertEqual(pm.next_cycle_start(1050, 150, 300), 1050)
 
 
+class ScheduleTest(unittest.TestCase):
+    def setUp(self):
+        self.model = fresh_model()
+        self.model.filters[511] = filter_word(gate=0, gate_en=1)
+        self.model.table(7, 0, 1, list_word(2000, 0, 1, 3))
+        self.frame = Descriptor(100, pcp=6, port=1)
+
+    def test_lead_after_arming(self):
+        # A past base leaves 2,048 ns for the schedule unit: 12,048 ns is passed, so the change is at 12,150 ns
+        self.assertEqual(pm.change_time(10_000, 150, 1000), 12_150)
+        self.assertEqual(pm.change_time(10_000, 12_000, 1000), 12_000)
+        self.model.table(8, 0, 1, schedule_word(150, 1000, 0, 1), 0, 10_000)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 12_149).reason, pm.PASS)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 12_150).reason, pm.GATE_CLOSED)
+
+    def test_write_without_arm_disarms(self):
+        self.model.table(8, 0, 1, schedule_word(20_000, 1000, 0, 1), 0, 10_000)
+        self.assertEqual(self.model.table(8, 0, 0, 0, 0, 10_000) >> 127, 1)
+        stored = schedule_word(20_000, 1000, 0, 1, arm=0)
+        self.assertEqual(self.model.table(8, 0, 1, stored, 0, 11_000), stored)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 30_000), pm.Verdict(pm.PASS, 6, 0, 511))
+        self.assertEqual(self.model.table(9, 0, 0, 0, 0, 30_000), 0)
+
+    def test_history(self):
+        self.model.table(8, 0, 1, schedule_word(20_000, 1000, 0, 1), 0, 10_000)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 25_000).reason, pm.GATE_CLOSED)
+        # asked about an earlier time afterwards, the gate has not started yet
+        self.assertEqual(self.model.descriptor(self.frame, 0, 15_000).reason, pm.PASS)
+        with self.assertRaises(AssertionError):
+            self.model.table(8, 0, 1, schedule_word(40_000, 1000, 0, 1), 0, 15_000)
+
+    def test_hold_across_step(self):
+        self.model.table(7, 1, 1, list_word(2000, 1, 1, 5))
+        self.model.table(8, 0, 1, schedule_word(0, 4000, 0, 2), 0, 0)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 41_000).reason, pm.GATE_CLOSED)
+        self.model.time_step(41_000, 43_000)
+        self.assertEqual(self.model.step_count, 1)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 43_010).reason, pm.GATE_CLOSED)
+        self.model.release()
+        self.assertEqual(self.model.descriptor(self.frame, 0, 43_010), pm.Verdict(pm.PASS, 5, 0, 511))
+
+
+class TableTest(unittest.TestCase):
+    def test_errors(self):
+        model = pm.Psfp(num_gates=24)
+        for table, index in ((0, 256), (1, 256), (2, 16), (8, 24), (9, 24), (10, 0), (15, 0)):
+            self.assertIsNone(model.table(table, index, 0, 0), (table, index))
+        self.assertIsNone(model.table(9, 0, 1, 0))
+        self.assertEqual(model.table(8, 23, 0, 0), 0)
+        self.assertEqual(model.table(9, 23, 0, 0), 0)
+        self.assertEqual(model.table(2, 15, 1, (1 << 80) - 1), (1 << 76) - 1)
+
+    def test_meter_configuration_reads(self):
+        model = fresh_model()
+        word = meter_config_word(cir_mant=5, unit=3, reserved=3)
+        self.assertEqual(model.table(4, 7, 1, word), word & ((1 << 62) - 1))
+
+
 class VerdictTest(unittest.TestCase):
     def test_priority_and_counters(self):
         model = fresh_model()
