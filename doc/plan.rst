@@ -141,6 +141,10 @@ A descriptor reaches its meter when the filter enables the meter and no earlier 
 
 Fractions of a byte of credit are dropped at every update, so a meter can lose less than one byte per update.
 
+A configuration write that changes a meter's unit saturates its age, so the next frame finds the buckets refilled as
+after a long idle time. The buckets and the last-update time are kept as stored. Frames accepted before the write are
+metered with the old unit.
+
 A red frame is dropped with reason 5. A yellow frame is dropped with reason 6 if the meter's drop-on-yellow bit is
 set, else it passes with ``vd_dei`` set.
 

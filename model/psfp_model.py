@@ -255,7 +255,10 @@ class Psfp:
         return min(3, age + (meter_time >> bit) - (since >> bit))
 
     def set_unit(self, meter, unit, meter_time):
-        self.age[meter] = (self.age_of(meter, meter_time), meter_time, unit)
+        age = self.age_of(meter, meter_time)
+        if unit != self.age[meter][2]:
+            age = 3
+        self.age[meter] = (age, meter_time, unit)
 
     def run_meter(self, meter, length, dei, meter_time):
         config = MeterConfig(self.meter_config[meter])

@@ -109,6 +109,16 @@ class MeterTest(unittest.TestCase):
         # 120 bytes of credit: 100 fill the committed bucket, 20 overflow into the excess one
         self.assertEqual(model.meter_state[0][:2], [50, 20])
 
+    def test_unit_change_refills(self):
+        model = fresh_model()
+        model.filters[511] = filter_word(meter=0, meter_en=1)
+        model.table(4, 0, 1, meter_config_word(cir_mant=1, cbs_mant=100), 0)
+        model.table(5, 0, 1, 0, 0)
+        self.assertEqual(model.descriptor(Descriptor(100, port=1), 10, 0).reason, pm.RED)
+        # A new unit saturates the age, so the empty bucket is full again at once
+        model.table(4, 0, 1, meter_config_word(cir_mant=1, cbs_mant=100, unit=3), 20)
+        self.assertEqual(model.descriptor(Descriptor(100, port=1), 30, 0).reason, pm.PASS)
+
     def test_mark_all_red(self):
         model = fresh_model()
         model.filters[511] = filter_word(meter=0, meter_en=1)
