@@ -1,0 +1,168 @@
+# PSFP floorplan
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(THREADS)
+
+# Read the kit and the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_liberty $slow_cell_lib
+foreach lib $slow_macro_libs {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL" && $site_object ne ""} break
+}
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+
+# Size the core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macro_insts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macro_insts $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_left}]
+set die_height [expr {$core_height + 2 * $core_bottom}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
+
+# Lay routing tracks on the cells' pin grid
+foreach layer $signal_layers {
+    make_tracks $layer -x_offset [expr {$track_pitch_x / 2}] -x_pitch $track_pitch_x -y_offset [expr {$track_pitch_y / 2}] -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Find each macro by its instance name in the hierarchy
+proc find_macro {name} {
+    set found {}
+    foreach inst $::macro_insts {
+        if {$name in [split [$inst getName] {./}]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Work out each row's band from the tallest macro in it
+set core_top [expr {$core_bottom + $core_height}]
+set band_top(N1) [expr {$core_top - $macro_halo}]
+set band_bottom(S1) [expr {$core_bottom + $macro_halo}]
+foreach {row orient west east} $macro_rows {
+    set tallest 0.0
+    foreach name [concat $west $east] {
+        lassign [macro_size [find_macro $name]] width height
+        set tallest [expr {max($tallest, $height)}]
+    }
+    set row_tallest($row) $tallest
+}
+set band_bottom(N1) [expr {$band_top(N1) - $row_tallest(N1)}]
+set band_top(N2) [expr {$band_bottom(N1) - 2 * $macro_halo - $macro_channel}]
+set band_bottom(N2) [expr {$band_top(N2) - $row_tallest(N2)}]
+set band_top(S1) [expr {$band_bottom(S1) + $row_tallest(S1)}]
+set band_bottom(S2) [expr {$band_top(S1) + 2 * $macro_halo + $macro_channel}]
+set band_top(S2) [expr {$band_bottom(S2) + $row_tallest(S2)}]
+
+# Start the spine after the longest western group
+set spine_left 0.0
+foreach {row orient west east} $macro_rows {
+    set x [expr {$core_left + $macro_halo}]
+    foreach name $west {
+        lassign [macro_size [find_macro $name]] width height
+        set x [expr {$x + $width + 2 * $macro_halo}]
+    }
+    set spine_left [expr {max($spine_left, $x - $macro_halo)}]
+}
+set spine_left [expr {ceil($spine_left / $site_width) * $site_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+puts [format "floorplan: spine from %.2f to %.2f um" $spine_left $spine_right]
+
+# Place the macros, pins toward the middle of the die
+set rows_east_end 0.0
+foreach {row orient west east} $macro_rows {
+    set x [expr {$core_left + $macro_halo}]
+    foreach name [concat $west $east] {
+        if {$name eq [lindex $east 0]} {
+            set x [expr {$spine_right + $macro_halo}]
+        }
+        set inst [find_macro $name]
+        lassign [macro_size $inst] width height
+        # Outer rows sit against the core edge, inner rows line their pin edges up on the channel to the middle.
+        switch $row {
+            N1 { set y [expr {$band_top(N1) - $height}] }
+            S1 { set y $band_bottom(S1) }
+            N2 { set y $band_bottom(N2) }
+            S2 { set y [expr {$band_top(S2) - $height}] }
+        }
+        set x [expr {ceil($x / $site_width) * $site_width}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        puts [format "floorplan: %-8s %-40s %s at %.2f %.2f" $row [$inst getName] $orient $x $y]
+        set x [expr {$x + $width + 2 * $macro_halo}]
+    }
+    set rows_east_end [expr {max($rows_east_end, $x - $macro_halo)}]
+}
+
+# Keep cells a halo away from every macro
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macro_insts {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins by side
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+set_io_pin_constraint -pin_names [port_names $pins_north_east] -region [format "top:%.2f-%.2f" $rows_east_end [expr {$die_width - $core_left}]]
+set_io_pin_constraint -pin_names [port_names $pins_north_spine] -region [format "top:%.2f-%.2f" $spine_left $spine_right]
+set_io_pin_constraint -pin_names [port_names $pins_south_spine] -region [format "bottom:%.2f-%.2f" $spine_left $spine_right]
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_left
+
+# Save
+file mkdir $::env(OUT_DIR)
+write_db $::env(OUT_DIR)/$::env(DESIGN).odb
+write_def $::env(OUT_DIR)/$::env(DESIGN).def
