@@ -51,14 +51,14 @@ module psfp_gate_array #(
     psfp_time_dist #(
         .LEAVES (LEAVES)
     ) u_time_dist (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .time_ns    (time_ns),
-        .time_full  (time_full),
-        .step_early (step_early),
-        .step_count (step_count),
-        .leaf_now   (leaf_now),
-        .leaf_step  (leaf_step)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .time_ns           (time_ns),
+        .time_full         (time_full),
+        .step_early        (step_early),
+        .step_count        (step_count),
+        .leaf_now          (leaf_now),
+        .leaf_step         (leaf_step)
     );
 
     // Configuration decode
@@ -117,59 +117,82 @@ module psfp_gate_array #(
     logic         read_issue;
     logic [6:0]   read_issue_gate;
     logic         read_issue_pend;
-    logic         read_owner_config;
-    logic         read_select_pend;
-    logic [6:0]   read_select_gate;
-    logic [115:0] gate_schedule [GROUPS*16];
-    logic [115:0] read_group [GROUPS];
-    logic         read_level1_valid;
-    logic         read_level1_config;
-    logic [6:4]   read_level1_gate;
-    logic         read_valid;
-    logic         read_config;
-    logic [115:0] read_schedule;
 
     assign unit_read_grant = unit_read_request && !cfg_read_schedule;
     assign read_issue      = cfg_read_schedule || unit_read_request;
     assign read_issue_gate = cfg_read_schedule ? gcfg_index[6:0] : unit_read_gate;
     assign read_issue_pend = cfg_read_schedule ? gcfg_table == 4'd8 : unit_read_pend;
 
-    logic read_select_valid;
+    // Register the selection as one-hot flags for the groups and for the
+    // gates within a group
+    logic              read_select_valid;
+    logic              read_owner_config;
+    logic              read_select_pend;
+    logic [15:0]       read_select_low;
+    logic [GROUPS-1:0] read_select_group;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_select_valid <= 1'b0;
             read_owner_config <= 1'b0;
             read_select_pend  <= 1'b0;
-            read_select_gate  <= 7'd0;
+            read_select_low   <= 16'd0;
+            read_select_group <= '0;
         end else begin
             read_select_valid <= read_issue;
             read_owner_config <= cfg_read_schedule;
-            if (read_issue) begin
-                read_select_pend <= read_issue_pend;
-                read_select_gate <= read_issue_gate;
+            read_select_pend  <= read_issue_pend;
+            for (int k = 0; k < 16; k++) begin
+                read_select_low[k] <= read_issue && 32'(read_issue_gate[3:0]) == k;
+            end
+            for (int j = 0; j < GROUPS; j++) begin
+                read_select_group[j] <= read_issue && 32'(read_issue_gate[6:4]) == j;
             end
         end
     end
 
-    for (genvar j = 0; j < GROUPS; j++) begin : g_read_level1
+    // Gather the selected schedule in each group, then across groups. Every
+    // group that is not selected gives zero.
+    logic [115:0] pend_schedule [NUM_GATES];
+    logic [115:0] oper_schedule [NUM_GATES];
+    logic [115:0] read_group [GROUPS];
+    logic         read_level1_valid;
+    logic         read_level1_config;
+    logic         read_valid;
+    logic         read_config;
+    logic [115:0] read_schedule;
+
+    for (genvar j = 0; j < GROUPS; j++) begin : g_read_group
+        logic [115:0] gathered;
+
+        always_comb begin
+            gathered = 116'd0;
+            for (int k = 0; k < 16; k++) begin
+                if (j * 16 + k < NUM_GATES) begin
+                    gathered = gathered
+                             | ({116{read_select_group[j] && read_select_low[k] && read_select_pend}}
+                                & pend_schedule[j*16 + k])
+                             | ({116{read_select_group[j] && read_select_low[k] && !read_select_pend}}
+                                & oper_schedule[j*16 + k]);
+                end
+            end
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 read_group[j] <= 116'd0;
             end else begin
-                read_group[j] <= gate_schedule[j*16 + 32'(read_select_gate[3:0])];
+                read_group[j] <= gathered;
             end
         end
     end
 
-    logic [115:0] read_picked;
+    logic [115:0] read_merged;
 
     always_comb begin
-        read_picked = 116'd0;
+        read_merged = 116'd0;
         for (int j = 0; j < GROUPS; j++) begin
-            if (32'(read_level1_gate) == j) begin
-                read_picked = read_group[j];
-            end
+            read_merged = read_merged | read_group[j];
         end
     end
 
@@ -177,17 +200,15 @@ module psfp_gate_array #(
         if (!rst_n) begin
             read_level1_valid  <= 1'b0;
             read_level1_config <= 1'b0;
-            read_level1_gate   <= 3'd0;
             read_valid         <= 1'b0;
             read_config        <= 1'b0;
             read_schedule      <= 116'd0;
         end else begin
             read_level1_valid  <= read_select_valid;
             read_level1_config <= read_owner_config;
-            read_level1_gate   <= read_select_gate[6:4];
             read_valid         <= read_level1_valid;
             read_config        <= read_level1_config;
-            read_schedule      <= read_picked;
+            read_schedule      <= read_merged;
         end
     end
 
@@ -285,8 +306,8 @@ module psfp_gate_array #(
             .sched_done_pend    (done_valid && done_pend && 32'(done_gate) == g),
             .sched_time         (done_time),
             .sched_far          (done_far),
-            .read_pend          (read_select_pend),
-            .read_schedule      (gate_schedule[g]),
+            .pend_schedule      (pend_schedule[g]),
+            .oper_schedule      (oper_schedule[g]),
             .running            (gate_status[g*23]),
             .entry_open         (gate_status[g*23+1]),
             .entry_ipv_valid    (gate_status[g*23+2]),
@@ -299,10 +320,6 @@ module psfp_gate_array #(
 
         assign gate_status[g*23+3 +: 3]  = ipv;
         assign gate_status[g*23+6 +: 17] = octet_limit;
-    end
-
-    for (genvar g = NUM_GATES; g < GROUPS * 16; g++) begin : g_pad
-        assign gate_schedule[g] = 116'd0;
     end
 
     // Octet budgets, kept as bytes charged in the current entry. An entry

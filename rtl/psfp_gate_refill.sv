@@ -53,11 +53,6 @@ module psfp_gate_refill #(
 
     localparam int GROUPS = (NUM_GATES + 15) / 16;
 
-    // A computed cycle start lies at least this far after the sampled time,
-    // so it is still ahead when the gate receives it and the first entry of a
-    // pending list can arrive before it
-    localparam logic [63:0] LEAD_NS = 64'd2048;
-
     // Visit one gate per cycle
     logic [6:0] pointer;
 
@@ -71,46 +66,40 @@ module psfp_gate_refill #(
         end
     end
 
-    // Select the visited request in two registered levels
-    logic       request_flat [GROUPS*16];
-    logic [8:0] addr_flat [GROUPS*16];
+    // Select the visited gate in two registered levels. The schedule unit
+    // finds its requests in the same visit.
+    localparam int VISIT = 12;
+
+    logic [VISIT-1:0] visit_flat [GROUPS*16];
 
     for (genvar g = 0; g < GROUPS * 16; g++) begin : g_flat
         if (g < NUM_GATES) begin : g_real
-            assign request_flat[g] = gate_request[g];
-            assign addr_flat[g]    = gate_addr[g*9 +: 9];
+            assign visit_flat[g] = {sched_request_pend[g], sched_request_oper[g], gate_request[g], gate_addr[g*9 +: 9]};
         end else begin : g_pad
-            assign request_flat[g] = 1'b0;
-            assign addr_flat[g]    = 9'd0;
+            assign visit_flat[g] = '0;
         end
     end
 
-    logic       group_request [GROUPS];
-    logic [8:0] group_addr [GROUPS];
-    logic [6:0] pointer_level1;
+    logic [VISIT-1:0] group_visit [GROUPS];
+    logic [6:0]       pointer_level1;
 
     for (genvar j = 0; j < GROUPS; j++) begin : g_level1
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                group_request[j] <= 1'b0;
-                group_addr[j]    <= 9'd0;
+                group_visit[j] <= '0;
             end else begin
-                group_request[j] <= request_flat[j*16 + 32'(pointer[3:0])];
-                group_addr[j]    <= addr_flat[j*16 + 32'(pointer[3:0])];
+                group_visit[j] <= visit_flat[j*16 + 32'(pointer[3:0])];
             end
         end
     end
 
-    logic       picked_request;
-    logic [8:0] picked_addr;
+    logic [VISIT-1:0] picked_visit;
 
     always_comb begin
-        picked_request = 1'b0;
-        picked_addr    = 9'd0;
+        picked_visit = '0;
         for (int j = 0; j < GROUPS; j++) begin
             if (32'(pointer_level1[6:4]) == j) begin
-                picked_request = group_request[j];
-                picked_addr    = group_addr[j];
+                picked_visit = group_visit[j];
             end
         end
     end
@@ -118,6 +107,8 @@ module psfp_gate_refill #(
     logic       visit_request;
     logic [8:0] visit_addr;
     logic [6:0] visit_gate;
+    logic       visit_oper;
+    logic       visit_pend;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -125,11 +116,15 @@ module psfp_gate_refill #(
             visit_request  <= 1'b0;
             visit_addr     <= 9'd0;
             visit_gate     <= 7'd0;
+            visit_oper     <= 1'b0;
+            visit_pend     <= 1'b0;
         end else begin
             pointer_level1 <= pointer;
-            visit_request  <= picked_request;
-            visit_addr     <= picked_addr;
+            visit_request  <= picked_visit[9];
+            visit_addr     <= picked_visit[8:0];
             visit_gate     <= pointer_level1;
+            visit_oper     <= picked_visit[10];
+            visit_pend     <= picked_visit[11];
         end
     end
 
@@ -269,105 +264,136 @@ module psfp_gate_refill #(
     end
 
     // Schedule unit
-    typedef enum logic [2:0] {
-        SCAN,
+    typedef enum logic [3:0] {
+        IDLE,
         READ,
         WAIT,
-        CHECK,
+        DIFF_LOW,
+        DIFF_HIGH,
+        DECIDE,
         DIVIDE,
-        OFFSET,
-        RESULT
+        CORRECT,
+        FINISH
     } sched_state_t;
 
+    // A computed cycle start lies at least this far after the sampled time,
+    // so it is still ahead when the gate receives it and the first entry of a
+    // pending list can arrive before it
+    localparam logic [63:0] LEAD_NS = 64'd2048;
+
     sched_state_t state;
-    logic [6:0]   scan_gate;
     logic [2:0]   settle;
     logic         kind_pend;
+    logic [6:0]   job_gate;
     logic [63:0]  base;
     logic [31:0]  cycle;
-    logic [63:0]  sample;
+    logic [63:0]  sample_lead;
     logic [63:0]  dividend;
+    logic         borrow;
     logic [31:0]  remainder;
     logic [5:0]   bit_count;
-    logic [31:0]  offset;
+    logic [31:0]  next_start;
 
-    logic         scan_oper;
-    logic         scan_pend;
+    // Share one adder for the time difference and the result
+    logic [31:0] add_a;
+    logic [31:0] add_b;
+    logic        add_carry_in;
+    logic [32:0] add_sum;
 
     always_comb begin
-        scan_oper = 1'b0;
-        scan_pend = 1'b0;
-        for (int g = 0; g < NUM_GATES; g++) begin
-            if (32'(scan_gate) == g) begin
-                scan_oper = sched_request_oper[g];
-                scan_pend = sched_request_pend[g];
+        add_a        = sample_lead[31:0];
+        add_b        = ~base[31:0];
+        add_carry_in = 1'b1;
+        case (state)
+            DIFF_HIGH: begin
+                add_a        = sample_lead[63:32];
+                add_b        = ~base[63:32];
+                add_carry_in = !borrow;
             end
-        end
+            DECIDE: begin
+                add_b        = cycle;
+                add_carry_in = 1'b0;
+            end
+            CORRECT: begin
+                add_a        = remainder;
+                add_b        = cycle;
+                add_carry_in = 1'b0;
+            end
+            FINISH: begin
+                add_a        = next_start;
+                add_b        = ~remainder;
+            end
+            default: begin
+            end
+        endcase
     end
 
-    // Compare the base with the sampled time
-    logic [64:0] ahead;
-    logic        base_ahead;
-    logic        base_far;
-    logic [32:0] shifted;
-    logic [33:0] trial;
+    assign add_sum = {1'b0, add_a} + {1'b0, add_b} + {32'd0, add_carry_in};
 
-    assign ahead      = {1'b0, base} - {1'b0, sample};
-    assign base_ahead = !ahead[64];
-    assign base_far   = ahead[63:30] != 34'd0;
-    assign shifted    = {remainder, dividend[63]};
-    assign trial      = {1'b0, shifted} - {2'b0, cycle};
+    // Divide one bit per cycle without restoring. The remainder stays between
+    // minus and plus the cycle time, so 32 bits hold it.
+    logic [31:0] divide_sum;
+
+    assign divide_sum = {remainder[30:0], dividend[63]} + (remainder[31] ? cycle : ~cycle) + {31'd0, !remainder[31]};
+
+    // Classify the sampled time against the base. The difference is the
+    // sampled time plus the lead minus the base, so a base at or after the
+    // sampled time leaves at most the lead, and a base more than 2^30 ns
+    // after it leaves the upper bits short of all ones.
+    logic base_ahead;
+    logic base_far;
+
+    assign base_ahead = borrow || (dividend[63:12] == 52'd0 && (!dividend[11] || dividend[10:0] == 11'd0));
+    assign base_far   = borrow && dividend[63:30] != {34{1'b1}};
 
     // The unit reads only the base and cycle time of the schedule
     logic unused_bits;
 
-    assign unused_bits = ^{read_schedule[115:96], ahead[29:0], trial[32]};
+    assign unused_bits = ^{read_schedule[115:96], add_sum[32]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state      <= SCAN;
-            scan_gate  <= 7'd0;
-            settle     <= 3'd0;
-            kind_pend  <= 1'b0;
-            base       <= 64'd0;
-            cycle      <= 32'd0;
-            sample     <= 64'd0;
-            dividend   <= 64'd0;
-            remainder  <= 32'd0;
-            bit_count  <= 6'd0;
-            offset     <= 32'd0;
-            take_valid <= 1'b0;
-            take_pend  <= 1'b0;
-            take_gate  <= 7'd0;
-            done_valid <= 1'b0;
-            done_pend  <= 1'b0;
-            done_gate  <= 7'd0;
-            done_time  <= 32'd0;
-            done_far   <= 1'b0;
+            state       <= IDLE;
+            settle      <= 3'd0;
+            kind_pend   <= 1'b0;
+            job_gate    <= 7'd0;
+            base        <= 64'd0;
+            cycle       <= 32'd0;
+            sample_lead <= 64'd0;
+            dividend    <= 64'd0;
+            borrow      <= 1'b0;
+            remainder   <= 32'd0;
+            bit_count   <= 6'd0;
+            next_start  <= 32'd0;
+            take_valid  <= 1'b0;
+            take_pend   <= 1'b0;
+            take_gate   <= 7'd0;
+            done_valid  <= 1'b0;
+            done_pend   <= 1'b0;
+            done_gate   <= 7'd0;
+            done_time   <= 32'd0;
+            done_far    <= 1'b0;
         end else begin
             take_valid <= 1'b0;
             done_valid <= 1'b0;
 
-            // A step restarts the scan once the gates have seen it
+            // Start again after a step, once the visits show the requests
+            // that the gates raised for it
             if (step_early) begin
-                state     <= SCAN;
-                scan_gate <= 7'd0;
-                settle    <= 3'd4;
+                state  <= IDLE;
+                settle <= 3'd4;
             end else begin
                 case (state)
-                    SCAN: begin
+                    IDLE: begin
                         if (settle != 3'd0) begin
                             settle <= settle - 3'd1;
-                        end else if (scan_oper || scan_pend) begin
-                            kind_pend  <= !scan_oper;
+                        end else if (visit_oper || visit_pend) begin
+                            kind_pend  <= !visit_oper;
+                            job_gate   <= visit_gate;
                             take_valid <= 1'b1;
-                            take_pend  <= !scan_oper;
-                            take_gate  <= scan_gate;
+                            take_pend  <= !visit_oper;
+                            take_gate  <= visit_gate;
                             state      <= READ;
-                        end else if (32'(scan_gate) == NUM_GATES - 1) begin
-                            scan_gate <= 7'd0;
-                        end else begin
-                            scan_gate <= scan_gate + 7'd1;
                         end
                     end
                     READ: begin
@@ -377,49 +403,61 @@ module psfp_gate_refill #(
                     end
                     WAIT: begin
                         if (read_valid) begin
-                            base   <= read_schedule[63:0];
-                            cycle  <= read_schedule[95:64];
-                            sample <= time_full;
-                            state  <= CHECK;
+                            base        <= read_schedule[63:0];
+                            cycle       <= read_schedule[95:64];
+                            sample_lead <= time_full + LEAD_NS;
+                            state       <= DIFF_LOW;
                         end
                     end
-                    CHECK: begin
+                    DIFF_LOW: begin
+                        dividend[31:0] <= add_sum[31:0];
+                        borrow         <= !add_sum[32];
+                        state          <= DIFF_HIGH;
+                    end
+                    DIFF_HIGH: begin
+                        dividend[63:32] <= add_sum[31:0];
+                        borrow          <= !add_sum[32];
+                        state           <= DECIDE;
+                    end
+                    DECIDE: begin
+                        next_start <= add_sum[31:0];
+                        remainder  <= 32'd0;
+                        bit_count  <= 6'd63;
                         if (base_ahead) begin
                             done_valid <= 1'b1;
                             done_pend  <= kind_pend;
-                            done_gate  <= scan_gate;
-                            done_time  <= base_far ? sample[31:0] + 32'h4000_0000 : base[31:0];
+                            done_gate  <= job_gate;
+                            done_time  <= base_far ? {sample_lead[31:30] + 2'd1, sample_lead[29:0]} : base[31:0];
                             done_far   <= base_far;
-                            state      <= SCAN;
+                            state      <= IDLE;
                         end else begin
-                            dividend  <= sample + LEAD_NS - base;
-                            remainder <= 32'd0;
-                            bit_count <= 6'd63;
-                            state     <= DIVIDE;
+                            state      <= DIVIDE;
                         end
                     end
                     DIVIDE: begin
-                        remainder <= trial[33] ? shifted[31:0] : trial[31:0];
+                        remainder <= divide_sum;
                         dividend  <= {dividend[62:0], 1'b0};
                         bit_count <= bit_count - 6'd1;
                         if (bit_count == 6'd0) begin
-                            state <= OFFSET;
+                            state <= CORRECT;
                         end
                     end
-                    OFFSET: begin
-                        offset <= remainder == 32'd0 ? 32'd0 : cycle - remainder;
-                        state  <= RESULT;
+                    CORRECT: begin
+                        if (remainder[31]) begin
+                            remainder <= add_sum[31:0];
+                        end
+                        state <= FINISH;
                     end
-                    RESULT: begin
+                    FINISH: begin
                         done_valid <= 1'b1;
                         done_pend  <= kind_pend;
-                        done_gate  <= scan_gate;
-                        done_time  <= sample[31:0] + LEAD_NS[31:0] + offset;
+                        done_gate  <= job_gate;
+                        done_time  <= remainder == 32'd0 ? sample_lead[31:0] : add_sum[31:0];
                         done_far   <= 1'b0;
-                        state      <= SCAN;
+                        state      <= IDLE;
                     end
                     default: begin
-                        state <= SCAN;
+                        state <= IDLE;
                     end
                 endcase
             end
@@ -427,7 +465,7 @@ module psfp_gate_refill #(
     end
 
     assign read_request = state == READ;
-    assign read_gate    = scan_gate;
+    assign read_gate    = job_gate;
     assign read_pend    = kind_pend;
 
 endmodule

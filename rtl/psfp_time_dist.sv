@@ -34,32 +34,70 @@ module psfp_time_dist #(
 
     assign time_full = time_east;
 
-    // Detect steps
-    logic [63:0] advance;
-    logic        normal_advance;
+    // Split the advance check at bit 16 to avoid a 64-bit subtract. A
+    // normal advance leaves the upper bits equal, or one higher when the
+    // lower sixteen bits wrap.
+    logic [16:0] low_advance;
+    logic        low_normal;
+    logic        low_wrap;
+    logic        high_same;
+    logic        high_next;
+    logic        trunk_primed;
     logic [31:0] trunk_now;
-    logic        trunk_step;
 
-    assign advance        = time_east - time_prev;
-    assign normal_advance = advance[63:4] == 60'd0 && advance[3:0] >= 4'd4 && advance[3:0] <= 4'd9;
+    assign low_advance = {1'b0, time_east[15:0]} - {1'b0, time_prev[15:0]};
+
+    // Check that the upper bits went up by one without a carry chain. The
+    // bits that differ must run from bit 16 up, and the new value must be
+    // zero in that run except at its top.
+    logic [48:0] high_differ;
+    logic [47:0] high_bit_fits;
+
+    assign high_differ = {1'b0, time_east[63:16] ^ time_prev[63:16]};
+
+    always_comb begin
+        for (int i = 0; i < 48; i++) begin
+            high_bit_fits[i] = (high_differ[i] || !high_differ[i + 1])
+                            && (!high_differ[i] || time_east[16 + i] == !high_differ[i + 1]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            trunk_now  <= 32'd0;
-            trunk_step <= 1'b0;
+            trunk_now    <= 32'd0;
+            trunk_primed <= 1'b0;
+            low_normal   <= 1'b0;
+            low_wrap     <= 1'b0;
+            high_same    <= 1'b0;
+            high_next    <= 1'b0;
+        end else begin
+            trunk_now    <= time_east[31:0];
+            trunk_primed <= primed[1];
+            low_normal   <= low_advance[15:4] == 12'd0 && low_advance[3:0] >= 4'd4 && low_advance[3:0] <= 4'd9;
+            low_wrap     <= low_advance[16];
+            high_same    <= high_differ == 49'd0;
+            high_next    <= high_differ[0] && &high_bit_fits;
+        end
+    end
+
+    logic step_found;
+
+    assign step_found = trunk_primed && !(low_normal && (low_wrap ? high_next : high_same));
+
+    // Count steps
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_early <= 1'b0;
             step_count <= 16'd0;
         end else begin
-            trunk_now  <= time_east[31:0];
-            trunk_step <= primed[1] && !normal_advance;
-            if (trunk_step) begin
+            step_early <= step_found;
+            if (step_early) begin
                 step_count <= step_count + 16'd1;
             end
         end
     end
 
-    assign step_early = trunk_step;
-
-    // Branch copies
+    // Branch copies, where the step flag is finished
     logic [31:0] branch_now [BRANCHES];
     logic        branch_step [BRANCHES];
 
@@ -70,7 +108,7 @@ module psfp_time_dist #(
                 branch_step[b] <= 1'b0;
             end else begin
                 branch_now[b]  <= trunk_now;
-                branch_step[b] <= trunk_step;
+                branch_step[b] <= step_found;
             end
         end
     end
