@@ -40,6 +40,9 @@ module psfp_meter (
     localparam logic [3:0] TABLE_CONFIG = 4'd4;
     localparam logic [3:0] TABLE_STATE  = 4'd5;
     localparam int         NUM_METERS   = 512;
+    localparam int         GROUP_SIZE   = 16;
+    localparam int         NUM_GROUPS   = NUM_METERS / GROUP_SIZE;
+    localparam int         TERM_WIDTH   = 27;
 
     // Meter state word, the same layout as the state macros
     typedef struct packed {
@@ -49,61 +52,92 @@ module psfp_meter (
         logic [23:0] cb;
     } state_t;
 
-    // Loop terms known before the loop
+    // Bucket loop operands, all known before the loop
     typedef struct packed {
-        logic        mark_red_en;
-        logic        green_in;
-        logic        cb_fill;
-        logic        eb_fill;
-        logic        cap_enable;
-        logic        overflow_enable;
-        logic [23:0] cbs;
-        logic [23:0] ebs;
-        logic [23:0] cbs_less_length;
-        logic [23:0] ebs_less_length;
-        logic        length_fits_cbs;
-        logic        length_fits_ebs;
-        logic [27:0] cb_credit;
-        logic [27:0] cb_draw;
-        logic [27:0] cb_over;
-        logic [27:0] eb_credit;
-        logic [27:0] eb_draw;
-        logic [27:0] eb_over;
-        logic [27:0] joint_credit;
-        logic [27:0] joint_draw;
-        logic [27:0] joint_over;
+        logic                  mark_red_en;
+        logic                  green_in;
+        logic                  cb_fill;
+        logic                  eb_fill;
+        logic                  cap_enable;
+        logic                  overflow_enable;
+        logic                  cbs_fits;
+        logic                  ebs_fits;
+        logic [23:0]           cbs;
+        logic [23:0]           ebs;
+        logic [23:0]           cbs_less_length;
+        logic [23:0]           ebs_less_length;
+        logic [TERM_WIDTH-1:0] cb_keep;
+        logic [TERM_WIDTH-1:0] cb_draw;
+        logic [TERM_WIDTH-1:0] cb_over;
+        logic [TERM_WIDTH-1:0] eb_keep;
+        logic [TERM_WIDTH-1:0] eb_draw;
+        logic [TERM_WIDTH-1:0] eb_over;
+        logic [TERM_WIDTH-1:0] joint_keep;
+        logic [TERM_WIDTH-1:0] joint_draw;
+        logic [TERM_WIDTH-1:0] joint_over;
     } terms_t;
 
-    // Meter time and per-unit ticks
+    // Meter time
+    // The count is held at 0 until six cycles after initialization. It then reads k in the cycle where a slot accepted
+    // k cycles after desc_ready rose reaches stage 6 and samples it.
+    logic [5:0]  time_hold;
     logic [29:0] meter_time;
-    logic [15:0] tick;
+    logic        low_full;
 
+    // Flag a full low part a cycle ahead, so the upper count adds a registered carry
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            time_hold  <= '1;
             meter_time <= '0;
+            low_full   <= 1'b0;
+        end else if (time_hold[5]) begin
+            time_hold  <= {time_hold[4:0], init_active};
+            meter_time <= '0;
+            low_full   <= 1'b0;
         end else begin
-            meter_time <= meter_time + 30'd1;
+            time_hold         <= {time_hold[4:0], init_active};
+            meter_time[13:0]  <= meter_time[13:0] + 14'd1;
+            meter_time[29:14] <= meter_time[29:14] + {15'd0, low_full};
+            low_full          <= meter_time[13:0] == 14'h3ffe;
         end
     end
 
     // Flag the units whose top time bit changes at the coming edge
+    logic [15:0] tick;
+    logic [3:0]  tick_reach;
+
+    assign tick[0] = low_full;
+
+    for (genvar u = 1; u < 16; u++) begin : g_tick
+        assign tick[u] = low_full && &meter_time[u + 13:14];
+    end
+
+    // Name the largest unit that ticks; a meter ticks when its unit is not above it
     always_comb begin
-        tick[0] = &meter_time[13:0];
+        tick_reach = 4'd0;
         for (int u = 1; u < 16; u++) begin
-            tick[u] = tick[u - 1] & meter_time[u + 13];
+            if (tick[u]) begin
+                tick_reach = 4'(u);
+            end
         end
     end
 
-    // Writers in flight, seen by every younger stage
+    // Slots further down, read by every younger stage
+    logic        s6_desc;
+    logic        s6_config;
+    logic        s6_state;
+    logic        s6_write;
+    logic        s6_unit_change;
+    logic [8:0]  s6_id;
     logic        s7_desc;
-    logic        s7_state;
-    logic        s7_write;
+    logic        s7_always_writes;
+    logic        s7_unit_change;
     logic [8:0]  s7_id;
-    logic [14:0] s7_now;
     logic        s8_write;
+    logic        s8_unit_change;
     logic [8:0]  s8_id;
-    logic [14:0] s8_now;
     logic        s9_write;
+    logic        s9_saturate;
     logic [8:0]  s9_id;
     logic [3:0]  s9_unit;
     logic        s9_now_top;
@@ -170,7 +204,7 @@ module psfp_meter (
     logic [31:0] mst2_rdata;
     logic [31:0] mst3_rdata;
 
-    assign state_read       = slot_desc || (slot_state && !s4_cfg_write);
+    assign state_read       = slot_desc || slot_state || slot_config_write;
     assign state_write0     = init_active || (s9_write && !s9_id[8]);
     assign state_write1     = init_active || (s9_write && s9_id[8]);
     assign state_write_addr = init_active ? init_addr : s9_id[7:0];
@@ -216,58 +250,7 @@ module psfp_meter (
         .write_data   (state_wdata[63:32])
     );
 
-    // Unit copies and ages
-    logic [NUM_METERS-1:0][3:0] unit_copy;
-    logic [NUM_METERS-1:0][1:0] age;
-    logic [3:0]                 unit_next;
-    logic                       age_write_value;
-
-    assign unit_next = init_active ? 4'd0 : s4_cfg_wdata[57:54];
-
-    // The age written back counts the ticks since the writer sampled its time,
-    // so a tick between the sample and the write is not lost
-    assign age_write_value = meter_time[5'd14 + {1'b0, s9_unit}] ^ tick[s9_unit] ^ s9_now_top;
-
-    for (genvar m = 0; m < NUM_METERS; m++) begin : g_meter
-        logic       unit_load;
-        logic       unit_clk;
-        logic [3:0] unit;
-        logic [1:0] count;
-
-        assign unit_load = init_active || (slot_config_write && slot_id == 9'(m));
-
-        psfp_clock_gate u_unit_gate (
-            .clk         (clk),
-            .enable      (unit_load),
-            .test_enable (scan_en),
-            .gated_clk   (unit_clk)
-        );
-
-        always_ff @(posedge unit_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                unit <= 4'd0;
-            end else begin
-                unit <= unit_next;
-            end
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                count <= 2'd3;
-            end else if (init_active) begin
-                count <= 2'd3;
-            end else if (s9_write && s9_id == 9'(m)) begin
-                count <= {1'b0, age_write_value};
-            end else if (tick[unit] && count != 2'd3) begin
-                count <= count + 2'd1;
-            end
-        end
-
-        assign unit_copy[m] = unit;
-        assign age[m]       = count;
-    end
-
-    // Stage 5: check the writer at distance 5, which writes on the read edge
+    // Stage 5: capture the writer at distance 5, which writes on the read edge
     logic        s5_desc;
     logic        s5_config;
     logic        s5_state;
@@ -275,7 +258,9 @@ module psfp_meter (
     logic [8:0]  s5_id;
     logic [15:0] s5_length;
     logic        s5_dei;
+    logic [3:0]  s5_new_unit;
     logic        s5_forward;
+    logic        s5_forward_saturate;
     state_t      s5_forward_word;
     logic [48:0] state_hold;
 
@@ -292,12 +277,14 @@ module psfp_meter (
     end
 
     always_ff @(posedge clk) begin
-        s5_write        <= s4_cfg_write;
-        s5_id           <= slot_id;
-        s5_length       <= slot_desc ? s4_length : 16'd0;
-        s5_dei          <= s4_dei;
-        s5_forward      <= s9_write && s9_id == slot_id;
-        s5_forward_word <= s9_word;
+        s5_write            <= s4_cfg_write;
+        s5_id               <= slot_id;
+        s5_length           <= slot_desc ? s4_length : 16'd0;
+        s5_dei              <= s4_dei;
+        s5_new_unit         <= s4_cfg_wdata[57:54];
+        s5_forward          <= s9_write && s9_id == slot_id;
+        s5_forward_saturate <= s9_saturate;
+        s5_forward_word     <= s9_word;
     end
 
     // Hold the state write operand; one operation is in flight at a time
@@ -307,28 +294,120 @@ module psfp_meter (
         end
     end
 
-    // Stage 6: capture the macros, take the time sample, check distance 4
+    // Unit copies and ages, one clock gate for each group of meters
+    logic [NUM_METERS-1:0][3:0] unit_copy;
+    logic [NUM_METERS-1:0][1:0] age;
+    logic                       unit_load;
+    logic [3:0]                 unit_next;
+    logic                       age_write_value;
+
+    assign unit_load = init_active || slot_config_write;
+    assign unit_next = init_active ? 4'd0 : s4_cfg_wdata[57:54];
+
+    // The age written back counts the ticks since the writer sampled its time,
+    // so a tick between the sample and the write is not lost
+    assign age_write_value = meter_time[5'd14 + {1'b0, s9_unit}] ^ tick[s9_unit] ^ s9_now_top;
+
+    // Every unit ticks together with unit 0, so tick[0] opens all groups
+    for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+        logic group_enable;
+        logic group_clk;
+
+        assign group_enable = init_active || tick[0] || (unit_load && slot_id[8:4] == 5'(g))
+                              || (s9_write && s9_id[8:4] == 5'(g));
+
+        psfp_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (group_enable),
+            .test_enable (scan_en),
+            .gated_clk   (group_clk)
+        );
+
+        for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_meter
+            logic       unit_select;
+            logic       age_select;
+            logic       age_tick;
+            logic [3:0] unit;
+            logic [1:0] count;
+
+            assign unit_select = init_active || (unit_load && slot_id[3:0] == 4'(i) && slot_id[8:4] == 5'(g));
+            assign age_select  = s9_write && s9_id[3:0] == 4'(i) && s9_id[8:4] == 5'(g);
+            assign age_tick    = tick[0] && unit <= tick_reach;
+
+            always_ff @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    unit <= 4'd0;
+                end else if (unit_select) begin
+                    unit <= unit_next;
+                end
+            end
+
+            always_ff @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 2'd3;
+                end else if (init_active) begin
+                    count <= 2'd3;
+                end else if (age_select) begin
+                    count <= s9_saturate ? 2'd3 : {1'b0, age_write_value};
+                end else if (age_tick && count != 2'd3) begin
+                    count <= count + 2'd1;
+                end
+            end
+
+            assign unit_copy[GROUP_SIZE * g + i] = unit;
+            assign age[GROUP_SIZE * g + i]       = count;
+        end
+    end
+
+    // Read the unit and the age in two steps, the group of the slot at edge 5 and the meter at edge 6
+    // A configuration write still reads its old unit. The age taken at edge 5 misses a tick at that edge, so the
+    // tick flags are taken with it and added at edge 6.
+    logic [GROUP_SIZE-1:0][3:0] s5_group_unit;
+    logic [GROUP_SIZE-1:0][1:0] s5_group_age;
+    logic                       s5_tick;
+    logic [3:0]                 s5_tick_reach;
+    logic [3:0]                 s5_unit;
+    logic [1:0]                 s5_age;
+    logic                       s5_late_tick;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+            s5_group_unit[i] <= unit_copy[{slot_id[8:4], 4'(i)}];
+            s5_group_age[i]  <= age[{slot_id[8:4], 4'(i)}];
+        end
+        s5_tick       <= tick[0];
+        s5_tick_reach <= tick_reach;
+    end
+
+    assign s5_unit      = s5_group_unit[s5_id[3:0]];
+    assign s5_age       = s5_group_age[s5_id[3:0]];
+    assign s5_late_tick = s5_tick && s5_unit <= s5_tick_reach;
+
+    // Stage 6: capture the macros, sample the time, find the writers in flight
+    // Three copies of the bank select split its load, as the elapsed time starts at the last-update field
+    logic        s6_config_bank;
+    logic        s6_state_bank;
+    logic        s6_last_bank;
     logic [63:0] s6_config0;
     logic [63:0] s6_config1;
     state_t      s6_state0;
     state_t      s6_state1;
-    logic        s6_desc;
-    logic        s6_config;
-    logic        s6_state;
-    logic        s6_write;
-    logic [8:0]  s6_id;
     logic [15:0] s6_length;
     logic        s6_dei;
-    logic        s6_forward;
-    state_t      s6_forward_word;
     logic [14:0] s6_now;
     logic [3:0]  s6_unit;
     logic        s6_aged;
-    logic [3:0]  s5_unit;
-    logic        s5_hit;
+    logic        s6_near1;
+    logic        s6_near2;
+    logic        s6_near3;
+    logic        s6_forward;
+    logic        s6_forward_saturate;
+    state_t      s6_forward_word;
+    logic        s5_hit4;
+    logic        s7_writes;
 
-    assign s5_unit = unit_copy[s5_id];
-    assign s5_hit  = s9_write && s9_id == s5_id;
+    assign s5_hit4   = s9_write && s9_id == s5_id;
+    assign s7_writes = s7_always_writes || (s7_desc && !s7_pre_drop);
 
     always_ff @(posedge clk) begin
         s6_config0 <= mcfg0_rdata;
@@ -337,286 +416,308 @@ module psfp_meter (
         s6_state1  <= {mst3_rdata, mst2_rdata};
     end
 
+    // A write that changes the unit passes the state on and saturates the age, because the last-update time is
+    // kept in the old unit
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s6_desc   <= 1'b0;
-            s6_config <= 1'b0;
-            s6_state  <= 1'b0;
+            s6_desc        <= 1'b0;
+            s6_config      <= 1'b0;
+            s6_state       <= 1'b0;
+            s6_unit_change <= 1'b0;
         end else begin
-            s6_desc   <= s5_desc;
-            s6_config <= s5_config;
-            s6_state  <= s5_state;
+            s6_desc        <= s5_desc;
+            s6_config      <= s5_config;
+            s6_state       <= s5_state;
+            s6_unit_change <= s5_config && s5_write && s5_unit != s5_new_unit;
         end
     end
 
+    // Distance 1 waits for its drop flag, which comes in the next cycle
     always_ff @(posedge clk) begin
-        s6_write        <= s5_write;
-        s6_id           <= s5_id;
-        s6_length       <= s5_length;
-        s6_dei          <= s5_dei;
-        s6_forward      <= s5_hit || s5_forward;
-        s6_forward_word <= s5_hit ? s9_word : s5_forward_word;
-        s6_now          <= meter_time[{1'b0, s5_unit} +: 15];
-        s6_unit         <= s5_unit;
-        s6_aged         <= age[s5_id][1];
+        s6_write            <= s5_write;
+        s6_id               <= s5_id;
+        s6_config_bank      <= s5_id[8];
+        s6_state_bank       <= s5_id[8];
+        s6_last_bank        <= s5_id[8];
+        s6_length           <= s5_length;
+        s6_dei              <= s5_dei;
+        s6_now              <= meter_time[{1'b0, s5_unit} +: 15];
+        s6_unit             <= s5_unit;
+        s6_aged             <= s5_age[1] || (s5_age[0] && s5_late_tick);
+        s6_near1            <= (s6_desc || (s6_state && s6_write) || s6_unit_change) && s6_id == s5_id;
+        s6_near2            <= s7_writes && s7_id == s5_id;
+        s6_near3            <= s8_write && s8_id == s5_id;
+        s6_forward          <= s5_hit4 || s5_forward;
+        s6_forward_saturate <= s5_hit4 ? s9_saturate : s5_forward_saturate;
+        s6_forward_word     <= s5_hit4 ? s9_word : s5_forward_word;
     end
 
-    // Stage 7: select the older state, elapsed time, partial credits
+    // Stage 7: configuration fields
     logic [63:0] config_word;
     logic [11:0] cir_mant;
     logic [11:0] eir_mant;
     logic [18:0] cir_scaled;
     logic [18:0] eir_scaled;
+    logic [20:0] cir_triple;
+    logic [20:0] eir_triple;
     logic [23:0] cbs;
     logic [23:0] ebs;
-    logic        colour_aware;
-    logic        coupling;
-    logic        drop_yellow;
-    logic        mark_red_en;
+
+    assign config_word = s6_config_bank ? s6_config1 : s6_config0;
+    assign cir_mant    = config_word[11:0];
+    assign eir_mant    = config_word[26:15];
+    assign cir_scaled  = {7'd0, cir_mant} << config_word[14:12];
+    assign eir_scaled  = {7'd0, eir_mant} << config_word[29:27];
+    assign cir_triple  = ({8'd0, cir_mant, 1'd0} + {9'd0, cir_mant}) << config_word[14:12];
+    assign eir_triple  = ({8'd0, eir_mant, 1'd0} + {9'd0, eir_mant}) << config_word[29:27];
+    assign cbs         = {16'd0, config_word[37:30]} << config_word[41:38];
+    assign ebs         = {16'd0, config_word[49:42]} << config_word[53:50];
+
+    // Stage 7: pick the prior state and the elapsed time
+    // A writer in flight is at most five cycles older, so the time since it is below 8 units and three bits of
+    // each time give it. Only the memory word needs the full 15-bit difference.
     state_t      memory_word;
-    state_t      older_word;
-    logic        s7_writes;
     logic        hit1;
-    logic        hit2;
-    logic        hit3;
     logic        in_flight;
-    logic [14:0] elapsed_memory0;
-    logic [14:0] elapsed_memory1;
+    logic        near_saturate;
+    logic [2:0]  near_last;
+    logic [2:0]  elapsed_near;
     logic [14:0] elapsed_memory;
-    logic [14:0] elapsed_flight;
+    logic        saturated;
+    logic        credit_enable;
     logic [14:0] elapsed;
 
-    assign config_word  = s6_id[8] ? s6_config1 : s6_config0;
-    assign cir_mant     = s6_desc ? config_word[11:0] : 12'd0;
-    assign eir_mant     = s6_desc ? config_word[26:15] : 12'd0;
-    assign cir_scaled   = {7'd0, cir_mant} << config_word[14:12];
-    assign eir_scaled   = {7'd0, eir_mant} << config_word[29:27];
-    assign cbs          = {16'd0, config_word[37:30]} << config_word[41:38];
-    assign ebs          = {16'd0, config_word[49:42]} << config_word[53:50];
-    assign colour_aware = config_word[58];
-    assign coupling     = config_word[59];
-    assign drop_yellow  = config_word[60];
-    assign mark_red_en  = config_word[61];
+    assign memory_word.last = s6_last_bank ? s6_state1.last : s6_state0.last;
+    assign memory_word.mark = s6_state_bank ? s6_state1.mark : s6_state0.mark;
+    assign memory_word.eb   = s6_state_bank ? s6_state1.eb : s6_state0.eb;
+    assign memory_word.cb   = s6_state_bank ? s6_state1.cb : s6_state0.cb;
 
-    assign memory_word = s6_id[8] ? s6_state1 : s6_state0;
-    assign older_word  = s6_forward ? s6_forward_word : memory_word;
-
-    // Writers at distances 1 to 3 are still in flight
-    assign s7_writes = (s7_desc && !s7_pre_drop) || (s7_state && s7_write);
-    assign hit1      = s7_writes && s7_id == s6_id;
-    assign hit2      = s8_write && s8_id == s6_id;
-    assign hit3      = s9_write && s9_id == s6_id;
-    assign in_flight = hit1 || hit2 || hit3 || s6_forward;
-
-    // Subtract before selecting, so only the memory path is long
-    assign elapsed_memory0 = s6_now - s6_state0.last;
-    assign elapsed_memory1 = s6_now - s6_state1.last;
-    assign elapsed_memory  = s6_id[8] ? elapsed_memory1 : elapsed_memory0;
+    assign hit1      = s6_near1 && (s7_always_writes || !s7_pre_drop);
+    assign in_flight = hit1 || s6_near2 || s6_near3 || s6_forward;
 
     always_comb begin
         if (hit1) begin
-            elapsed_flight = s6_now - s7_now;
-        end else if (hit2) begin
-            elapsed_flight = s6_now - s8_now;
-        end else if (hit3) begin
-            elapsed_flight = s6_now - s9_word.last;
+            near_saturate = s7_unit_change;
+            near_last     = s7_now[2:0];
+        end else if (s6_near2) begin
+            near_saturate = s8_unit_change;
+            near_last     = s8_now[2:0];
+        end else if (s6_near3) begin
+            near_saturate = s9_saturate;
+            near_last     = s9_word.last[2:0];
         end else begin
-            elapsed_flight = s6_now - s6_forward_word.last;
+            near_saturate = s6_forward_saturate;
+            near_last     = s6_forward_word.last[2:0];
         end
     end
 
-    assign elapsed = in_flight ? elapsed_flight : elapsed_memory;
+    assign elapsed_near   = s6_now[2:0] - near_last;
+    assign elapsed_memory = s6_now - memory_word.last;
+    assign saturated      = in_flight ? near_saturate : s6_aged;
+    assign credit_enable  = s6_desc && !saturated;
+
+    always_comb begin
+        if (!credit_enable) begin
+            elapsed = 15'd0;
+        end else if (in_flight) begin
+            elapsed = {12'd0, elapsed_near};
+        end else begin
+            elapsed = elapsed_memory;
+        end
+    end
 
     logic        s7_config;
-    logic        s7_hit1;
-    logic        s7_hit2;
+    logic        s7_state;
+    logic        s7_write;
+    logic [14:0] s7_now;
+    logic [3:0]  s7_unit;
+    logic        s7_take1;
+    logic        s7_take2;
     logic        s7_saturated;
     state_t      s7_word;
-    logic [3:0]  s7_unit;
-    logic [135:0] s7_cir_rows;
-    logic [135:0] s7_eir_rows;
+    logic [101:0] s7_cir_rows;
+    logic [101:0] s7_eir_rows;
     logic        s7_cir_set;
     logic        s7_eir_set;
     logic        s7_coupling;
     logic        s7_drop_yellow;
     logic        s7_mark_red_en;
     logic        s7_green_in;
+    logic [15:0] s7_length;
     logic [23:0] s7_cbs;
     logic [23:0] s7_ebs;
     logic [23:0] s7_cbs_less_length;
     logic [23:0] s7_ebs_less_length;
-    logic        s7_length_fits_cbs;
-    logic        s7_length_fits_ebs;
-    logic [27:0] s7_minus_length;
-    logic [27:0] s7_minus_cbs;
-    logic [27:0] s7_minus_cbs_one;
-    logic [27:0] s7_minus_ebs_one;
-    logic [27:0] s7_minus_cbs_length;
-    logic [27:0] s7_minus_cbs_ebs_one;
+    logic [TERM_WIDTH-1:0] s7_minus_length;
+    logic [TERM_WIDTH-1:0] s7_minus_cbs_one;
+    logic [TERM_WIDTH-1:0] s7_minus_ebs_one;
+    logic [TERM_WIDTH-1:0] s7_minus_cbs;
+    logic [TERM_WIDTH-1:0] s7_minus_cbs_length;
+    logic [TERM_WIDTH-1:0] s7_minus_cbs_ebs_one;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s7_desc   <= 1'b0;
-            s7_config <= 1'b0;
-            s7_state  <= 1'b0;
+            s7_desc          <= 1'b0;
+            s7_config        <= 1'b0;
+            s7_state         <= 1'b0;
+            s7_always_writes <= 1'b0;
+            s7_unit_change   <= 1'b0;
         end else begin
-            s7_desc   <= s6_desc;
-            s7_config <= s6_config;
-            s7_state  <= s6_state;
+            s7_desc          <= s6_desc;
+            s7_config        <= s6_config;
+            s7_state         <= s6_state;
+            s7_always_writes <= (s6_state && s6_write) || s6_unit_change;
+            s7_unit_change   <= s6_unit_change;
         end
     end
 
     always_ff @(posedge clk) begin
-        s7_write             <= s6_write;
-        s7_id                <= s6_id;
-        s7_now               <= s6_now;
-        s7_unit              <= s6_unit;
-        s7_hit1              <= hit1;
-        s7_hit2              <= hit2;
-        s7_saturated         <= s6_aged && !in_flight;
-        s7_word              <= hit3 ? s9_word : older_word;
-        s7_cir_rows          <= product_rows(cir_scaled, elapsed);
-        s7_eir_rows          <= product_rows(eir_scaled, elapsed);
-        s7_cir_set           <= cir_mant != 12'd0;
-        s7_eir_set           <= eir_mant != 12'd0;
-        s7_coupling          <= coupling;
-        s7_drop_yellow       <= drop_yellow;
-        s7_mark_red_en       <= s6_desc && mark_red_en;
-        s7_green_in          <= s6_desc && !(colour_aware && s6_dei);
-        s7_cbs               <= cbs;
-        s7_ebs               <= ebs;
+        s7_write       <= s6_write;
+        s7_id          <= s6_id;
+        s7_now         <= s6_now;
+        s7_unit        <= s6_unit;
+        s7_take1       <= hit1;
+        s7_take2       <= s6_near2 && !hit1;
+        s7_saturated   <= s6_desc && saturated;
+        s7_word        <= s6_near3 ? s9_word : (s6_forward ? s6_forward_word : memory_word);
+        s7_cir_rows    <= product_rows(cir_scaled, cir_triple, elapsed);
+        s7_eir_rows    <= product_rows(eir_scaled, eir_triple, elapsed);
+        s7_cir_set     <= cir_mant != 12'd0;
+        s7_eir_set     <= eir_mant != 12'd0;
+        s7_coupling    <= config_word[59];
+        s7_drop_yellow <= config_word[60];
+        s7_mark_red_en <= s6_desc && config_word[61];
+        s7_green_in    <= s6_desc && !(config_word[58] && s6_dei);
+        s7_length      <= s6_length;
+        s7_cbs         <= cbs;
+        s7_ebs         <= ebs;
+    end
+
+    // Fold the constant parts of every loop operand
+    always_ff @(posedge clk) begin
         s7_cbs_less_length   <= cbs - 24'(s6_length);
         s7_ebs_less_length   <= ebs - 24'(s6_length);
-        s7_length_fits_cbs   <= 24'(s6_length) <= cbs;
-        s7_length_fits_ebs   <= 24'(s6_length) <= ebs;
-        s7_minus_length      <= -28'(s6_length);
-        s7_minus_cbs         <= -28'(cbs);
-        s7_minus_cbs_one     <= -28'(cbs) - 28'd1;
-        s7_minus_ebs_one     <= -28'(ebs) - 28'd1;
-        s7_minus_cbs_length  <= -28'(cbs) - 28'(s6_length);
-        s7_minus_cbs_ebs_one <= -28'(cbs) - 28'(ebs) - 28'd1;
+        s7_minus_length      <= -TERM_WIDTH'(s6_length);
+        s7_minus_cbs_one     <= -TERM_WIDTH'(cbs) - TERM_WIDTH'(1);
+        s7_minus_ebs_one     <= -TERM_WIDTH'(ebs) - TERM_WIDTH'(1);
+        s7_minus_cbs         <= -TERM_WIDTH'(cbs);
+        s7_minus_cbs_length  <= -TERM_WIDTH'(cbs) - TERM_WIDTH'(s6_length);
+        s7_minus_cbs_ebs_one <= -TERM_WIDTH'(cbs) - TERM_WIDTH'(ebs) - TERM_WIDTH'(1);
     end
 
-    // Stage 8: finish the credits and pre-compute every loop term
-    logic [27:0] cir_whole [4];
-    logic [27:0] eir_whole [4];
-    logic [13:0] cir_fraction;
-    logic [13:0] eir_fraction;
-    logic [27:0] cir_carry;
-    logic [27:0] eir_carry;
-
-    // Credits are the rows' upper bits plus the carry out of the dropped
-    // fraction, so each loop term needs a single carry-propagate add
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            cir_whole[k] = {6'd0, s7_cir_rows[34 * k + 12 +: 22]};
-            eir_whole[k] = {6'd0, s7_eir_rows[34 * k + 12 +: 22]};
-        end
-    end
-
-    assign cir_fraction = {2'd0, s7_cir_rows[11:0]} + {2'd0, s7_cir_rows[45:34]}
-                          + {2'd0, s7_cir_rows[79:68]} + {2'd0, s7_cir_rows[113:102]};
-    assign eir_fraction = {2'd0, s7_eir_rows[11:0]} + {2'd0, s7_eir_rows[45:34]}
-                          + {2'd0, s7_eir_rows[79:68]} + {2'd0, s7_eir_rows[113:102]};
-    assign cir_carry    = {26'd0, cir_fraction[13:12]};
-    assign eir_carry    = {26'd0, eir_fraction[13:12]};
-
-    logic [27:0] cir_credit;
-    logic [27:0] eir_credit;
-
-    assign cir_credit = cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry;
-    assign eir_credit = eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry;
-
-    logic        s8_config;
-    logic        s8_state;
-    logic        s8_read;
-    logic        s8_metered;
-    logic [3:0]  s8_unit;
-    logic        s8_hit1;
-    state_t      s8_word;
-    logic [24:0] s8_joint_prior;
-    logic        s8_drop_yellow;
-    terms_t      s8_terms;
+    // Stage 8: finish the credits and every loop operand
+    logic [67:0] cir_rows;
+    logic [67:0] eir_rows;
+    logic        cir_fraction_carry;
+    logic        eir_fraction_carry;
+    logic [TERM_WIDTH-1:0] cir_high0;
+    logic [TERM_WIDTH-1:0] cir_high1;
+    logic [TERM_WIDTH-1:0] eir_high0;
+    logic [TERM_WIDTH-1:0] eir_high1;
+    logic [67:0] joint_rows1;
+    logic [67:0] joint_rows2;
+    logic [TERM_WIDTH-1:0] joint_sum;
+    logic [TERM_WIDTH-1:0] joint_carry;
     state_t      own_prior;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            s8_config  <= 1'b0;
-            s8_state   <= 1'b0;
-            s8_metered <= 1'b0;
-            s8_write   <= 1'b0;
-        end else begin
-            s8_config  <= s7_config;
-            s8_state   <= s7_state;
-            s8_metered <= s7_desc && !s7_pre_drop;
-            s8_write   <= s7_writes;
-        end
-    end
+    // Keep each credit as two rows and the carry out of its dropped fraction
+    // The loop operands then need one carry-propagate add each, not a second one behind the credit.
+    assign cir_rows           = add3(s7_cir_rows[33:0], s7_cir_rows[67:34], s7_cir_rows[101:68]);
+    assign eir_rows           = add3(s7_eir_rows[33:0], s7_eir_rows[67:34], s7_eir_rows[101:68]);
+    assign cir_fraction_carry = fraction_carry(cir_rows[11:0], cir_rows[45:34]);
+    assign eir_fraction_carry = fraction_carry(eir_rows[11:0], eir_rows[45:34]);
+    assign cir_high0          = TERM_WIDTH'(cir_rows[33:12]);
+    assign cir_high1          = TERM_WIDTH'(cir_rows[67:46]);
+    assign eir_high0          = TERM_WIDTH'(eir_rows[33:12]);
+    assign eir_high1          = TERM_WIDTH'(eir_rows[67:46]);
+
+    // Merge both credits for the coupled operands; the excess carry takes the free low bit
+    assign joint_rows1 = add3(34'(cir_high0), 34'(cir_high1), 34'(eir_high0));
+    assign joint_rows2 = add3(joint_rows1[33:0], joint_rows1[67:34] | 34'(eir_fraction_carry), 34'(eir_high1));
+    assign joint_sum   = TERM_WIDTH'(joint_rows2[33:0]);
+    assign joint_carry = TERM_WIDTH'(joint_rows2[67:34]);
 
     // Take the operand of a state write, else the writer at distance 2
     always_comb begin
         if (s7_state && s7_write) begin
             own_prior = {s7_word.last, state_hold};
-        end else if (s7_hit2) begin
+        end else if (s7_take2) begin
             own_prior = s9_word;
         end else begin
             own_prior = s7_word;
         end
     end
 
-    always_ff @(posedge clk) begin
-        s8_read                    <= s7_state && !s7_write;
-        s8_id                      <= s7_id;
-        s8_now                     <= s7_now;
-        s8_unit                    <= s7_unit;
-        s8_hit1                    <= s7_hit1 && !(s7_state && s7_write);
-        s8_word                    <= own_prior;
-        s8_joint_prior             <= {1'b0, own_prior.cb} + {1'b0, own_prior.eb};
-        s8_drop_yellow             <= s7_drop_yellow;
-        s8_terms.mark_red_en       <= s7_mark_red_en;
-        s8_terms.green_in          <= s7_green_in;
-        s8_terms.cb_fill           <= s7_saturated && s7_cir_set;
-        s8_terms.eb_fill           <= s7_saturated && (s7_eir_set || (s7_coupling && s7_cir_set));
-        s8_terms.cap_enable        <= s7_desc && !s7_saturated;
-        s8_terms.overflow_enable   <= s7_desc && !s7_saturated && s7_coupling;
-        s8_terms.cbs               <= s7_cbs;
-        s8_terms.ebs               <= s7_ebs;
-        s8_terms.cbs_less_length   <= s7_cbs_less_length;
-        s8_terms.ebs_less_length   <= s7_ebs_less_length;
-        s8_terms.length_fits_cbs   <= s7_length_fits_cbs;
-        s8_terms.length_fits_ebs   <= s7_length_fits_ebs;
-        s8_terms.cb_credit         <= cir_credit;
-        s8_terms.cb_draw           <= cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry
-                                      + s7_minus_length;
-        s8_terms.cb_over           <= cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry
-                                      + s7_minus_cbs_one;
-        s8_terms.eb_credit         <= eir_credit;
-        s8_terms.eb_draw           <= eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry
-                                      + s7_minus_length;
-        s8_terms.eb_over           <= eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry
-                                      + s7_minus_ebs_one;
-        s8_terms.joint_credit      <= cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry
-                                      + eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry
-                                      + s7_minus_cbs;
-        s8_terms.joint_draw        <= cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry
-                                      + eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry
-                                      + s7_minus_cbs_length;
-        s8_terms.joint_over        <= cir_whole[0] + cir_whole[1] + cir_whole[2] + cir_whole[3] + cir_carry
-                                      + eir_whole[0] + eir_whole[1] + eir_whole[2] + eir_whole[3] + eir_carry
-                                      + s7_minus_cbs_ebs_one;
+    logic        s8_config;
+    logic        s8_state;
+    logic        s8_metered;
+    logic        s8_pass;
+    logic [2:0]  s8_take1;
+    logic [14:0] s8_now;
+    logic [3:0]  s8_unit;
+    logic        s8_drop_yellow;
+    state_t      s8_word;
+    terms_t      s8_terms;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s8_config      <= 1'b0;
+            s8_state       <= 1'b0;
+            s8_metered     <= 1'b0;
+            s8_write       <= 1'b0;
+            s8_unit_change <= 1'b0;
+        end else begin
+            s8_config      <= s7_config;
+            s8_state       <= s7_state;
+            s8_metered     <= s7_desc && !s7_pre_drop;
+            s8_write       <= s7_writes;
+            s8_unit_change <= s7_unit_change;
+        end
     end
 
-    // Stage 9: bucket loop. Both candidates are updated in parallel and the
-    // writer at distance 1 picks one at the end, which keeps the loop short
-    logic [73:0] own_result;
-    logic [73:0] loop_result;
-    logic [73:0] result;
-    logic [24:0] loop_joint;
+    // State reads and unit changes pass the prior word on untouched
+    always_ff @(posedge clk) begin
+        s8_pass                  <= (s7_state && !s7_write) || s7_unit_change;
+        s8_take1                 <= {3{s7_take1 && !(s7_state && s7_write)}};
+        s8_id                    <= s7_id;
+        s8_now                   <= s7_now;
+        s8_unit                  <= s7_unit;
+        s8_drop_yellow           <= s7_drop_yellow;
+        s8_word                  <= own_prior;
+        s8_terms.mark_red_en     <= s7_mark_red_en;
+        s8_terms.green_in        <= s7_green_in;
+        s8_terms.cb_fill         <= s7_saturated && s7_cir_set;
+        s8_terms.eb_fill         <= s7_saturated && (s7_eir_set || (s7_coupling && s7_cir_set));
+        s8_terms.cap_enable      <= s7_desc && !s7_saturated;
+        s8_terms.overflow_enable <= s7_desc && !s7_saturated && s7_coupling;
+        s8_terms.cbs_fits        <= 24'(s7_length) <= s7_cbs;
+        s8_terms.ebs_fits        <= 24'(s7_length) <= s7_ebs;
+        s8_terms.cbs             <= s7_cbs;
+        s8_terms.ebs             <= s7_ebs;
+        s8_terms.cbs_less_length <= s7_cbs_less_length;
+        s8_terms.ebs_less_length <= s7_ebs_less_length;
+        s8_terms.cb_keep         <= term_add(cir_high0, cir_high1, cir_fraction_carry);
+        s8_terms.cb_draw         <= term_sum3(cir_high0, cir_high1, s7_minus_length, cir_fraction_carry);
+        s8_terms.cb_over         <= term_sum3(cir_high0, cir_high1, s7_minus_cbs_one, cir_fraction_carry);
+        s8_terms.eb_keep         <= term_add(eir_high0, eir_high1, eir_fraction_carry);
+        s8_terms.eb_draw         <= term_sum3(eir_high0, eir_high1, s7_minus_length, eir_fraction_carry);
+        s8_terms.eb_over         <= term_sum3(eir_high0, eir_high1, s7_minus_ebs_one, eir_fraction_carry);
+        s8_terms.joint_keep      <= term_sum3(joint_sum, joint_carry, s7_minus_cbs, cir_fraction_carry);
+        s8_terms.joint_draw      <= term_sum3(joint_sum, joint_carry, s7_minus_cbs_length, cir_fraction_carry);
+        s8_terms.joint_over      <= term_sum3(joint_sum, joint_carry, s7_minus_cbs_ebs_one, cir_fraction_carry);
+    end
 
-    assign loop_joint  = {1'b0, s9_word.cb} + {1'b0, s9_word.eb};
-    assign own_result  = bucket_update(s8_word, s8_joint_prior, s8_terms);
-    assign loop_result = bucket_update(s9_word, loop_joint, s8_terms);
-    assign result      = s8_hit1 ? loop_result : own_result;
+    // Stage 9: bucket loop. The writer at distance 1 hands its result straight
+    // back through s9_word, so the loop is this one cycle
+    state_t      prior;
+    logic [51:0] result;
+
+    // Each copy of the select drives one field
+    assign prior.last = s8_take1[0] ? s9_word.last : s8_word.last;
+    assign prior.mark = s8_take1[0] ? s9_word.mark : s8_word.mark;
+    assign prior.eb   = s8_take1[1] ? s9_word.eb : s8_word.eb;
+    assign prior.cb   = s8_take1[2] ? s9_word.cb : s8_word.cb;
+    assign result     = bucket_update(prior[48:0], s8_terms);
 
     logic s9_config;
     logic s9_state;
@@ -624,32 +725,33 @@ module psfp_meter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s9_config  <= 1'b0;
-            s9_state   <= 1'b0;
-            s9_write   <= 1'b0;
-            s9_metered <= 1'b0;
+            s9_config   <= 1'b0;
+            s9_state    <= 1'b0;
+            s9_write    <= 1'b0;
+            s9_metered  <= 1'b0;
+            s9_saturate <= 1'b0;
         end else begin
-            s9_config  <= s8_config;
-            s9_state   <= s8_state;
-            s9_write   <= s8_write;
-            s9_metered <= s8_metered;
+            s9_config   <= s8_config;
+            s9_state    <= s8_state;
+            s9_write    <= s8_write;
+            s9_metered  <= s8_metered;
+            s9_saturate <= s8_unit_change;
         end
     end
 
-    // A state read returns the last time as found, every writer its own sample
     always_ff @(posedge clk) begin
-        s9_read         <= s8_read;
-        s9_id           <= s8_id;
-        s9_unit         <= s8_unit;
-        s9_now_top      <= s8_now[14];
-        s9_word.last    <= s8_read ? (s8_hit1 ? s9_word.last : s8_word.last) : s8_now;
-        s9_word.mark    <= result[48];
-        s9_word.eb      <= result[47:24];
-        s9_word.cb      <= result[23:0];
-        s9_green        <= result[73];
-        s9_yellow       <= result[72];
-        s9_red          <= result[71];
-        s9_drop_yellow  <= s8_drop_yellow;
+        s9_read        <= s8_state && s8_pass;
+        s9_id          <= s8_id;
+        s9_unit        <= s8_unit;
+        s9_now_top     <= s8_now[14];
+        s9_word.last   <= s8_pass ? prior.last : s8_now;
+        s9_word.mark   <= result[48];
+        s9_word.eb     <= result[47:24];
+        s9_word.cb     <= result[23:0];
+        s9_green       <= result[51];
+        s9_yellow      <= result[50];
+        s9_red         <= result[49];
+        s9_drop_yellow <= s8_drop_yellow;
     end
 
     // Configuration results, returned at edge 10 for both tables
@@ -670,109 +772,135 @@ module psfp_meter (
         end
     end
 
-    // Update one bucket pair from its prior state; returns colour, unused
-    // bits and the new {mark, eb, cb}
-    function automatic logic [73:0] bucket_update(input state_t prior, input logic [24:0] joint_prior,
-                                                  input terms_t terms);
-        logic [27:0] cb_start;
-        logic [27:0] eb_start;
-        logic [27:0] joint_start;
-        logic [27:0] cb_keep;
-        logic [27:0] cb_draw;
-        logic [27:0] cb_over;
-        logic [27:0] eb_keep;
-        logic [27:0] eb_draw;
-        logic [27:0] eb_over;
-        logic [27:0] joint_keep;
-        logic [27:0] joint_draw;
-        logic [27:0] joint_over;
-        logic        cb_capped;
-        logic        overflow;
-        logic        eb_capped;
-        logic        green_fits;
-        logic        yellow_fits;
-        logic        forced_red;
-        logic        green;
-        logic        yellow;
-        logic        red;
-        logic [23:0] cb_next;
-        logic [23:0] eb_next;
-        logic        mark_next;
+    // Update one bucket pair from its prior state; returns the colour and {mark, eb, cb}
+    function automatic logic [51:0] bucket_update(input logic [48:0] start, input terms_t terms);
+        logic                  mark;
+        logic [TERM_WIDTH-1:0] cb_start;
+        logic [TERM_WIDTH-1:0] eb_start;
+        logic [23:0]           cb_keep;
+        logic [TERM_WIDTH-1:0] cb_draw;
+        logic [TERM_WIDTH-1:0] cb_over;
+        logic [23:0]           eb_keep;
+        logic [TERM_WIDTH-1:0] eb_draw;
+        logic [TERM_WIDTH-1:0] eb_over;
+        logic [23:0]           joint_keep;
+        logic [TERM_WIDTH-1:0] joint_draw;
+        logic [TERM_WIDTH-1:0] joint_over;
+        logic                  cb_capped;
+        logic                  overflow;
+        logic                  eb_capped;
+        logic                  green_fits;
+        logic                  yellow_fits;
+        logic                  forced_red;
+        logic                  green;
+        logic                  yellow;
+        logic                  red;
+        logic [23:0]           cb_next;
+        logic [23:0]           eb_next;
+        logic                  mark_next;
 
-        cb_start    = {4'd0, prior.cb};
-        eb_start    = {4'd0, prior.eb};
-        joint_start = {3'd0, joint_prior};
+        mark     = start[48];
+        eb_start = TERM_WIDTH'(start[47:24]);
+        cb_start = TERM_WIDTH'(start[23:0]);
 
         // Sums and signs; a clear sign bit means the bucket holds enough
-        cb_keep    = cb_start + terms.cb_credit;
-        cb_draw    = cb_start + terms.cb_draw;
-        cb_over    = cb_start + terms.cb_over;
-        eb_keep    = eb_start + terms.eb_credit;
-        eb_draw    = eb_start + terms.eb_draw;
-        eb_over    = eb_start + terms.eb_over;
-        joint_keep = joint_start + terms.joint_credit;
-        joint_draw = joint_start + terms.joint_draw;
-        joint_over = joint_start + terms.joint_over;
+        cb_keep    = 24'(term_add(cb_start, terms.cb_keep, 1'b0));
+        cb_draw    = term_add(cb_start, terms.cb_draw, 1'b0);
+        cb_over    = term_add(cb_start, terms.cb_over, 1'b0);
+        eb_keep    = 24'(term_add(eb_start, terms.eb_keep, 1'b0));
+        eb_draw    = term_add(eb_start, terms.eb_draw, 1'b0);
+        eb_over    = term_add(eb_start, terms.eb_over, 1'b0);
+        joint_keep = 24'(term_sum3(cb_start, eb_start, terms.joint_keep, 1'b0));
+        joint_draw = term_sum3(cb_start, eb_start, terms.joint_draw, 1'b0);
+        joint_over = term_sum3(cb_start, eb_start, terms.joint_over, 1'b0);
 
-        cb_capped   = terms.cb_fill || (terms.cap_enable && !cb_over[27]);
-        overflow    = terms.overflow_enable && !cb_over[27];
-        eb_capped   = terms.eb_fill || (terms.cap_enable && !(overflow ? joint_over[27] : eb_over[27]));
-        green_fits  = cb_capped ? terms.length_fits_cbs : !cb_draw[27];
-        yellow_fits = eb_capped ? terms.length_fits_ebs : !(overflow ? joint_draw[27] : eb_draw[27]);
-        forced_red  = terms.mark_red_en && prior.mark;
+        // Colour
+        cb_capped   = terms.cb_fill || (terms.cap_enable && !cb_over[TERM_WIDTH-1]);
+        overflow    = terms.overflow_enable && !cb_over[TERM_WIDTH-1];
+        eb_capped   = terms.eb_fill
+                      || (terms.cap_enable && !(overflow ? joint_over[TERM_WIDTH-1] : eb_over[TERM_WIDTH-1]));
+        green_fits  = terms.cb_fill ? terms.cbs_fits
+                                    : !cb_draw[TERM_WIDTH-1] && (terms.cbs_fits || !terms.cap_enable);
+        yellow_fits = terms.eb_fill ? terms.ebs_fits
+                                    : (!eb_draw[TERM_WIDTH-1]
+                                       || (terms.overflow_enable && !joint_draw[TERM_WIDTH-1]))
+                                      && (terms.ebs_fits || !terms.cap_enable);
+        forced_red  = terms.mark_red_en && mark;
         green       = !forced_red && terms.green_in && green_fits;
         yellow      = !forced_red && !green && yellow_fits;
         red         = !green && !yellow;
 
-        if (green) begin
-            cb_next = cb_capped ? terms.cbs_less_length : cb_draw[23:0];
+        // New buckets
+        if (cb_capped) begin
+            cb_next = green ? terms.cbs_less_length : terms.cbs;
         end else begin
-            cb_next = cb_capped ? terms.cbs : cb_keep[23:0];
+            cb_next = green ? cb_draw[23:0] : cb_keep;
         end
 
-        if (yellow) begin
-            if (eb_capped) begin
-                eb_next = terms.ebs_less_length;
-            end else begin
-                eb_next = overflow ? joint_draw[23:0] : eb_draw[23:0];
-            end
+        if (eb_capped) begin
+            eb_next = yellow ? terms.ebs_less_length : terms.ebs;
+        end else if (overflow) begin
+            eb_next = yellow ? joint_draw[23:0] : joint_keep;
         end else begin
-            if (eb_capped) begin
-                eb_next = terms.ebs;
-            end else begin
-                eb_next = overflow ? joint_keep[23:0] : eb_keep[23:0];
-            end
+            eb_next = yellow ? eb_draw[23:0] : eb_keep;
         end
 
-        mark_next = prior.mark || (red && terms.mark_red_en);
-        return {green, yellow, red, 22'd0, mark_next, eb_next, cb_next};
+        mark_next = mark || (red && terms.mark_red_en);
+        return {green, yellow, red, mark_next, eb_next, cb_next};
     endfunction
 
-    // Reduce scaled mant x elapsed to four rows, four levels of 3:2 counters
-    function automatic logic [135:0] product_rows(input logic [18:0] mant, input logic [14:0] time_units);
-        logic [33:0] row [15];
-        logic [33:0] level1 [10];
-        logic [33:0] level2 [7];
-        logic [33:0] level3 [5];
-        logic [33:0] level4 [4];
-        for (int i = 0; i < 15; i++) begin
-            row[i] = time_units[i] ? (34'(mant) << i) : 34'd0;
+    // Multiply in radix 4 and reduce the eight rows to three
+    function automatic logic [101:0] product_rows(input logic [18:0] single, input logic [20:0] triple,
+                                                  input logic [14:0] multiplier);
+        logic [16:0] digits;
+        logic [20:0] multiple;
+        logic [33:0] row [8];
+        logic [33:0] level1 [6];
+        logic [33:0] level2 [4];
+        logic [33:0] level3 [3];
+
+        digits = {2'd0, multiplier};
+        for (int i = 0; i < 8; i++) begin
+            case (digits[2 * i +: 2])
+                2'd0: multiple = 21'd0;
+                2'd1: multiple = {2'd0, single};
+                2'd2: multiple = {1'd0, single, 1'd0};
+                default: multiple = triple;
+            endcase
+            row[i] = 34'(multiple) << (2 * i);
         end
-        for (int g = 0; g < 5; g++) begin
-            {level1[2 * g + 1], level1[2 * g]} = add3(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
-        end
-        for (int g = 0; g < 3; g++) begin
-            {level2[2 * g + 1], level2[2 * g]} = add3(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
-        end
-        level2[6] = level1[9];
-        for (int g = 0; g < 2; g++) begin
-            {level3[2 * g + 1], level3[2 * g]} = add3(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
-        end
-        level3[4] = level2[6];
-        {level4[1], level4[0]} = add3(level3[0], level3[1], level3[2]);
-        level4[2] = level3[3];
-        level4[3] = level3[4];
-        return {level4[3], level4[2], level4[1], level4[0]};
+
+        {level1[1], level1[0]} = add3(row[0], row[1], row[2]);
+        {level1[3], level1[2]} = add3(row[3], row[4], row[5]);
+        level1[4] = row[6];
+        level1[5] = row[7];
+        {level2[1], level2[0]} = add3(level1[0], level1[1], level1[2]);
+        {level2[3], level2[2]} = add3(level1[3], level1[4], level1[5]);
+        {level3[1], level3[0]} = add3(level2[0], level2[1], level2[2]);
+        level3[2] = level2[3];
+        return {level3[2], level3[1], level3[0]};
+    endfunction
+
+    // Loop operand sums, two's complement
+    function automatic logic [TERM_WIDTH-1:0] term_add(input logic [TERM_WIDTH-1:0] a,
+                                                       input logic [TERM_WIDTH-1:0] b,
+                                                       input logic              carry_in);
+        return a + b + TERM_WIDTH'(carry_in);
+    endfunction
+
+    function automatic logic [TERM_WIDTH-1:0] term_sum3(input logic [TERM_WIDTH-1:0] a,
+                                                        input logic [TERM_WIDTH-1:0] b,
+                                                        input logic [TERM_WIDTH-1:0] c,
+                                                        input logic              carry_in);
+        logic [67:0] rows;
+
+        rows = add3(34'(a), 34'(b), 34'(c));
+        return TERM_WIDTH'(rows[33:0] + rows[67:34] + 34'(carry_in));
+    endfunction
+
+    // Carry out of the sum of two 12-bit fractions
+    function automatic logic fraction_carry(input logic [11:0] a, input logic [11:0] b);
+        return ({1'b0, a} + {1'b0, b}) >> 12 != 13'd0;
     endfunction
 
     // Every row sums to the product, which is below 2^34, so no carry is lost
