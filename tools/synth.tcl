@@ -40,6 +40,11 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Hold back margin for the derate and for placement
+# The layout estimate ignores the SDC's 5% derate, and wires along the 5 mm block add about 0.75 ns to the longest
+# paths, so synthesis builds every path against 88% of the period with the derate counted.
+set_layout_estimate -figures {derate 0.05 aim 0.88}
+
 # Build
 synthesize
 report_results

@@ -20,3 +20,6 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash 
 
 # Sign-off
 SIGNOFF := signoff
+
+# Commands that the flow needs on PATH
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(VIEWER) $(SIGNOFF)
