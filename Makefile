@@ -17,7 +17,7 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: all synth floorplan scan pdn place report picture early check-front check-floorplan test-check-floorplan ci clean FORCE
+.PHONY: all synth floorplan scan pdn place report groute picture early check-tools check-front check-floorplan test-check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -28,6 +28,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
 report: $(BUILD)/report/timing.rpt
+groute: $(BUILD)/groute/$(DESIGN).odb
 picture: $(BUILD)/place/$(DESIGN).png
 
 # Stage stamps hold the hashes of a stage's inputs and settings. They are rewritten only when that content changes,
@@ -93,10 +94,18 @@ $(BUILD)/report/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
 $(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
 	$(call run_stage,timing report,$(@D)/log.txt,IN_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) flow/report_timing.tcl)
 	@cp $(@D)/log.txt $@
-	@sed -n '/^worst slack/p;/^tns/p' $@
+	@sed -n '/^worst slack/p;/^tns/p;/^failing endpoints/p' $@
+
+# Global route trial on the placed database, outside CI until the clock tree is built
+$(BUILD)/groute/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< flow/global_route.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
+	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/global_route.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/log.txt
 
 # Picture
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
 	$(call run_stage,picture,$(@D)/picture.log,IN_DEF=$< OUT_PNG=$@ $(VIEWER_RUN) flow/picture.tcl)
 
 # Early sign-off of the placed layout
@@ -122,9 +131,15 @@ test-check-floorplan:
 check-front:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Tool check
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+		if command -v $$tool >/dev/null; then echo "== found $$tool"; else echo "== $$tool is not on PATH"; exit 1; fi; \
+	done
+
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
-CI_STEPS := check-front place report early test-check-floorplan check-floorplan
+CI_STEPS := check-tools check-front place report early test-check-floorplan check-floorplan picture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

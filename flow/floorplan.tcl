@@ -105,9 +105,9 @@ foreach {row orient west east} $macro_rows {
     set x [expr {$core_left + $macro_halo}]
     foreach name $west {
         lassign [macro_size [find_macro $name]] width height
-        set x [expr {$x + $width + 2 * $macro_halo}]
+        set x [expr {ceil($x / $site_width) * $site_width + $width + 2 * $macro_halo + $macro_gap}]
     }
-    set spine_left [expr {max($spine_left, $x - $macro_halo)}]
+    set spine_left [expr {max($spine_left, $x - $macro_halo - $macro_gap)}]
 }
 set spine_left [expr {ceil($spine_left / $site_width) * $site_width}]
 set spine_right [expr {$spine_left + $spine_width}]
@@ -134,10 +134,29 @@ foreach {row orient west east} $macro_rows {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         puts [format "floorplan: %-8s %-40s %s at %.2f %.2f" $row [$inst getName] $orient $x $y]
-        set x [expr {$x + $width + 2 * $macro_halo}]
+        lappend row_boxes($row) [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        set x [expr {$x + $width + 2 * $macro_halo + $macro_gap}]
     }
-    set rows_east_end [expr {max($rows_east_end, $x - $macro_halo)}]
+    set rows_east_end [expr {max($rows_east_end, $x - $macro_halo - $macro_gap)}]
 }
+
+# Keep the placer out of the gaps between macros, the spine included
+# Global placement would fill them with logic and leave no tracks for the north-south routes. The blockages are soft,
+# so the legalizer can still put repair buffers there. The channels and the spine between the rows stay open, because
+# blocking them as well gave more overflow, not less.
+set gap_count 0
+foreach row {N1 N2 S2 S1} {
+    set row_bottom [expr {$band_bottom($row) - $macro_halo}]
+    set row_top [expr {$band_top($row) + $macro_halo}]
+    foreach left [lrange $row_boxes($row) 0 end-1] right [lrange $row_boxes($row) 1 end] {
+        set gap_left [expr {[lindex $left 2] + $macro_halo}]
+        set gap_right [expr {[lindex $right 0] - $macro_halo}]
+        if {$gap_right - $gap_left < $site_width} continue
+        create_blockage -region [list $gap_left $row_bottom $gap_right $row_top] -soft
+        incr gap_count
+    }
+}
+puts "floorplan: $gap_count soft blockages over the gaps in the rows"
 
 # Keep cells a halo away from every macro
 set halo [expr {round($macro_halo * $dbu)}]

@@ -47,22 +47,50 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $capture_flops] SRAM capture flops pulled to their pins"
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
-foreach flop $capture_flops {
-    $flop setPlacementStatus PLACED
+# Buffer the test control ports at their pins
+# buffer_ports skips inputs under case analysis, and the mission mode holds scan_en and test_mode constant, so they
+# get their port buffers here. Without dont_touch the placer would take them out again, and without the fixed place
+# it would pull them far into the core.
+set core_box [$block getCoreArea]
+set port_buffers {}
+foreach port $test_control_ports {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - $row_height) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - $row_height) / double($dbu)}]
+    set buffer [insert_buffer -net $port -buffer_cell $port_buffer_cell -location [list $x $y] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+    set buffer [$block findInst [get_name $buffer]]
+    $buffer setPlacementStatus FIRM
+    lappend port_buffers $buffer
 }
 
-# Buffer the ports and repair slew, load and fanout
-# Repair works to a slew limit of its own, because the library's 2.5 ns lets a small gate drive a long wire.
+# Set the repair limits
+# Repair works to a slew limit of its own, because the library's 2.5 ns lets a small gate drive a long wire. The
+# fanout limit is the library's, set again so that the resets and test controls get their trees even from a library
+# that leaves it out.
+set_max_transition $repair_max_slew [current_design]
+set_max_fanout $repair_max_fanout [current_design]
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density
+foreach inst [concat $capture_flops $port_buffers] {
+    $inst setPlacementStatus PLACED
+}
+
+# Buffer the other ports and repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 buffer_ports
-set_max_transition $repair_max_slew [current_design]
 repair_design
 
 # Legalize
 detailed_placement
 improve_placement
+
+# Repair setup on the placed wires
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # Summarize

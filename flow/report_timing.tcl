@@ -17,9 +17,14 @@ estimate_parasitics -placement
 puts "== worst slack and total negative slack (setup, slow corner)"
 report_worst_slack -max -digits 3
 report_tns -digits 3
+set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+puts "failing endpoints [llength $failing]"
 
 puts "== worst paths"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3
+
+puts "== reset recovery and removal"
+report_checks -path_group asynchronous -path_delay min_max -format end -group_path_count 5
 
 puts "== 20 worst endpoints"
 set path_ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]

@@ -31,7 +31,9 @@ set core_margin 10.0
 set macro_halo 10.0
 set spine_width 150.0
 # Rows that face each other across a channel need room for the outer row's pins to escape sideways.
-set macro_channel 60.0
+set macro_channel 80.0
+# Macros block Metal1 to Metal4, so every north-south route passes a gap between two macros of a row.
+set macro_gap 50.0
 set macro_rows {
     N1 R0 {u_cnt0 u_cnt1 u_cnt2} {u_cnt3 u_glist0}
     N2 R0 {u_mst0 u_mst1 u_mcfg0} {u_filt0 u_way0_w64 u_way0_w16}
@@ -72,10 +74,20 @@ set grid_trunk_width 5.0
 set grid_trunk_pitch 100.0
 
 # Placement
-set place_density 0.70
+set test_control_ports {scan_en test_mode}
+set port_buffer_cell sg13g2_buf_4
+# A denser target keeps the pipeline in the central band, so that fewer cells spill into the outer channels and
+# route back through the gaps.
+set place_density 0.80
 set repair_max_slew 0.75
+set repair_max_fanout 8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Global route
+# Metal2 and Metal3 carry the cells' pin access and the rail vias, so they are derated most.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # Reports
-set picture_width 1600
+set picture_width 1000
+set picture_density_bin 30

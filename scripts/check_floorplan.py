@@ -11,7 +11,7 @@ from pathlib import Path
 
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 SETTING_NAMES = [
-    "tech_lef", "cell_lef", "macro_lefs", "core_utilization", "core_aspect", "macro_halo", "spine_width",
+    "tech_lef", "cell_lef", "macro_lefs", "core_utilization", "core_aspect", "macro_halo", "macro_gap", "spine_width",
     "macro_rows", "signal_layers", "track_pitch_x", "track_pitch_y", "pin_layer_horizontal", "pin_layer_vertical",
     "pins_north_east", "pins_north_spine", "pins_south_spine", "pins_east", "grid_strap_layer", "grid_trunk_layer",
     "max_routing_layer",
@@ -38,7 +38,7 @@ def read_settings(path):
     for line in text.splitlines():
         name, _, value = line.partition(" ")
         settings[name] = tcl_list(value)
-    for name in ("core_utilization", "core_aspect", "macro_halo", "spine_width", "track_pitch_x", "track_pitch_y"):
+    for name in ("core_utilization", "core_aspect", "macro_halo", "macro_gap", "spine_width", "track_pitch_x", "track_pitch_y"):
         settings[name] = float(settings[name])
     for name in ("tech_lef", "cell_lef", "pin_layer_horizontal", "pin_layer_vertical", "grid_strap_layer",
                  "grid_trunk_layer", "max_routing_layer"):
@@ -251,6 +251,12 @@ def check_floorplan(check, settings, limits, design, sizes):
         if flatten(west)[-1] in boxes and flatten(east)[0] in boxes:
             gap = boxes[flatten(east)[0]][0] - boxes[flatten(west)[-1]][2] - 2 * halo
             check.expect(gap >= settings["spine_width"] - 1.0, f"{row}: spine of {gap:.1f} um between the halos")
+        neighbours = [(a, b) for part in (flatten(west), flatten(east)) for a, b in zip(part, part[1:])
+                      if a in boxes and b in boxes]
+        narrow = [f"{a}/{b}" for a, b in neighbours
+                  if boxes[b][0] - boxes[a][2] - 2 * halo < settings["macro_gap"] - 1.0]
+        check.expect(not narrow, f"{row}: gaps of at least {settings['macro_gap']:.0f} um between the halos "
+                     f"for north-south routes ({', '.join(narrow) or 'all wide enough'})")
     macro_count = sum(1 for c in design["components"].values() if c["master"].startswith("RM_IHPSG13"))
     check.expect(macro_count == len(boxes), f"{macro_count} macros in the layout, {len(boxes)} in the rows")
     names = sorted(boxes)
