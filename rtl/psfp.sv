@@ -1,7 +1,7 @@
 // Per-stream filtering and policing
 
 module psfp #(
-    parameter int NUM_GATES = 64
+    parameter int NUM_GATES = 20
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -47,16 +47,16 @@ module psfp #(
 
     psfp_reset_sync u_core_reset_sync (
         .clk       (clk),
-        .arst_n    (rst_n),
+        .rst_n     (rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_rst_n)
+        .rst_n_out (core_rst_n)
     );
 
     psfp_reset_sync u_apb_reset_sync (
         .clk       (apb_clk),
-        .arst_n    (apb_rst_n),
+        .rst_n     (apb_rst_n),
         .test_mode (test_mode),
-        .rst_n     (apb_core_rst_n)
+        .rst_n_out (apb_core_rst_n)
     );
 
     // APB crossing
@@ -71,7 +71,6 @@ module psfp #(
     logic [31:0] core_ack_rdata;
     logic        core_ack_err;
     logic        core_running;
-    logic        core_ready;
 
     psfp_apb u_apb (
         .apb_clk       (apb_clk),
@@ -102,9 +101,10 @@ module psfp #(
     // Configuration
     logic         init_active;
     logic [7:0]   init_addr;
+    logic         init_last;
     logic         slot_request;
-    logic         slot_force;
-    logic         slot_take;
+    logic         s0_valid;
+    logic         s0_cfg;
     logic         cfg_write;
     logic [3:0]   cfg_table;
     logic [8:0]   cfg_index;
@@ -143,12 +143,11 @@ module psfp #(
         .ack_rdata       (core_ack_rdata),
         .ack_err         (core_ack_err),
         .core_running    (core_running),
-        .core_ready      (core_ready),
         .init_active     (init_active),
         .init_addr       (init_addr),
+        .init_last       (init_last),
         .slot_request    (slot_request),
-        .slot_force      (slot_force),
-        .slot_take       (slot_take),
+        .s0_cfg          (s0_cfg),
         .cfg_write       (cfg_write),
         .cfg_table       (cfg_table),
         .cfg_index       (cfg_index),
@@ -172,26 +171,18 @@ module psfp #(
     );
 
     // Stage 0
-    logic         s0_valid;
-    logic         s0_cfg;
-    logic [135:0] s0_desc;
-
     psfp_ingress u_ingress (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .desc_valid   (desc_valid),
-        .desc_data    (desc_data),
         .desc_ready   (desc_ready),
-        .core_ready   (core_ready),
+        .init_last    (init_last),
         .slot_request (slot_request),
-        .slot_force   (slot_force),
-        .slot_take    (slot_take),
         .s0_valid     (s0_valid),
-        .s0_cfg       (s0_cfg),
-        .s0_desc      (s0_desc)
+        .s0_cfg       (s0_cfg)
     );
 
-    // Stages 1 to 3
+    // Stages 0 to 3
     logic        s2_valid;
     logic        s2_cfg;
     logic [8:0]  lookup_handle;
@@ -210,9 +201,9 @@ module psfp #(
         .init_active     (init_active),
         .init_addr       (init_addr),
         .key_mode        (key_mode),
+        .desc_data       (desc_data),
         .s0_valid        (s0_valid),
         .s0_cfg          (s0_cfg),
-        .s0_desc         (s0_desc),
         .cfg_write       (cfg_write),
         .cfg_table       (cfg_table),
         .cfg_index       (cfg_index[7:0]),

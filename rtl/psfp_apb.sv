@@ -77,18 +77,11 @@ module psfp_apb (
         .gated_clk   (hold_clk)
     );
 
-    always_ff @(posedge hold_clk or negedge apb_rst_n) begin
-        if (!apb_rst_n) begin
-            request_addr  <= '0;
-            request_wdata <= '0;
-            request_strb  <= '0;
-            request_write <= 1'b0;
-        end else begin
-            request_addr  <= apb_paddr[15:2];
-            request_wdata <= apb_pwdata;
-            request_strb  <= apb_pstrb;
-            request_write <= apb_pwrite;
-        end
+    always_ff @(posedge hold_clk) begin
+        request_addr  <= apb_paddr[15:2];
+        request_wdata <= apb_pwdata;
+        request_strb  <= apb_pstrb;
+        request_write <= apb_pwrite;
     end
 
     // Four-phase handshake
@@ -101,7 +94,6 @@ module psfp_apb (
             request_tag <= 1'b0;
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
-            apb_prdata  <= '0;
         end else begin
             case (state)
                 WAIT_IDLE: begin
@@ -121,7 +113,6 @@ module psfp_apb (
                         // that is already up is answered by the core after its reset.
                         apb_pready  <= 1'b1;
                         apb_pslverr <= 1'b1;
-                        apb_prdata  <= '0;
                         state       <= DONE;
                     end
                 end
@@ -129,7 +120,6 @@ module psfp_apb (
                     if (matched) begin
                         apb_pready  <= 1'b1;
                         apb_pslverr <= ack_err;
-                        apb_prdata  <= ack_rdata;
                         state       <= DONE;
                     end
                 end
@@ -140,6 +130,15 @@ module psfp_apb (
                     state       <= WAIT_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Read data, which PREADY qualifies
+    always_ff @(posedge apb_clk) begin
+        if (start) begin
+            apb_prdata <= '0;
+        end else if (matched) begin
+            apb_prdata <= ack_rdata;
         end
     end
 

@@ -19,16 +19,15 @@ module psfp_config #(
     output logic [31:0]  ack_rdata,
     output logic         ack_err,
     output logic         core_running,
-    output logic         core_ready,
 
     // Memory initialization
     output logic         init_active,
     output logic [7:0]   init_addr,
+    output logic         init_last,
 
-    // Pipeline slot
+    // Pipeline slot, requested until the slot is in stage 0
     output logic         slot_request,
-    output logic         slot_force,
-    input  logic         slot_take,
+    input  logic         s0_cfg,
 
     // Table operation, held until done
     output logic         cfg_write,
@@ -72,7 +71,29 @@ module psfp_config #(
 
     localparam logic [31:0] ID_VALUE = 32'h5053_4631;
 
+    // Register numbers, each a bit of the decoded address
+    localparam int REG_ID           = 0;
+    localparam int REG_STATUS       = 1;
+    localparam int REG_STATUS_CLEAR = 2;
+    localparam int REG_KEY_MODE     = 3;
+    localparam int REG_STEP_COUNT   = 4;
+    localparam int REG_NUM_GATES    = 5;
+    localparam int REG_TABLE_INDEX  = 6;
+    localparam int REG_TABLE_CMD    = 7;
+    localparam int REG_TABLE_DATA0  = 8;
+    localparam int REG_SDU_PASSING  = 12;
+    localparam int REG_GATE_PASSING = 13;
+    localparam int REGISTERS        = 14;
+
+    localparam logic [REGISTERS-1:0][15:0] REGISTER_ADDRESSES = {
+        ADDR_GATE_PASSING, ADDR_SDU_PASSING, ADDR_TABLE_DATA3, ADDR_TABLE_DATA2, ADDR_TABLE_DATA1,
+        ADDR_TABLE_DATA0, ADDR_TABLE_CMD, ADDR_TABLE_INDEX, ADDR_NUM_GATES, ADDR_STEP_COUNT, ADDR_KEY_MODE,
+        ADDR_STATUS_CLEAR, ADDR_STATUS, ADDR_ID
+    };
+
+    localparam logic [3:0] TABLE_FILTER       = 4'd3;
     localparam logic [3:0] TABLE_METER_CONFIG = 4'd4;
+    localparam logic [3:0] TABLE_METER_STATE  = 4'd5;
     localparam logic [3:0] TABLE_COUNTERS     = 4'd6;
 
     typedef enum logic [2:0] {
@@ -80,7 +101,8 @@ module psfp_config #(
         ACCESS,
         SLOT,
         TABLE,
-        PASSING,
+        PASSING_SDU,
+        PASSING_GATE,
         RESPOND
     } state_t;
 
@@ -96,6 +118,10 @@ module psfp_config #(
     end
 
     // Initialization sequencer
+    logic core_ready;
+
+    assign init_last = init_active && init_addr == 8'hFF;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_active <= 1'b1;
@@ -103,7 +129,7 @@ module psfp_config #(
             core_ready  <= 1'b0;
         end else if (init_active) begin
             init_addr <= init_addr + 8'd1;
-            if (init_addr == 8'hFF) begin
+            if (init_last) begin
                 init_active <= 1'b0;
                 core_ready  <= 1'b1;
             end
@@ -124,12 +150,13 @@ module psfp_config #(
     );
 
     // Capture the held transfer once the request is seen
-    logic        capture;
-    logic        capture_clk;
-    logic [15:0] access_addr;
-    logic [31:0] access_wdata;
-    logic [3:0]  access_strb;
-    logic        access_write;
+    logic                 capture;
+    logic                 capture_clk;
+    logic [REGISTERS-1:0] address_select;
+    logic [REGISTERS-1:0] access_select;
+    logic [31:0]          access_wdata;
+    logic [3:0]           access_strb;
+    logic                 access_write;
 
     assign capture = state == IDLE && request_seen;
 
@@ -140,18 +167,17 @@ module psfp_config #(
         .gated_clk   (capture_clk)
     );
 
-    always_ff @(posedge capture_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access_addr  <= 16'd0;
-            access_wdata <= 32'd0;
-            access_strb  <= 4'd0;
-            access_write <= 1'b0;
-        end else begin
-            access_addr  <= {apb_addr, 2'b00};
-            access_wdata <= apb_wdata;
-            access_strb  <= apb_strb;
-            access_write <= apb_write;
-        end
+    // Decode the address on its way in. The APB side holds it through the whole transfer, so the decode has the
+    // crossing's time rather than a core cycle of its own.
+    for (genvar r = 0; r < REGISTERS; r++) begin : g_select
+        assign address_select[r] = {apb_addr, 2'b00} == REGISTER_ADDRESSES[r];
+    end
+
+    always_ff @(posedge capture_clk) begin
+        access_select <= address_select;
+        access_wdata  <= apb_wdata;
+        access_strb   <= apb_strb;
+        access_write  <= apb_write;
     end
 
     // Registers
@@ -167,26 +193,39 @@ module psfp_config #(
 
     assign byte_mask = {{8{access_strb[3]}}, {8{access_strb[2]}}, {8{access_strb[1]}}, {8{access_strb[0]}}};
 
+    assign listed = |access_select;
+
     always_comb begin
         read_value = 32'd0;
-        listed     = 1'b1;
-        case (access_addr)
-            ADDR_ID:           read_value = ID_VALUE;
-            ADDR_STATUS:       read_value = {29'd0, resync_busy, gate_late, core_ready};
-            ADDR_STATUS_CLEAR: read_value = 32'd0;
-            ADDR_KEY_MODE:     read_value = {4'd0, key_mode};
-            ADDR_STEP_COUNT:   read_value = {16'd0, step_count};
-            ADDR_NUM_GATES:    read_value = 32'(NUM_GATES);
-            ADDR_TABLE_INDEX:  read_value = {23'd0, table_index};
-            ADDR_TABLE_CMD:    read_value = 32'd0;
-            ADDR_TABLE_DATA0:  read_value = table_data[0];
-            ADDR_TABLE_DATA1:  read_value = table_data[1];
-            ADDR_TABLE_DATA2:  read_value = table_data[2];
-            ADDR_TABLE_DATA3:  read_value = table_data[3];
-            ADDR_SDU_PASSING:  read_value = sdu_passing;
-            ADDR_GATE_PASSING: read_value = gate_passing;
-            default:           listed     = 1'b0;
-        endcase
+        if (access_select[REG_ID]) begin
+            read_value = read_value | ID_VALUE;
+        end
+        if (access_select[REG_STATUS]) begin
+            read_value = read_value | {29'd0, resync_busy, gate_late, core_ready};
+        end
+        if (access_select[REG_KEY_MODE]) begin
+            read_value = read_value | {4'd0, key_mode};
+        end
+        if (access_select[REG_STEP_COUNT]) begin
+            read_value = read_value | {16'd0, step_count};
+        end
+        if (access_select[REG_NUM_GATES]) begin
+            read_value = read_value | 32'(NUM_GATES);
+        end
+        if (access_select[REG_TABLE_INDEX]) begin
+            read_value = read_value | {23'd0, table_index};
+        end
+        for (int w = 0; w < 4; w++) begin
+            if (access_select[REG_TABLE_DATA0 + w]) begin
+                read_value = read_value | table_data[w];
+            end
+        end
+        if (access_select[REG_SDU_PASSING]) begin
+            read_value = read_value | sdu_passing;
+        end
+        if (access_select[REG_GATE_PASSING]) begin
+            read_value = read_value | gate_passing;
+        end
     end
 
     logic in_access;
@@ -203,7 +242,7 @@ module psfp_config #(
 
     assign command_table = access_wdata[3:0];
     assign command_write = access_strb[1] && access_wdata[8];
-    assign command_given = write_ok && access_addr == ADDR_TABLE_CMD && access_strb[0];
+    assign command_given = write_ok && access_select[REG_TABLE_CMD] && access_strb[0];
 
     always_comb begin
         case (command_table)
@@ -224,35 +263,66 @@ module psfp_config #(
     assign start_table  = command_given && command_ok;
     assign access_error = !core_ready || !listed || (command_given && !command_ok);
 
+    // Command of the operation in progress
+    logic owner_stream;
+    logic owner_filter;
+    logic owner_meter;
+    logic owner_counters;
+    logic owner_gate;
+    logic hide_reserved;
+    logic command_clk;
+
+    psfp_clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (start_table),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    // Decode the table's owner here, so that the result select starts from flops
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_table      <= 4'd0;
+            cfg_write      <= 1'b0;
+            owner_stream   <= 1'b0;
+            owner_filter   <= 1'b0;
+            owner_meter    <= 1'b0;
+            owner_counters <= 1'b0;
+            owner_gate     <= 1'b0;
+            hide_reserved  <= 1'b0;
+        end else begin
+            cfg_table      <= command_table;
+            cfg_write      <= command_write;
+            owner_stream   <= command_table < TABLE_FILTER;
+            owner_filter   <= command_table == TABLE_FILTER;
+            owner_meter    <= command_table == TABLE_METER_CONFIG || command_table == TABLE_METER_STATE;
+            owner_counters <= command_table == TABLE_COUNTERS;
+            owner_gate     <= command_table > TABLE_COUNTERS;
+            hide_reserved  <= command_table == TABLE_METER_CONFIG;
+        end
+    end
+
+    // The slot carries only a valid bit down the pipeline. Every table owner reads
+    // the operation from these registers, which stay still until it is done.
+    assign cfg_index = table_index;
+    assign cfg_wdata = table_data;
+
     // Table operation result
     logic         op_done;
     logic [127:0] op_rdata;
+    logic [127:0] meter_result;
     logic         result_load;
 
     assign op_done = stream_done || filter_done || meter_done || counter_done || gate_done;
 
     // Bits 62 and 63 of a meter configuration are stored and captured but read as zero
-    always_comb begin
-        op_rdata = 128'd0;
-        if (stream_done) begin
-            op_rdata = op_rdata | {48'd0, stream_rdata};
-        end
-        if (filter_done) begin
-            op_rdata = op_rdata | {80'd0, filter_rdata};
-        end
-        if (meter_done) begin
-            op_rdata = op_rdata | meter_rdata;
-        end
-        if (counter_done) begin
-            op_rdata = op_rdata | counter_rdata;
-        end
-        if (gate_done) begin
-            op_rdata = op_rdata | gate_rdata;
-        end
-        if (cfg_table == TABLE_METER_CONFIG) begin
-            op_rdata[63:62] = 2'b00;
-        end
-    end
+    assign meter_result = {meter_rdata[127:64], meter_rdata[63:62] & {2{!hide_reserved}}, meter_rdata[61:0]};
+
+    assign op_rdata = ({128{owner_stream}} & {48'd0, stream_rdata})
+                    | ({128{owner_filter}} & {80'd0, filter_rdata})
+                    | ({128{owner_meter}} & meter_result)
+                    | ({128{owner_counters}} & counter_rdata)
+                    | ({128{owner_gate}} & gate_rdata);
 
     assign result_load = state == TABLE && op_done && !cfg_write;
 
@@ -260,7 +330,7 @@ module psfp_config #(
     logic key_mode_load;
     logic key_mode_clk;
 
-    assign key_mode_load = write_ok && access_addr == ADDR_KEY_MODE;
+    assign key_mode_load = write_ok && access_select[REG_KEY_MODE];
 
     psfp_clock_gate u_key_mode_gate (
         .clk         (clk),
@@ -281,7 +351,7 @@ module psfp_config #(
     logic index_load;
     logic index_clk;
 
-    assign index_load = write_ok && access_addr == ADDR_TABLE_INDEX;
+    assign index_load = write_ok && access_select[REG_TABLE_INDEX];
 
     psfp_clock_gate u_index_gate (
         .clk         (clk),
@@ -304,7 +374,7 @@ module psfp_config #(
         logic        data_clk;
         logic [31:0] data;
 
-        assign data_load = result_load || (write_ok && access_addr == ADDR_TABLE_DATA0 + 16'(4 * w));
+        assign data_load = result_load || (write_ok && access_select[REG_TABLE_DATA0 + w]);
 
         psfp_clock_gate u_data_gate (
             .clk         (clk),
@@ -326,48 +396,37 @@ module psfp_config #(
         assign table_data[w] = data;
     end
 
-    // Command of the operation in progress
-    logic command_clk;
+    // Passing counts from a counter read, one subtraction a cycle
+    logic sdu_passing_clk;
+    logic gate_passing_clk;
 
-    psfp_clock_gate u_command_gate (
+    psfp_clock_gate u_sdu_passing_gate (
         .clk         (clk),
-        .enable      (start_table),
+        .enable      (state == PASSING_SDU),
         .test_enable (scan_en),
-        .gated_clk   (command_clk)
+        .gated_clk   (sdu_passing_clk)
     );
 
-    always_ff @(posedge command_clk or negedge rst_n) begin
+    always_ff @(posedge sdu_passing_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_table <= 4'd0;
-            cfg_write <= 1'b0;
+            sdu_passing <= 32'd0;
         end else begin
-            cfg_table <= command_table;
-            cfg_write <= command_write;
+            sdu_passing <= table_data[0] - table_data[1];
         end
     end
 
-    // The slot carries only a valid bit down the pipeline. Every table owner reads
-    // the operation from these registers, which stay still until it is done.
-    assign cfg_index = table_index;
-    assign cfg_wdata = table_data;
-
-    // Passing counts from a counter read
-    logic passing_clk;
-
-    psfp_clock_gate u_passing_gate (
+    psfp_clock_gate u_gate_passing_gate (
         .clk         (clk),
-        .enable      (state == PASSING),
+        .enable      (state == PASSING_GATE),
         .test_enable (scan_en),
-        .gated_clk   (passing_clk)
+        .gated_clk   (gate_passing_clk)
     );
 
-    always_ff @(posedge passing_clk or negedge rst_n) begin
+    always_ff @(posedge gate_passing_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sdu_passing  <= 32'd0;
             gate_passing <= 32'd0;
         end else begin
-            sdu_passing  <= table_data[0] - table_data[1];
-            gate_passing <= table_data[0] - table_data[1] - table_data[2];
+            gate_passing <= sdu_passing - table_data[2];
         end
     end
 
@@ -376,8 +435,8 @@ module psfp_config #(
     logic response_clk;
 
     assign respond = (in_access && !start_table)
-                  || (state == TABLE && op_done && !(cfg_table == TABLE_COUNTERS && !cfg_write))
-                  || state == PASSING;
+                  || (state == TABLE && op_done && !(owner_counters && !cfg_write))
+                  || state == PASSING_GATE;
 
     psfp_clock_gate u_response_gate (
         .clk         (clk),
@@ -386,11 +445,9 @@ module psfp_config #(
         .gated_clk   (response_clk)
     );
 
-    always_ff @(posedge response_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ack_rdata <= 32'd0;
-            ack_err   <= 1'b0;
-        end else if (in_access) begin
+    // The acknowledge qualifies these, so they need no reset
+    always_ff @(posedge response_clk) begin
+        if (in_access) begin
             ack_rdata <= (access_write || access_error) ? 32'd0 : read_value;
             ack_err   <= access_error;
         end else begin
@@ -400,16 +457,12 @@ module psfp_config #(
     end
 
     // Access sequencer
-    logic [5:0] slot_wait;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= IDLE;
             ack             <= 1'b0;
             ack_tag         <= 1'b0;
             slot_request    <= 1'b0;
-            slot_force      <= 1'b0;
-            slot_wait       <= 6'd0;
             gate_request    <= 1'b0;
             gate_late_clear <= 1'b0;
         end else begin
@@ -423,11 +476,10 @@ module psfp_config #(
                     end
                 end
                 ACCESS: begin
-                    gate_late_clear <= write_ok && access_addr == ADDR_STATUS_CLEAR
+                    gate_late_clear <= write_ok && access_select[REG_STATUS_CLEAR]
                                     && access_strb[0] && access_wdata[1];
                     if (start_table && command_table <= TABLE_COUNTERS) begin
                         slot_request <= 1'b1;
-                        slot_wait    <= 6'd0;
                         state        <= SLOT;
                     end else if (start_table) begin
                         gate_request <= 1'b1;
@@ -438,27 +490,23 @@ module psfp_config #(
                     end
                 end
                 SLOT: begin
-                    // Force a slot after 64 cycles without one
-                    if (slot_take) begin
+                    if (s0_cfg) begin
                         slot_request <= 1'b0;
-                        slot_force   <= 1'b0;
                         state        <= TABLE;
-                    end else begin
-                        slot_wait <= slot_wait + 6'd1;
-                        if (slot_wait == 6'd63) begin
-                            slot_force <= 1'b1;
-                        end
                     end
                 end
                 TABLE: begin
-                    if (op_done && cfg_table == TABLE_COUNTERS && !cfg_write) begin
-                        state <= PASSING;
+                    if (op_done && owner_counters && !cfg_write) begin
+                        state <= PASSING_SDU;
                     end else if (op_done) begin
                         ack   <= 1'b1;
                         state <= RESPOND;
                     end
                 end
-                PASSING: begin
+                PASSING_SDU: begin
+                    state <= PASSING_GATE;
+                end
+                PASSING_GATE: begin
                     ack   <= 1'b1;
                     state <= RESPOND;
                 end

@@ -53,6 +53,8 @@ module psfp_filter #(
     localparam logic [3:0] TABLE_FILTER = 4'd3;
 
     // Filter access: init, then the slot's operation, else the handle
+    // Initialization writes the slot data, which is zero then, because TABLE_DATA resets to zero and no access
+    // can write it before initialization ends.
     logic        filter_cfg;
     logic        half_select;
     logic [7:0]  filter_addr;
@@ -60,7 +62,6 @@ module psfp_filter #(
     logic        filt1_enable;
     logic        filt0_write;
     logic        filt1_write;
-    logic [47:0] filter_wdata;
     logic [47:0] filt0_rdata;
     logic [47:0] filt1_rdata;
 
@@ -71,14 +72,13 @@ module psfp_filter #(
     assign filt1_enable = init_active || ((s2_valid || filter_cfg) && half_select);
     assign filt0_write  = init_active || (filter_cfg && cfg_write && !half_select);
     assign filt1_write  = init_active || (filter_cfg && cfg_write && half_select);
-    assign filter_wdata = init_active ? 48'd0 : cfg_wdata;
 
     psfp_sram_sp256x48 u_filt0 (
         .clk    (clk),
         .enable (filt0_enable),
         .write  (filt0_write),
         .addr   (filter_addr),
-        .wdata  (filter_wdata),
+        .wdata  (cfg_wdata),
         .rdata  (filt0_rdata)
     );
 
@@ -87,7 +87,7 @@ module psfp_filter #(
         .enable (filt1_enable),
         .write  (filt1_write),
         .addr   (filter_addr),
-        .wdata  (filter_wdata),
+        .wdata  (cfg_wdata),
         .rdata  (filt1_rdata)
     );
 
@@ -115,6 +115,13 @@ module psfp_filter #(
         s4_pcp          <= s3_pcp;
     end
 
+    // Check the gate number in both halves, ahead of the select
+    logic gate_exists0;
+    logic gate_exists1;
+
+    assign gate_exists0 = 32'(s4_filt0[6:0]) < NUM_GATES;
+    assign gate_exists1 = 32'(s4_filt1[6:0]) < NUM_GATES;
+
     // Select the entry of the descriptor's half
     logic [34:0] entry;
     logic [15:0] max_sdu;
@@ -123,7 +130,7 @@ module psfp_filter #(
     assign max_sdu     = entry[33:18];
     assign s4_blocked  = entry[34];
     assign s4_gate_id  = entry[6:0];
-    assign s4_gate_en  = s4_valid && entry[7] && 32'(entry[6:0]) < NUM_GATES;
+    assign s4_gate_en  = s4_valid && entry[7] && (s4_handle[8] ? gate_exists1 : gate_exists0);
     assign s4_meter_id = entry[16:8];
     assign s4_meter_en = s4_valid && entry[17];
 
@@ -138,12 +145,14 @@ module psfp_filter #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s5_sdu_drop <= 1'b0;
-            s5_charge   <= 1'b0;
+            s5_charge <= 1'b0;
         end else begin
-            s5_sdu_drop <= s4_valid && sdu_over;
-            s5_charge   <= s4_valid && !s4_port_invalid && !s4_blocked && !sdu_over;
+            s5_charge <= s4_valid && !s4_port_invalid && !s4_blocked && !sdu_over;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        s5_sdu_drop <= s4_valid && sdu_over;
     end
 
 endmodule

@@ -1,46 +1,57 @@
-// Ingress register
+// Descriptor handshake and slot
 
 module psfp_ingress (
-    input  logic         clk,
-    input  logic         rst_n,
+    input  logic clk,
+    input  logic rst_n,
 
-    input  logic         desc_valid,
-    input  logic [135:0] desc_data,
-    output logic         desc_ready,
+    input  logic desc_valid,
+    output logic desc_ready,
 
-    // Slot for a configuration operation
-    input  logic         core_ready,
-    input  logic         slot_request,
-    input  logic         slot_force,
-    output logic         slot_take,
+    // Last initialization cycle, and a slot request held until s0_cfg
+    input  logic init_last,
+    input  logic slot_request,
 
     // Stage 0
-    output logic         s0_valid,
-    output logic         s0_cfg,
-    output logic [135:0] s0_desc
+    output logic s0_valid,
+    output logic s0_cfg
 );
 
-    logic accept;
+    // Keep a copy of the core's ready state here, beside the descriptor pins, and count the wait for a slot
+    // here too. The configuration registers sit far from the pins, and desc_valid has only a few nanoseconds
+    // left after its input delay.
+    logic       ready;
+    logic       slot_force;
+    logic [5:0] slot_wait;
+    logic       accept;
+    logic       slot_take;
+    logic       slot_waiting;
 
     // Drop ready for the one forced cycle
-    assign desc_ready = core_ready && !slot_force;
+    assign desc_ready = ready && !slot_force;
     assign accept     = desc_valid && desc_ready;
-    assign slot_take  = slot_request && !accept;
+
+    // Take one slot for each request. The request is still up in the cycle after the slot, while s0_cfg reaches
+    // the configuration.
+    assign slot_take    = slot_request && !s0_cfg && !accept;
+    assign slot_waiting = slot_request && !s0_cfg && accept;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s0_valid <= 1'b0;
-            s0_cfg   <= 1'b0;
+            ready      <= 1'b0;
+            s0_valid   <= 1'b0;
+            s0_cfg     <= 1'b0;
+            slot_force <= 1'b0;
         end else begin
-            s0_valid <= accept;
-            s0_cfg   <= slot_take;
+            ready      <= ready || init_last;
+            s0_valid   <= accept;
+            s0_cfg     <= slot_take;
+            slot_force <= slot_waiting && slot_wait == 6'd63;
         end
     end
 
+    // Force a slot after 64 cycles without one
     always_ff @(posedge clk) begin
-        if (accept) begin
-            s0_desc <= desc_data;
-        end
+        slot_wait <= slot_waiting ? slot_wait + 6'd1 : 6'd0;
     end
 
 endmodule

@@ -9,10 +9,10 @@ module psfp_stream_id (
     input  logic [7:0]   init_addr,
     input  logic [27:0]  key_mode,
 
-    // Stage 0 slot
+    // Descriptor during cycle 0, and the stage-0 slot
+    input  logic [135:0] desc_data,
     input  logic         s0_valid,
     input  logic         s0_cfg,
-    input  logic [135:0] s0_desc,
 
     // Configuration operation
     input  logic         cfg_write,
@@ -42,7 +42,7 @@ module psfp_stream_id (
     localparam logic [3:0] TABLE_CAM  = 4'd2;
     localparam logic [8:0] MISS       = 9'd511;
 
-    // Descriptor fields
+    // Descriptor fields during cycle 0
     logic [15:0] length;
     logic [11:0] vid;
     logic        dei;
@@ -51,65 +51,89 @@ module psfp_stream_id (
     logic [47:0] dmac;
     logic [7:0]  port;
 
-    assign length = s0_desc[15:0];
-    assign vid    = s0_desc[27:16];
-    assign dei    = s0_desc[28];
-    assign pcp    = s0_desc[31:29];
-    assign smac   = s0_desc[79:32];
-    assign dmac   = s0_desc[127:80];
-    assign port   = s0_desc[135:128];
+    assign length = desc_data[15:0];
+    assign vid    = desc_data[27:16];
+    assign dei    = desc_data[28];
+    assign pcp    = desc_data[31:29];
+    assign smac   = desc_data[79:32];
+    assign dmac   = desc_data[127:80];
+    assign port   = desc_data[135:128];
 
-    // Build the key
-    logic        port_invalid;
-    logic [31:0] mode_by_port;
-    logic        mode;
-    logic [65:0] key;
-
-    assign port_invalid = port > 8'd27;
-    assign mode_by_port = {4'b0000, key_mode};
-    assign mode         = !port_invalid && mode_by_port[port[4:0]];
-    assign key          = {port[4:0], mode, mode ? smac : dmac, vid};
-
-    logic [7:0] hash0;
-    logic [7:0] hash1;
+    // Hash the key of both modes
+    logic [7:0] source_hash0;
+    logic [7:0] source_hash1;
+    logic [7:0] destination_hash0;
+    logic [7:0] destination_hash1;
 
     psfp_hash #(.POLYNOMIAL(8'h07)) u_hash0 (
-        .key  (key),
-        .hash (hash0)
+        .port             (port[4:0]),
+        .vid              (vid),
+        .source_mac       (smac),
+        .destination_mac  (dmac),
+        .source_hash      (source_hash0),
+        .destination_hash (destination_hash0)
     );
 
     psfp_hash #(.POLYNOMIAL(8'h9b)) u_hash1 (
-        .key  (key),
-        .hash (hash1)
+        .port             (port[4:0]),
+        .vid              (vid),
+        .source_mac       (smac),
+        .destination_mac  (dmac),
+        .source_hash      (source_hash1),
+        .destination_hash (destination_hash1)
     );
 
-    // CAM compare and entry access
-    logic [15:0] cam_match;
-    logic [15:0] s1_cam_match;
-    logic        cam_hit;
-    logic [8:0]  cam_handle;
-    logic [75:0] cam_entry;
-    logic        cam_write;
+    // Stage 0
+    // The XOR trees of both modes run ahead of the ingress register, so that cycle 1 holds only the key mode
+    // lookup, two selects and the wire to the ways. These registers load on every edge, and s0_valid qualifies
+    // them.
+    logic [4:0]  s0_port;
+    logic        s0_port_invalid;
+    logic [47:0] s0_smac;
+    logic [47:0] s0_dmac;
+    logic [11:0] s0_vid;
+    logic [7:0]  s0_source_hash0;
+    logic [7:0]  s0_source_hash1;
+    logic [7:0]  s0_destination_hash0;
+    logic [7:0]  s0_destination_hash1;
+    logic [15:0] s0_length;
+    logic        s0_dei;
+    logic [2:0]  s0_pcp;
 
-    assign cam_write = s0_cfg && cfg_write && cfg_table == TABLE_CAM;
+    always_ff @(posedge clk) begin
+        s0_port              <= port[4:0];
+        s0_port_invalid      <= port > 8'd27;
+        s0_smac              <= smac;
+        s0_dmac              <= dmac;
+        s0_vid               <= vid;
+        s0_source_hash0      <= source_hash0;
+        s0_source_hash1      <= source_hash1;
+        s0_destination_hash0 <= destination_hash0;
+        s0_destination_hash1 <= destination_hash1;
+        s0_length            <= length;
+        s0_dei               <= dei;
+        s0_pcp               <= pcp;
+    end
 
-    psfp_cam u_cam (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .write       (cam_write),
-        .write_index (cfg_index[3:0]),
-        .write_entry (cfg_wdata[75:0]),
-        .lookup_key  (key),
-        .match       (cam_match),
-        .hit_vector  (s1_cam_match),
-        .hit         (cam_hit),
-        .hit_handle  (cam_handle),
-        .read_index  (cfg_index[3:0]),
-        .read_entry  (cam_entry)
-    );
+    // Look up the port's key mode
+    logic [31:0] mode_by_port;
+    logic        mode;
+
+    assign mode_by_port = {4'b0000, key_mode};
+    assign mode         = !s0_port_invalid && mode_by_port[s0_port];
+
+    // Build the key and pick the hashes of its mode
+    logic [65:0] key;
+    logic [7:0]  hash0;
+    logic [7:0]  hash1;
+
+    assign key   = {s0_port, mode, mode ? s0_smac : s0_dmac, s0_vid};
+    assign hash0 = mode ? s0_source_hash0 : s0_destination_hash0;
+    assign hash1 = mode ? s0_source_hash1 : s0_destination_hash1;
 
     // Way access: init, then the slot's operation, else the hashes
+    // Initialization writes the slot data, which is zero then, because TABLE_DATA resets to zero and no access
+    // can write it before initialization ends.
     logic        way0_cfg;
     logic        way1_cfg;
     logic        way0_enable;
@@ -118,7 +142,6 @@ module psfp_stream_id (
     logic        way1_write;
     logic [7:0]  way0_addr;
     logic [7:0]  way1_addr;
-    logic [79:0] way_wdata;
     logic [79:0] way0_rdata;
     logic [79:0] way1_rdata;
 
@@ -130,14 +153,13 @@ module psfp_stream_id (
     assign way1_write  = init_active || (way1_cfg && cfg_write);
     assign way0_addr   = init_active ? init_addr : (s0_cfg ? cfg_index : hash0);
     assign way1_addr   = init_active ? init_addr : (s0_cfg ? cfg_index : hash1);
-    assign way_wdata   = init_active ? 80'd0 : cfg_wdata;
 
     psfp_sram_sp256x64 u_way0_w64 (
         .clk    (clk),
         .enable (way0_enable),
         .write  (way0_write),
         .addr   (way0_addr),
-        .wdata  (way_wdata[63:0]),
+        .wdata  (cfg_wdata[63:0]),
         .rdata  (way0_rdata[63:0])
     );
 
@@ -146,7 +168,7 @@ module psfp_stream_id (
         .enable (way0_enable),
         .write  (way0_write),
         .addr   (way0_addr),
-        .wdata  (way_wdata[79:64]),
+        .wdata  (cfg_wdata[79:64]),
         .rdata  (way0_rdata[79:64])
     );
 
@@ -155,7 +177,7 @@ module psfp_stream_id (
         .enable (way1_enable),
         .write  (way1_write),
         .addr   (way1_addr),
-        .wdata  (way_wdata[63:0]),
+        .wdata  (cfg_wdata[63:0]),
         .rdata  (way1_rdata[63:0])
     );
 
@@ -164,7 +186,7 @@ module psfp_stream_id (
         .enable (way1_enable),
         .write  (way1_write),
         .addr   (way1_addr),
-        .wdata  (way_wdata[79:64]),
+        .wdata  (cfg_wdata[79:64]),
         .rdata  (way1_rdata[79:64])
     );
 
@@ -189,23 +211,56 @@ module psfp_stream_id (
 
     always_ff @(posedge clk) begin
         s1_key          <= key;
-        s1_port_invalid <= port_invalid;
-        s1_length       <= length;
-        s1_dei          <= dei;
-        s1_pcp          <= pcp;
-        s1_cam_match    <= cam_match;
+        s1_port_invalid <= s0_port_invalid;
+        s1_length       <= s0_length;
+        s1_dei          <= s0_dei;
+        s1_pcp          <= s0_pcp;
     end
 
+    // CAM compare and entry access
+    // The compare runs in cycle 2, in two halves of the key, and the choice of entry in cycle 3, so that the key
+    // and the match vectors each have a cycle to cross to and from the CAM. The slot writes the CAM from stage 1, at the end of the cycle
+    // in which the descriptor ahead of it compares.
+    logic        cam_write;
+    logic [15:0] cam_match_low;
+    logic [15:0] cam_match_high;
+    logic [15:0] s2_cam_low;
+    logic [15:0] s2_cam_high;
+    logic        cam_hit;
+    logic [8:0]  cam_handle;
+    logic [75:0] cam_entry;
+
+    assign cam_write = s1_cfg && cfg_write && cfg_table == TABLE_CAM;
+
+    psfp_cam u_cam (
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .clear       (init_active),
+        .write       (cam_write),
+        .write_index (cfg_index[3:0]),
+        .write_entry (cfg_wdata[75:0]),
+        .lookup_key  (s1_key),
+        .match_low   (cam_match_low),
+        .match_high  (cam_match_high),
+        .hit_low     (s2_cam_low),
+        .hit_high    (s2_cam_high),
+        .hit         (cam_hit),
+        .hit_handle  (cam_handle),
+        .read_index  (cfg_index[3:0]),
+        .read_entry  (cam_entry)
+    );
+
     // Stage 2, way entries straight from the macro pins
+    // A slot carries the CAM entry at the read index in the key register, so that a CAM read reaches the
+    // configuration from the same place as a way read, and the CAM has no wires of its own to the configuration.
     logic [79:0] s2_way0;
     logic [79:0] s2_way1;
     logic [65:0] s2_key;
+    logic [9:0]  s2_cam_head;
     logic        s2_port_invalid;
     logic [15:0] s2_length;
     logic        s2_dei;
     logic [2:0]  s2_pcp;
-    logic        s2_cam_hit;
-    logic [8:0]  s2_cam_handle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -220,13 +275,14 @@ module psfp_stream_id (
     always_ff @(posedge clk) begin
         s2_way0         <= way0_rdata;
         s2_way1         <= way1_rdata;
-        s2_key          <= s1_key;
+        s2_key          <= s1_cfg ? cam_entry[65:0] : s1_key;
+        s2_cam_head     <= cam_entry[75:66];
         s2_port_invalid <= s1_port_invalid;
         s2_length       <= s1_length;
         s2_dei          <= s1_dei;
         s2_pcp          <= s1_pcp;
-        s2_cam_hit      <= cam_hit;
-        s2_cam_handle   <= cam_handle;
+        s2_cam_low      <= cam_match_low;
+        s2_cam_high     <= cam_match_high;
     end
 
     // Compare tags and choose the handle
@@ -243,8 +299,8 @@ module psfp_stream_id (
             lookup_handle = s2_way0[74:66];
         end else if (way1_hit) begin
             lookup_handle = s2_way1[74:66];
-        end else if (s2_cam_hit) begin
-            lookup_handle = s2_cam_handle;
+        end else if (cam_hit) begin
+            lookup_handle = cam_handle;
         end else begin
             lookup_handle = MISS;
         end
@@ -255,7 +311,7 @@ module psfp_stream_id (
         case (cfg_table)
             TABLE_WAY0: cfg_rdata = s2_way0;
             TABLE_WAY1: cfg_rdata = s2_way1;
-            default:    cfg_rdata = {4'b0000, cam_entry};
+            default:    cfg_rdata = {4'b0000, s2_cam_head, s2_key};
         endcase
     end
 
