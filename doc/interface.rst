@@ -3,7 +3,7 @@ Criccieth-PSFP interface
 
 This page gives everything that is seen at the ports and registers of ``psfp``: the ports, the descriptor and verdict
 formats, the register map and table formats, and what happens when two requests meet on one entry. The behaviour
-behind it is in :doc:`plan`.
+behind it is in the specification.
 
 Ports
 -----

@@ -12,7 +12,7 @@ changes (gate octet budgets, meter buckets, counters) is updated by read-modify-
 descriptor ever waits for another.
 
 The block is one hardened level, ``psfp``, in IHP SG13G2 at 160 MHz (``clk``, 6.25 ns). Configuration and counters are
-reached over APB4 on ``apb_clk`` (50 MHz, asynchronous). Ports and registers are listed in :doc:`interface`.
+reached over APB4 on ``apb_clk`` (50 MHz, asynchronous). Ports and registers are listed in the interface description.
 
 Stream identification
 ---------------------
@@ -205,10 +205,11 @@ Cycle n ends at edge n, and a descriptor is accepted at edge 0.
 ===== ==================== ===============================================================================
 Edge  Unit                 Work in the cycle before the edge
 ===== ==================== ===============================================================================
-0     ingress              accept into the input register, or take a configuration operation into a slot
-1     stream_id            build the key, both hashes, the CAM compare, present the hashes to the ways
-2     stream_id            capture both way entries at the memory pins
-3     stream_id, filter    compare tags, choose the handle, present it to the filter table
+0     ingress, stream_id   accept into the input register with both hashes for both key modes, or take a
+                           configuration operation into a slot
+1     stream_id            select the key mode of the port, the key and the hashes, present them to the ways
+2     stream_id            capture both way entries at the memory pins, compare the key with the CAM
+3     stream_id, filter    compare tags, choose the CAM entry and the handle, present it to the filter table
 4     filter               capture the filter entry at the memory pins
 5     filter, gate, meter  check the SDU size, present the meter to its memories, first level of gate select
 6     meter, gate          capture meter configuration and state, second level of gate select
@@ -294,7 +295,10 @@ Floorplan
 ---------
 
 The outline is a 4:1 rectangle at 62% utilization (standard cells and macros over the core, counted at synthesis). The
-macros alone cover 1.868 mm2 by their LEF views. The core is sized from the first synthesis and fixed at RTL freeze.
+macros alone cover 1.868 mm2 by their LEF views. The core is sized from the synthesized area and fixed at RTL freeze.
+With ``NUM_GATES`` = 20, synthesis gives 1.715 mm2 of cells, so the core is (1.715 + 1.868) / 0.62 = 5.78 mm2, or
+4,807.68 x 1,202.04 um on the site grid. With a 10 um margin the die is 4,827.84 x 1,224.72 um (5.91 mm2), under the
+limit of 7 mm2.
 
 The macros stand in four rows, two against each long edge, all with their pins on the edge that faces the middle. The
 north rows are placed R0 and the south rows MX. Every macro has a 10 um halo.
@@ -308,27 +312,31 @@ S2           u_mst2, u_mst3, u_mcfg1              u_filt1, u_way1_w64, u_way1_w1
 S1 (south)   u_cnt4, u_cnt5, u_cnt6               u_cnt7, u_glist1
 ============ ==================================== =================================================
 
-The inner rows face the central band, which holds the pipeline and the gate timers. The outer rows face thin channels
-(about 80 um) that hold the counter and gate-list logic. Macros block Metal1 to Metal4, so every north-south connection
-needs a gap in a row. A spine gap of about 150 um runs through all four rows between the meter and the filter columns
-(x about 2.24 to 2.39 mm). ``clk`` and ``rst_n`` enter through it from the north, the verdicts leave through it to the
-south, and both channels reach the band through it. Each way and each filter half faces its twin across the band, so
-the tag compare and the handle select sit between them, and the four meter state memories face each other so that the
-bucket loop sits between all four.
+Macros block Metal1 to Metal4, and above them only horizontal Metal5 is left for signals, so every north-south
+connection passes a gap in a row. Neighbouring macros in a row therefore have 50 um between their halos, and soft
+placement blockages keep logic out of those gaps. A spine gap of 150 um runs through all four rows between the meter
+and the filter columns, from x = 2,362 to 2,512 um, where the longest western group ends. ``clk`` and ``rst_n`` enter
+through it from the north and the verdicts leave through it to the south.
+
+In height, each side holds an outer row of 137 um, an 80 um channel and an inner row of 137 um, each macro with its
+halos, which is 394 um. That leaves a central band of 414 um between the inner rows for the pipeline and the gate
+timers. The outer rows face their channels, which hold the counter and gate-list logic. Each way and each filter half
+faces its twin across the band, so the tag compare and the handle select sit between them, and the four meter state
+memories face each other so that the bucket loop sits between all four. The longest row is about 4,280 um, which
+leaves about 528 um at the east end of the core for the ingress logic and the descriptor pins.
 
 ============================= =========================================
 Port group                    Edge
 ============================= =========================================
-desc_*                        north, east of the macro rows (x > 4.1 mm)
+desc_*                        north, east of the macro rows
 clk, rst_n                    north, at the spine
 vd_*                          south, at the spine
 apb_*, time_ns, scan_*,       east
 test_mode
 ============================= =========================================
 
-Nothing is placed on the west edge. The width of the rows sets the core length: the longest row (N2 and S2) is 3,808
-um of macros plus six halo pairs and the spine, about 4,080 um, which leaves the east end of the core for the ingress
-logic and the descriptor pins.
+Nothing is placed on the west edge. Placement aims at a density of 0.80, which keeps the pipeline in the band
+rather than in the outer channels, where every cell would route back through a gap.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 (horizontal) and TopMetal1 (vertical), and TopMetal2 belongs
 to the chip. Metal5 straps cross every macro to reach its Metal4 supply pins, and ``VDDARRAY!`` joins VDD. The block's
