@@ -1,0 +1,7 @@
+run,commit,stage,num_gates,cells,registers,area_mm2,die_mm2,util_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+r01,a485efc+,synthesis,64,188130,47488,5.574,,,-1.88,-2681.3,,,,first synthesis; area is cells plus macros; slack is the synthesis estimate with ideal clocks
+r02,a485efc+,synthesis,20,91821,20702,3.553,,,-1.33,-201.9,,,,NUM_GATES set to 20 from this count
+r03,a485efc+,placement,64,233576,45198,5.43,8.94,73,-1.134,-199.8,,,,first placement; die over 7 mm2; capture flops pulled to the SRAM pins
+r04a,a485efc+,global route,20,120564,20980,3.592,5.939,70,-2.340,-23.65,,14233,,60 um channels; no blockages; density 0.70
+r04b,a485efc+,global route,20,,20980,3.592,5.939,,0.177,0,,6713,,chosen floorplan: 80 um channels; 50 um gaps; blockages; density 0.80; setup repair
+r05,f187284,placement,20,122473,20983,3.604,5.913,71,0.177,0,,8240,,placed and global route trial at the committed flow; slack at the slow corner with ideal clocks
