@@ -486,6 +486,8 @@ module psfp_meter (
     logic        saturated;
     logic        credit_enable;
     logic [14:0] elapsed;
+    logic [14:0] s7_now;
+    logic [14:0] s8_now;
 
     assign memory_word.last = s6_last_bank ? s6_state1.last : s6_state0.last;
     assign memory_word.mark = s6_state_bank ? s6_state1.mark : s6_state0.mark;
@@ -529,7 +531,6 @@ module psfp_meter (
     logic        s7_config;
     logic        s7_state;
     logic        s7_write;
-    logic [14:0] s7_now;
     logic [3:0]  s7_unit;
     logic        s7_take1;
     logic        s7_take2;
@@ -653,7 +654,6 @@ module psfp_meter (
     logic        s8_metered;
     logic        s8_pass;
     logic [2:0]  s8_take1;
-    logic [14:0] s8_now;
     logic [3:0]  s8_unit;
     logic        s8_drop_yellow;
     state_t      s8_word;
