@@ -8,7 +8,7 @@ behind it is in the specification.
 Ports
 -----
 
-The block has one parameter, ``NUM_GATES`` (default 64, legal 20 to 96).
+The block has one parameter, ``NUM_GATES`` (default 20, legal 20 to 96).
 
 ============== ===== ===== ========= ============================================================
 Port           Dir   Width Clock     Description

@@ -59,7 +59,8 @@ address to FCS) with the maximum SDU size, and a longer frame is dropped with re
 Stream gates
 ------------
 
-The block has ``NUM_GATES`` stream gates (a parameter, legal from 20 to 96). Each gate follows a control list of
+The block has ``NUM_GATES`` stream gates (a parameter, legal from 20 to 96, and 20 in this implementation because
+that count comes nearest the planned 100,000 placed cells). Each gate follows a control list of
 entries held in the two gate list memories (512 entries in all). An entry gives an interval in nanoseconds, the gate
 state (open or closed), an optional internal priority (IPV) and an octet limit for the interval.
 

@@ -206,7 +206,7 @@ class Case:
         return low, high
 
     def model_table(self, table, index, write, data, low, high):
-        if table == 4 and write:
+        if table == 4 and write and pm.MeterConfig(data).unit == self.model.age[index][2]:
             assert self.model.age_of(index, self.meter_time(low)) == self.model.age_of(index, self.meter_time(high)), \
                 "%s: meter %d configured while its age may change" % (self.name, index)
         if table == 5 and write:
@@ -276,12 +276,17 @@ class Case:
 
     def step(self, cycle, delta):
         before = self.time(cycle - 1)
+        self.steps.append((cycle, delta))
+        after = self.time(cycle)
+        settled = after + (RESYNC_PER_GATE * MAX_GATES + RESYNC_QUANTUM) * 25 // 4
         for gate in self.model.gates:
             self.model.gate_update(gate, before)
-            assert not gate.armed, "%s: pending schedule across a step" % self.name
+            pending = gate.pending
+            assert not gate.armed or pm.change_time(after, pending.base, pending.cycle) == \
+                pm.change_time(settled, pending.base, pending.cycle), \
+                "%s: pending schedule across a step with an uncertain change time" % self.name
         self.desc += [(OP_STEP << 24), cycle & pm.MASK32, delta & pm.MASK32, (delta >> 32) & pm.MASK32]
-        self.steps.append((cycle, delta))
-        self.model.time_step(before, self.time(cycle))
+        self.model.time_step(before, after)
         self.last_step = cycle
         self.released = False
 
@@ -681,6 +686,40 @@ def gen_lookup(num_gates):
     case.after_traffic()
     for handle in (10, 13, 14, 200, 204, 511):
         case.read_counters(handle)
+
+    # A CAM write reaches its own entry only: fill all sixteen in rising order and find each, then again in falling
+    # order with other handles
+    for indices, first_handle in ((range(16), 220), (range(15, -1, -1), 240)):
+        entries = {}
+        for index in indices:
+            entries[index] = Stream(14 + index % 8, 0x02EE10000000 | (first_handle << 8) | index, 100 + index,
+                                    first_handle + index)
+            case.table_write(2, index, entries[index].entry())
+        cycle = case.sync()
+        for index in range(16):
+            verdict = case.descriptor(cycle + 2 * index, entries[index].desc(200))
+            assert verdict.handle == first_handle + index, "%s: CAM entry %d" % (case.name, index)
+        case.after_traffic()
+
+    # Steps that land on a carry out of the low 16 time bits and change one higher bit each. Every pair first
+    # moves the time just below a carry, then adds 2^(17 + i) on the normal advance that carries.
+    cycle = case.desc_cycle + 40
+    for i in range(47):
+        bit = 17 + i
+        natural = case.time(cycle)
+        target = ((natural & ~0xFFFF) | 0xFFFC) & ~(1 << bit) & ~(1 << 16)
+
+        # keep the first step of the pair well clear of a normal advance
+        if abs(((target - natural + (1 << 63)) & pm.MASK64) - (1 << 63)) < 64:
+            target ^= 1 << (bit + 1 if bit < 63 else 20)
+        for at, delta in ((cycle, (target - natural) & pm.MASK64), (cycle + 1, 1 << bit)):
+            case.wait(at - 1)
+            case.step(at, delta)
+        cycle += 4
+    case.release(cycle)
+    case.wait(cycle + 20)
+    case.after_traffic()
+    case.read(ADDR_STEP_COUNT, case.model.step_count, 0xFFFF)
     return case.finish()
 
 
@@ -930,6 +969,20 @@ def gen_gate(num_gates):
         for n in range(8):
             case.descriptor(cycle + n, streams[1].desc(700 + 100 * (n % 3)))
         cycle += 150 + 37 * burst
+
+    # Fill gate 1's budget to the byte, in fresh entries, at distances 1, 2, 3 and 7. Each frame that should pass
+    # is preceded by one a byte longer than the remaining budget, which must be dropped.
+    for spacing in (1, 2, 3, 7):
+        cycle, limit = fresh_entry(case, 1, cycle, 8 * spacing + 8)
+        remaining = limit
+        for length in (1000, limit - 1064, 64):
+            for probe, reason in ((remaining + 1, pm.GATE_OCTETS), (length, pm.PASS)):
+                verdict = case.descriptor(cycle, streams[1].desc(probe))
+                assert verdict.reason == reason, "%s: budget probe at cycle %d" % (case.name, cycle)
+                cycle += spacing
+            remaining -= length
+        verdict = case.descriptor(cycle, streams[1].desc(64))
+        assert verdict.reason == pm.GATE_OCTETS, "%s: budget probe at cycle %d" % (case.name, cycle)
     assert case.time(cycle) < change + 30_000
 
     # every gate at the switch: just before, just after, and some time later
@@ -949,14 +1002,116 @@ def gen_gate(num_gates):
     for handle in (0, 1, 2, 100):
         case.read_counters(handle)
     case.read(ADDR_STATUS, 1, 0x7)
+
+    # The sweep lists stand apart from the lists in use, with decoy entries around them that no gate may show
+    for index, entry in enumerate(SWEEP_SHORT + [SWEEP_DECOY] * 5 + SWEEP_LONG + [SWEEP_DECOY] * 10):
+        case.table_write(7, SWEEP_START + index, entry)
+    case.table_read(7, SWEEP_START + 2)
+    case.table_read(7, SWEEP_START + 13)
+
+    # Move every gate onto a sweep list at a phase of its own, even gates first so that the cycle words change once
+    order = list(range(0, MAX_GATES, 2)) + list(range(1, MAX_GATES, 2))
+    sweep_base = case.time(case.apb_high + MAX_GATES * (2 * ACCESS_HIGH + COMMAND_IDLE) + 8 * ACCESS_HIGH + 400)
+    for g in order:
+        if g == 1:
+            case.end_region()
+        with case.gate_block(g):
+            case.table_write(8, g, schedule_word(sweep_base + SWEEP_STAGGER * g, *sweep_schedule(g)))
+    case.end_region()
+    start = case.sync()
+    assert case.time(start) < sweep_base, "%s: sweep armed too late" % case.name
+
+    # probe every gate on both sides of each entry change in two cycles of its list
+    probes = []
+    for g in range(MAX_GATES):
+        cycle_time, list_start, length = sweep_schedule(g)
+        entries = SWEEP_SHORT if list_start == SWEEP_START else SWEEP_LONG
+        intervals = [pm.bits(entry, 0, 26) for entry in entries]
+        for k in range(2):
+            edge = sweep_base + SWEEP_STAGGER * g + k * cycle_time
+            offsets = [0]
+            for interval in intervals[:-1]:
+                if offsets[-1] + interval >= cycle_time:
+                    break
+                offsets.append(offsets[-1] + interval)
+            for offset in offsets + ([cycle_time] if k == 1 else []):
+                after = first_cycle_at(case, edge + offset)
+                probes += [(after - 1, g), (after, g)]
+    taken = set()
+    last_gate = MAX_GATES
+    for cycle, g in sorted(probes):
+        while cycle in taken:
+            cycle += 1
+        taken.add(cycle)
+        if g <= last_gate:
+            case.end_region()
+        last_gate = g
+        with case.gate_block(g):
+            case.descriptor(cycle, streams[g].desc(100, pcp=2))
+    case.end_region()
+    case.after_traffic()
+    for g in range(MAX_GATES):
+        with case.gate_block(g):
+            case.table_read(9, g, mask=(pm.MASK32 << 96) | pm.MASK32)
+    case.end_region()
+
+    # A base beyond 2^32 ns whose low word lies just ahead must not start the gate early
+    far = case.time(case.apb_high + 400) + (1 << 32) + 20_000
+    case.table_write(8, 1, schedule_word(far, 4_000, SWEEP_START, 3))
+    case.table_read(8, 1)
+    start = case.sync()
+    alias = first_cycle_at(case, far - (1 << 32))
+    assert alias > start + 100
+    for n in range(24):
+        case.descriptor(alias - 12 + 97 * n, streams[1].desc(100, pcp=2))
+    case.after_traffic()
+    case.table_read(9, 1)
+    case.read_counters(1)
     return case.finish()
+
+
+def fresh_entry(case, gate, cycle, span):
+    """The first cycle from `cycle` on that starts an octet-limited entry of `gate` lasting `span` cycles more."""
+    model_gate = case.model.gates[gate]
+    while True:
+        entry, instance = case.model.gate_entry(model_gate, case.time(cycle))
+        before = case.model.gate_entry(model_gate, case.time(cycle - 1))[1]
+        later = case.model.gate_entry(model_gate, case.time(cycle + span))[1]
+        limit = pm.bits(entry, 31, 17)
+        if instance != before and instance == later and limit and pm.bits(entry, 26, 1):
+            return cycle + 2, limit
+        cycle += 1
+
+
+def first_cycle_at(case, when):
+    """The first cycle whose time is at or after `when`."""
+    cycle = (when - case.time0) * 4 // 25 - 2
+    while case.time(cycle) < when:
+        cycle += 1
+    return cycle
+
+
+# Per-gate sweep lists: a short list that the cycle cuts and a long one whose last entry holds to the cycle end
+SWEEP_START = 48
+SWEEP_SHORT = [list_word(1200, 1, 1, 1), list_word(1000, 0, 1, 2), list_word(1500, 1, 0, 0, 150)]
+SWEEP_LONG = [list_word(1000, 1, 1, 3), list_word(1100, 0), list_word(1000, 1, 1, 4, 250), list_word(1300, 0, 1, 5),
+              list_word(1000, 1), list_word(1200, 1, 1, 6, 120)]
+SWEEP_DECOY = list_word(1000, 0, 1, 7)
+SWEEP_STAGGER = 103
+
+
+def sweep_schedule(gate):
+    """Cycle time, list start and length of a gate's sweep schedule."""
+    if gate % 2:
+        return 7_000, SWEEP_START + 8, 6
+    return 3_500, SWEEP_START, 3
 
 
 # Time steps
 
 def gen_timestep(num_gates):
     case = Case("timestep", num_gates, time0=(1 << 32) - 36_000)
-    streams = [Stream(4, 0x02F200000000 + n, 20 + n, n) for n in range(6)]
+    streams = [Stream(4, 0x02F200000000 + n, 20 + n, n) for n in range(7)]
     used = set()
     for stream in streams:
         place(case, stream, used)
@@ -968,6 +1123,7 @@ def gen_timestep(num_gates):
         case.table_write(3, g, filter_word(gate=g, gate_en=1))
     case.table_write(3, 4, filter_word(meter=4, meter_en=1))
     case.table_write(3, 5, filter_word(gate=0, gate_en=1, meter=5, meter_en=1))
+    case.table_write(3, 6, filter_word(gate=4, gate_en=1))
     case.table_write(4, 4, meter_config_word(cir_mant=2000, cir_exp=2, cbs_mant=200, cbs_exp=3))
     case.table_write(4, 5, meter_config_word(cir_mant=3000, cir_exp=2, cbs_mant=150, cbs_exp=3, eir_mant=800,
                                              eir_exp=3, ebs_mant=150, ebs_exp=3))
@@ -983,6 +1139,10 @@ def gen_timestep(num_gates):
             if pm.change_time(low, past + shift, cycle_time) == pm.change_time(high, past + shift, cycle_time):
                 break
         case.table_write(8, g, word)
+
+    # Gate 4 waits on a closed list 2 ms ahead. The backward step of 3 s moves that base beyond 2^30 ns, where
+    # the 32-bit compare alone would find it passed.
+    case.table_write(8, 4, schedule_word(case.time(case.apb_high) + 2_000_000, 4_000, 1, 1))
     cycle = case.sync()
 
     def traffic(cycle, count, spacing=23):
@@ -1026,13 +1186,22 @@ def gen_timestep(num_gates):
         case.read(ADDR_STATUS, 0x4, 0x4)
         case.poll(ADDR_STATUS, 0, 0x4, 400, last + RESYNC_MARGIN - case.apb_high)
         case.read(ADDR_STEP_COUNT, case.model.step_count, 0xFFFF)
+        if deltas is steps[0]:
+            case.table_read(8, 4)
+            case.table_read(9, 4)
         ready = case.sync()
 
         # Each gate restarts at its next cycle start, at least 2,048 ns after its turn
         longest = max(cycle_time for cycle_time, _, _ in lists) * 4 // 25
         case.release(ready + pm.SCHEDULE_LEAD_NS * 4 // 25 + longest + 40)
         cycle = traffic(case.desc_cycle, 24)
+        for n in range(8):
+            case.descriptor(cycle + 40 * n, streams[6].desc(300, pcp=3))
+        cycle += 320
         case.after_traffic()
+        if deltas is steps[0]:
+            case.table_write(8, 4, schedule_word(0, 4_000, 1, 1, arm=0))
+            cycle = case.sync()
     for g in range(4):
         case.table_read(9, g)
     for handle in range(6):
@@ -1117,10 +1286,19 @@ def gen_reset_core(num_gates):
     case.read(ADDR_ID, 0, 0, error=1)
     case.write(ADDR_KEY_MODE, 0xFF, error=1)
     case.read(ADDR_STATUS, 0, 0, error=1)
+
+    # writes while the memories initialize have no effect either
+    case.write(ADDR_INDEX, 0x1A5, error=1)
+    case.write(ADDR_DATA, 0x5A5A5A5A, error=1)
+    case.write(ADDR_DATA + 12, 0xA5A5A5A5, error=1)
+    assert case.apb_high < ready - 8, "%s: writes run past initialization" % case.name
     case.apb_wait(ready)
     case.read(ADDR_ID, MAGIC)
     case.read(ADDR_KEY_MODE, 0)
     case.read(ADDR_STATUS, 1, 0x7)
+    case.read(ADDR_INDEX, 0)
+    case.read(ADDR_DATA, 0)
+    case.read(ADDR_DATA + 12, 0)
     case.desc[-2:] = []
     case.desc_cycle = ready
     for n in range(100):
@@ -1244,8 +1422,116 @@ def gen_config_race(num_gates):
     return case.finish()
 
 
+# Meter sweep
+
+SWEEP_UNIT_2 = meter_config_word(cir_mant=2048, cir_exp=3, cbs_mant=224, cbs_exp=3, unit=2)
+SWEEP_UNIT_0 = meter_config_word(cir_mant=1, cbs_mant=224, cbs_exp=3)
+
+
+def sweep_meters(case, meters):
+    """Take each meter through the miss handle: a full bucket, one drained ten units later, and a full one again
+    after a change of unit."""
+    miss = Stream(13, 0x02FA00000000, 500, 511)
+    for meter in meters:
+        case.table_write(4, meter, SWEEP_UNIT_2)
+    for meter in meters:
+        case.table_write(3, 511, filter_word(meter=meter, meter_en=1))
+        cycle = case.sync(margin=4)
+        first = case.descriptor(cycle, miss.desc(1792))
+        second = case.descriptor(cycle + 40, miss.desc(100))
+        assert first.reason == pm.PASS and second.reason == pm.RED, "%s: meter %d" % (case.name, meter)
+        case.after_traffic(margin=2)
+    for meter in meters:
+        case.table_write(4, meter, SWEEP_UNIT_0)
+    for meter in meters:
+        case.table_write(3, 511, filter_word(meter=meter, meter_en=1))
+        cycle = case.sync(margin=4)
+        assert case.descriptor(cycle, miss.desc(1000)).reason == pm.PASS, "%s: meter %d" % (case.name, meter)
+        case.after_traffic(margin=2)
+    case.read_counters(511)
+
+
+def gen_meter_sweep(num_gates):
+    rng = random.Random(13)
+    case = Case("meter_sweep", num_gates)
+    used = set()
+
+    # One stream for each slow unit and one for each coupled meter; the sweep uses the miss handle
+    unit_meters = {unit: 479 + unit for unit in range(1, 16)}
+    unit_streams = {unit: Stream(12, 0x02F800000000 + unit, 300 + unit, 40 + unit) for unit in unit_meters}
+    coupled = [(500, Stream(12, 0x02F900000000, 400, 60)), (501, Stream(12, 0x02F900000001, 401, 61))]
+    for unit, meter in unit_meters.items():
+        place(case, unit_streams[unit], used)
+        case.table_write(3, unit_streams[unit].handle, filter_word(meter=meter, meter_en=1))
+    for meter, stream in coupled:
+        place(case, stream, used)
+        case.table_write(3, stream.handle, filter_word(meter=meter, meter_en=1))
+
+    # coupled, EIR zero, and coupled with an excess rate and colour awareness
+    case.table_write(4, 500, meter_config_word(cir_mant=2048, cbs_mant=125, cbs_exp=2, ebs_mant=250, ebs_exp=4,
+                                               coupling=1))
+    case.table_write(4, 501, meter_config_word(cir_mant=3072, eir_mant=1024, cbs_mant=150, cbs_exp=2, ebs_mant=188,
+                                               ebs_exp=4, coupling=1, colour_aware=1))
+    start = case.sync()
+
+    # Random traffic keeps both coupled meters overflowing into excess buckets that are not full
+    cycle = start
+    for n in range(160):
+        meter, stream = coupled[n % 2]
+        case.descriptor(cycle, stream.desc(rng.randint(64, 1518), dei=int(rng.random() < 0.3)))
+        cycle += rng.randint(1, 160)
+    case.after_traffic()
+    for meter, stream in coupled:
+        case.table_read(5, meter)
+        case.read_counters(stream.handle)
+
+    # Slow meters near the limit of the unit rule, drained twice, two ticks of unit 0 apart. Only unit 1 earns back
+    # a bucket between the two. Both updates fall where bit 14 of the meter time is set, so that an age written
+    # from the time bit of unit 0 rather than of the meter's own unit would show later.
+    slow = dict(cir_mant=410, cbs_mant=200, cbs_exp=3)
+    for unit, meter in unit_meters.items():
+        case.table_write(4, meter, meter_config_word(unit=unit, **slow))
+    drain = case.sync()
+    while (case.meter_time(drain) >> 14) % 2 == 0:
+        drain += HALF_WRAP // 4
+    for unit in unit_meters:
+        case.descriptor(drain + 10 * unit, unit_streams[unit].desc(1600))
+    again = (case.meter_time(drain) // HALF_WRAP + 2) * HALF_WRAP + 50 + case.meter_base
+    assert (case.meter_time(again) >> 14) % 2 == 1
+    for unit in unit_meters:
+        case.descriptor(again + 10 * unit, unit_streams[unit].desc(1600))
+    case.after_traffic()
+    for meter in unit_meters.values():
+        case.table_read(5, meter)
+
+    # every other meter while the slow ones wait
+    sweep_meters(case, [meter for meter in range(512) if meter not in unit_meters.values()])
+
+    # Once the meter time reaches 2^18 a unit-4 meter has aged by one only and refills by its credit alone
+    late = (1 << 18) + 100 + case.meter_base
+    assert case.apb_high < late - 200, "%s: the sweep runs past 2^18" % case.name
+    for unit in unit_meters:
+        case.descriptor(late + 10 * unit, unit_streams[unit].desc(1600))
+
+    # A new unit saturates the age, so the slow meters find full buckets again at once
+    case.after_traffic()
+    for meter in unit_meters.values():
+        case.table_write(4, meter, SWEEP_UNIT_0)
+    cycle = case.sync()
+    for unit in unit_meters:
+        verdict = case.descriptor(cycle + 10 * unit, unit_streams[unit].desc(1000))
+        assert verdict.reason == pm.PASS, "%s: unit %d after the change" % (case.name, unit)
+    case.after_traffic()
+    for meter in unit_meters.values():
+        case.table_read(5, meter, mask=(1 << 49) - 1)
+    for stream in unit_streams.values():
+        case.read_counters(stream.handle)
+    sweep_meters(case, list(unit_meters.values()))
+    return case.finish()
+
+
 GENERATORS = [gen_workload, gen_lookup, gen_meter, gen_gate, gen_timestep, gen_counters, gen_reset_core,
-              gen_reset_apb, gen_config_race]
+              gen_reset_apb, gen_config_race, gen_meter_sweep]
 
 
 def main():
