@@ -17,10 +17,12 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: all synth floorplan scan pdn place report groute picture early check-tools check-front check-floorplan test-check-floorplan ci clean FORCE
+.PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture early signoff \
+	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
+	test-scan-check equiv test-equiv ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -28,7 +30,13 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
 report: $(BUILD)/report/timing.rpt
+stitch: $(BUILD)/stitch/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+clock-report: $(BUILD)/cts/clock.rpt
 groute: $(BUILD)/groute/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).def
+gds: $(BUILD)/final/$(DESIGN).gds
 picture: $(BUILD)/place/$(DESIGN).png
 
 # Stage stamps hold the hashes of a stage's inputs and settings. They are rewritten only when that content changes,
@@ -96,13 +104,65 @@ $(BUILD)/report/timing.rpt: $(BUILD)/report/inputs.sha256
 	@cp $(@D)/log.txt $@
 	@sed -n '/^worst slack/p;/^tns/p;/^failing endpoints/p' $@
 
-# Global route trial on the placed database, outside CI until the clock tree is built
-$(BUILD)/groute/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/global_route.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+# Scan stitching
+$(BUILD)/stitch/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< flow/scan_stitch.tcl flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stitch/inputs.sha256
+	$(call run_stage,scan stitching,$(@D)/log.txt,IN_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) CHAINS_FILE=$(BUILD)/scan/chains.txt $(PNR_RUN) flow/scan_stitch.tcl)
+	@grep '^scan stitch:' $(@D)/log.txt
+
+$(BUILD)/scan/chains.txt: $(BUILD)/stitch/$(DESIGN).odb
+
+# Clock tree
+$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< flow/cts.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION) $(CTS_TOOL_OPTIONS))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(call run_stage,clock tree,$(@D)/log.txt,IN_DB=$(BUILD)/stitch/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" $(PNR_RUN) flow/cts.tcl)
+	@sed -n '/^worst slack/p;/^tns/p' $(@D)/log.txt
+
+# Clock arrivals at both corners
+$(BUILD)/cts/clock.rpt: $(BUILD)/cts/$(DESIGN).odb flow/clock_report.tcl $(SETTINGS) $(FUNC_SDC)
+	@echo "== clock report started"
+	@for corner in slow fast; do \
+		CORNER=$$corner PARASITICS=placement IN_DB=$< SDC_FILE=$(FUNC_SDC) $(PNR_RUN) flow/clock_report.tcl \
+			> $(@D)/clock_$$corner.log 2>&1 || { tail -n 30 $(@D)/clock_$$corner.log; exit 1; }; \
+		sed -n '/^== clock arrival/,$$p' $(@D)/clock_$$corner.log; \
+	done > $@
+	@sed -n '/^== clock arrival/,/^$$/p' $@
+
+# Global route
+$(BUILD)/groute/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< flow/global_route.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
-	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/place/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/global_route.tcl)
-	@sed -n '/Final congestion report/,/^Total/p' $(@D)/log.txt
+	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/cts/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/global_route.tcl)
+	@sed -n '/Final congestion report/,/^Total/p;/^worst slack/p;/^tns/p;/^antenna/p' $(@D)/log.txt
+	@python3 scripts/congestion_map.py --settings $(SETTINGS) --def $(BUILD)/floorplan/$(DESIGN).def \
+		--report $(@D)/congestion.rpt --out $(@D)/congestion.png
+
+# Detailed route
+$(BUILD)/route/inputs.sha256: $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< $(BUILD)/groute/$(DESIGN).guide flow/detail_route.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(call run_stage,detailed route,$(@D)/log.txt,IN_DB=$(BUILD)/groute/$(DESIGN).odb GUIDE_FILE=$(BUILD)/groute/$(DESIGN).guide SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/detail_route.tcl)
+	@sed -n '/^route:/p;/^worst slack/p;/^tns/p' $(@D)/log.txt
+
+# Fill and final database
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/route/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
+	@sed -n '/^final:/p' $(@D)/log.txt
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+
+# GDS
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/def2gds.py $(SETTINGS)
+	$(call run_stage,GDS merge,$(@D)/gds.log,DEF=$< GDS=$@ SETTINGS=$(SETTINGS) $(GDS_RUN) scripts/def2gds.py)
 
 # Picture
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
@@ -111,6 +171,13 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SE
 # Early sign-off of the placed layout
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT)
+
+# Sign-off of the whole layout, both modes and every corner, from a clean build
+signoff:
+	rm -rf $(BUILD) build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory gds clock-report
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory check-floorplan check-route xcheck scan-check equiv
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
@@ -129,7 +196,52 @@ test-check-floorplan:
 
 # Sign-off of the lock, the design files and the testbench
 check-front:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/front
+
+# Router violations, antennas and the flow's extracted slack, against the open items
+check-route: $(BUILD)/final/$(DESIGN).odb
+	python3 scripts/check_route.py --route-log $(BUILD)/route/log.txt --final-log $(BUILD)/final/log.txt \
+		--pending signoff/pending
+
+# The route check must reject a log with router violations and negative slack.
+test-check-route:
+	@echo "== route check on tests/cases/route_bad, which must fail"
+	@if python3 scripts/check_route.py --route-log tests/cases/route_bad/route.log \
+		--final-log tests/cases/route_bad/final.log --pending signoff/pending; then \
+		echo "== the route check passed a bad layout"; exit 1; \
+	else \
+		echo "== the route check rejected the bad layout, as it must"; \
+	fi
+
+# Four-state check that no control output is unknown after either reset
+xcheck:
+	$(XCHECK_RUN)
+
+# Scan shift simulation of the final netlist
+SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
+SCAN_CHAINS := $(BUILD)/scan/chains.txt
+
+$(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+
+scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	SCAN_SIM_RUN='$(SCAN_SIM_RUN)' python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--out $(BUILD)/scan_shift
+
+# The scan check must reject a broken chain and a wrong chain length.
+test-scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	SCAN_SIM_RUN='$(SCAN_SIM_RUN)' python3 tests/test_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--out $(BUILD)/scan_shift/test
+
+# Equivalence of the last netlist of the flow with the RTL
+NETLIST ?= $(BUILD)/final/$(DESIGN).v
+EQUIV_DIR ?= $(BUILD)/equiv
+
+equiv: $(NETLIST)
+	NUM_GATES=$(NUM_GATES) $(EQUIV_RUN) $(NETLIST) $(EQUIV_DIR)
+
+# The equivalence check must find one changed gate.
+test-equiv: $(BUILD)/synth/$(DESIGN).v
+	NUM_GATES=$(NUM_GATES) $(EQUIV_RUN) --bad $< $(EQUIV_DIR)_bad
 
 # Tool check
 check-tools:
@@ -139,7 +251,8 @@ check-tools:
 
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
-CI_STEPS := check-tools check-front place report early test-check-floorplan check-floorplan picture
+CI_STEPS := check-tools check-front xcheck place report early test-check-floorplan check-floorplan gds check-route \
+	test-check-route equiv test-equiv scan-check test-scan-check picture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

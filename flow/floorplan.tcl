@@ -105,6 +105,9 @@ foreach {row orient west east} $macro_rows {
     set x [expr {$core_left + $macro_halo}]
     foreach name $west {
         lassign [macro_size [find_macro $name]] width height
+        if {[dict exists $macro_extra_gap $name]} {
+            set x [expr {$x + [dict get $macro_extra_gap $name]}]
+        }
         set x [expr {ceil($x / $site_width) * $site_width + $width + 2 * $macro_halo + $macro_gap}]
     }
     set spine_left [expr {max($spine_left, $x - $macro_halo - $macro_gap)}]
@@ -120,6 +123,9 @@ foreach {row orient west east} $macro_rows {
     foreach name [concat $west $east] {
         if {$name eq [lindex $east 0]} {
             set x [expr {$spine_right + $macro_halo}]
+        }
+        if {[dict exists $macro_extra_gap $name]} {
+            set x [expr {$x + [dict get $macro_extra_gap $name]}]
         }
         set inst [find_macro $name]
         lassign [macro_size $inst] width height

@@ -9,6 +9,9 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_setup $platform_dir/setRC.tcl
+# Sign-off's extraction reads about 11% above nominal at the slow corner and 11% below at the fast one.
+set slow_rc_scale 1.11
+set fast_rc_scale 0.89
 set site CoreSite
 set macro_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -18,6 +21,8 @@ set macro_masters {
 }
 set macro_lefs [lmap master $macro_masters { file join $sram_dir lef $master.lef }]
 set slow_macro_libs [lmap master $macro_masters { file join $sram_dir lib ${master}_slow_1p08V_125C.lib }]
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_macro_libs [lmap master $macro_masters { file join $sram_dir lib ${master}_fast_1p32V_m55C.lib }]
 
 # Synthesis
 # The platform bars the plain clock gate, the hold cell and the double-drive flop. The scan flops and
@@ -34,6 +39,10 @@ set spine_width 150.0
 set macro_channel 80.0
 # Macros block Metal1 to Metal4, so every north-south route passes a gap between two macros of a row.
 set macro_gap 50.0
+# Extra room west of these macros, in the gaps that carry the most north-south routes. The gate refill by u_glist0
+# and u_glist1 reads the gate timers in the band through the gaps west of the ways, and the meter logic crosses west
+# of the meter configurations.
+set macro_extra_gap {u_mcfg0 60 u_mcfg1 60 u_way0_w64 60 u_way1_w64 60 u_way0_w16 40 u_way1_w16 40}
 set macro_rows {
     N1 R0 {u_cnt0 u_cnt1 u_cnt2} {u_cnt3 u_glist0}
     N2 R0 {u_mst0 u_mst1 u_mcfg0} {u_filt0 u_way0_w64 u_way0_w16}
@@ -64,6 +73,20 @@ set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO
 set tie_fanout 8
 
+# Scan stitching
+set scan_chain_count 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+# The first clock takes most flops. Flops of the others join one chain, with a lockup latch at each change of clock.
+set scan_clock_order {clk apb_clk}
+set scan_lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set tie_high_pin L_HI
+# Rows of about this height make up the serpentine within each chain's band.
+set scan_row_height 40.0
+# Name fragments of each synchronizer's first stage and of its second stage
+set synchronizer_stages {sync.meta[ sync.q[ reset_sync.stages[0] reset_sync.stages[1]}
+
 # Power grid
 set rail_width 0.44
 set grid_strap_layer Metal5
@@ -84,9 +107,45 @@ set repair_max_fanout 8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Clock tree
+set core_clock_net clk
+set sram_clock_pin_names {A_CLK B_CLK}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The library allows a fanout of 8, and the tree is held to it like every other net.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+# Each SRAM's clock arrives this much ahead of its capture flops, within the tolerance. A buffer of its own taps a
+# tree net within reach of its clock pins.
+set sram_clock_advance 0.35
+set sram_clock_tolerance 0.05
+set sram_clock_buffer sg13g2_buf_4
+set sram_stage_delay 0.12
+set sram_wire_delay 0.0003
+set sram_tap_reach 500.0
+set sram_tap_attempts 12
+set cts_setup_margin 0.2
+# Hold into the SRAMs needs margin beyond the clock uncertainty
+set hold_margin 0.1
+
 # Global route
-# Metal2 and Metal3 carry the cells' pin access and the rail vias, so they are derated most.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 carries the cells' pin access, so it is derated most where cells stand, and only lightly in the gaps of the
+# macro rows, which hold no cells.
+set route_layer_adjustments {Metal2 0.1 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set cell_metal2_adjustment 0.4
+set groute_setup_margin 0.3
+# Hold slack falls by about 0.08 ns from the global routes to the extracted wires at the fast corner
+set groute_hold_margin 0.15
+set antenna_diode_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed route and fill
+set detail_bottom_layer Metal1
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/sg13g2.map
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters { file join $sram_dir gds $master.gds }]
 
 # Reports
 set picture_width 1000
