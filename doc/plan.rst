@@ -290,7 +290,9 @@ Test
 
 The block is full scan with eight chains of equal length. In ``shift`` mode both clocks run at 40 ns from the tester,
 ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test input and every reset is held off. The
-few APB-domain flops join one chain behind a lockup latch. The chains are stitched by location after global placement.
+97 APB-domain flops sit inside one chain, with a lockup latch on each side, so that every chain starts and ends on
+``clk`` flops. No chain ends on a synchronizer's first stage. The chains are stitched by location after placement,
+2,623 flops each (one chain has 2,622).
 
 Floorplan
 ---------
@@ -315,7 +317,9 @@ S1 (south)   u_cnt4, u_cnt5, u_cnt6               u_cnt7, u_glist1
 
 Macros block Metal1 to Metal4, and above them only horizontal Metal5 is left for signals, so every north-south
 connection passes a gap in a row. Neighbouring macros in a row therefore have 50 um between their halos, and soft
-placement blockages keep logic out of those gaps. A spine gap of 150 um runs through all four rows between the meter
+placement blockages keep logic out of those gaps. The gaps west of the configuration memories and the 64-bit way
+memories are 60 um wider, and those west of the 16-bit way memories 40 um wider, because the gate refill's reads of
+the gate timers cross the north rows there. A spine gap of 150 um runs through all four rows between the meter
 and the filter columns, from x = 2,362 to 2,512 um, where the longest western group ends. ``clk`` and ``rst_n`` enter
 through it from the north and the verdicts leave through it to the south.
 
@@ -323,8 +327,8 @@ In height, each side holds an outer row of 137 um, an 80 um channel and an inner
 halos, which is 394 um. That leaves a central band of 414 um between the inner rows for the pipeline and the gate
 timers. The outer rows face their channels, which hold the counter and gate-list logic. Each way and each filter half
 faces its twin across the band, so the tag compare and the handle select sit between them, and the four meter state
-memories face each other so that the bucket loop sits between all four. The longest row is about 4,280 um, which
-leaves about 528 um at the east end of the core for the ingress logic and the descriptor pins.
+memories face each other so that the bucket loop sits between all four. The longest row ends at about x = 4,450 um,
+which leaves about 360 um at the east end of the core for the ingress logic and the descriptor pins.
 
 ============================= =========================================
 Port group                    Edge
@@ -339,9 +343,12 @@ test_mode
 Nothing is placed on the west edge. Placement aims at a density of 0.80, which keeps the pipeline in the band
 rather than in the outer channels, where every cell would route back through a gap.
 
-Signals use Metal1 to Metal5. The power grid uses Metal5 (horizontal) and TopMetal1 (vertical), and TopMetal2 belongs
-to the chip. Metal5 straps cross every macro to reach its Metal4 supply pins, and ``VDDARRAY!`` joins VDD. The block's
-supply pins are on TopMetal1. The static IR drop must stay within 3% of the supply on each rail.
+Signals use Metal1 to Metal5, and TopMetal2 belongs to the chip. The power grid uses the Metal1 rails of the rows,
+TopMetal1 trunks (5 um wide at a 100 um pitch, vertical) and Metal5 straps (2 um wide at a 20 um pitch, horizontal).
+The Metal5 straps cross every macro to reach its Metal4 supply pins, and ``VDDARRAY!`` joins VDD. Over the standard
+cells the rails connect straight up to the trunks, because Metal5 straps across the rows beside the macro rows could
+not be connected there. The block's supply pins are on TopMetal1. The static IR drop must stay within 3% of the supply
+on each rail.
 
 Timing budgets
 --------------
@@ -365,6 +372,10 @@ derate. With 0.19 ns of uncertainty and 0.27 to 0.30 ns of scan-flop setup, abou
 the clock tree delivers each memory's clock about 0.3 ns ahead of the registers around it. This also eases the
 memories' input hold times of 0.85 to 1.03 ns at the slow corner. Their address and data inputs have several
 nanoseconds to spare.
+
+The memory clock pins are taken off the tree while it is built and then hung on the tap that gives each memory its
+lead, each through its own buffer. The tree builder's skew bound is 0.15 ns. The insertion delay and skew that the
+layout reaches are recorded with each run.
 
 Revision B
 ----------
