@@ -7,7 +7,7 @@ ports and registers in the interface description.
 Placement in the chip
 ---------------------
 
-The block is a long strip of 4,827.84 x 1,224.72 um (5.91 mm2) meant to lie between the ingress parser and the queue
+The block is a long strip of 4,842.72 x 1,228.50 um (5.95 mm2) meant to lie between the ingress parser and the queue
 manager. Place it so that the parser faces the east part of the north edge, where the descriptor pins are, and the
 queue manager faces the middle of the south edge, where the verdict pins are. The APB, time and test pins are on the
 east edge. Nothing is on the west edge, so another block can abut it there.
@@ -21,7 +21,7 @@ Clocks and resets
 ============ ================================================================================================
 Input        What the block needs
 ============ ================================================================================================
-clk          160 MHz, the switch core clock. Enters at the spine on the north edge (x about 2,437 um).
+clk          160 MHz, the switch core clock. Enters at the spine on the north edge (x about 2,497 um).
 rst_n        the switch core-domain reset, shared with the parser and the queue manager. It may be asserted
              at any time. While it is low and for 259 cycles after its release, desc_ready is low.
 apb_clk      50 MHz, asynchronous to clk.

@@ -299,9 +299,9 @@ Floorplan
 
 The outline is a 4:1 rectangle at 62% utilization (standard cells and macros over the core, counted at synthesis). The
 macros alone cover 1.868 mm2 by their LEF views. The core is sized from the synthesized area and fixed at RTL freeze.
-With ``NUM_GATES`` = 20, synthesis gives 1.715 mm2 of cells, so the core is (1.715 + 1.868) / 0.62 = 5.78 mm2, or
-4,807.68 x 1,202.04 um on the site grid. With a 10 um margin the die is 4,827.84 x 1,224.72 um (5.91 mm2), under the
-limit of 7 mm2.
+With ``NUM_GATES`` = 20, synthesis gives 1.737 mm2 of cells, so the core is (1.737 + 1.868) / 0.62 = 5.81 mm2, or
+4,822.56 x 1,205.82 um on the site grid. With a 10 um margin the die is 4,842.72 x 1,228.50 um (5.95 mm2), under the
+limit of 7 mm2. This outline is fixed at RTL freeze.
 
 The macros stand in four rows, two against each long edge, all with their pins on the edge that faces the middle. The
 north rows are placed R0 and the south rows MX. Every macro has a 10 um halo.
@@ -320,11 +320,11 @@ connection passes a gap in a row. Neighbouring macros in a row therefore have 50
 placement blockages keep logic out of those gaps. The gaps west of the configuration memories and the 64-bit way
 memories are 60 um wider, and those west of the 16-bit way memories 40 um wider, because the gate refill's reads of
 the gate timers cross the north rows there. A spine gap of 150 um runs through all four rows between the meter
-and the filter columns, from x = 2,362 to 2,512 um, where the longest western group ends. ``clk`` and ``rst_n`` enter
+and the filter columns, from x = 2,422 to 2,572 um, where the longest western group ends. ``clk`` and ``rst_n`` enter
 through it from the north and the verdicts leave through it to the south.
 
 In height, each side holds an outer row of 137 um, an 80 um channel and an inner row of 137 um, each macro with its
-halos, which is 394 um. That leaves a central band of 414 um between the inner rows for the pipeline and the gate
+halos, which is 394 um. That leaves a central band of 418 um between the inner rows for the pipeline and the gate
 timers. The outer rows face their channels, which hold the counter and gate-list logic. Each way and each filter half
 faces its twin across the band, so the tag compare and the handle select sit between them, and the four meter state
 memories face each other so that the bucket loop sits between all four. The longest row ends at about x = 4,450 um,

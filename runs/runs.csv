@@ -5,3 +5,4 @@ r03,a485efc+,placement,64,233576,45198,5.43,8.94,73,-1.134,-199.8,,,,first place
 r04a,a485efc+,global route,20,120564,20980,3.592,5.939,70,-2.340,-23.65,,14233,,60 um channels; no blockages; density 0.70
 r04b,a485efc+,global route,20,,20980,3.592,5.939,,0.177,0,,6713,,chosen floorplan: 80 um channels; 50 um gaps; blockages; density 0.80; setup repair
 r05,f187284,placement,20,122473,20983,3.604,5.913,71,0.177,0,,8240,,placed and global route trial at the committed flow; slack at the slow corner with ideal clocks
+r06,4ccb27e,GDS,20,136718,20983,3.604,5.949,74,0.228,0,0.093,16,0,flow extraction at slow (setup) and fast (hold); overflow over the derated capacity only; router violations 0
