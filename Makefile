@@ -17,7 +17,8 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture early signoff \
+.PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
+	signoff \
 	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
 	test-scan-check equiv test-equiv ci clean FORCE
 .DELETE_ON_ERROR:
@@ -164,6 +165,12 @@ $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/def2gds.py $(SETTINGS)
 	$(call run_stage,GDS merge,$(@D)/gds.log,DEF=$< GDS=$@ SETTINGS=$(SETTINGS) $(GDS_RUN) scripts/def2gds.py)
 
+# Routed layout picture
+routed-picture: $(BUILD)/final/$(DESIGN).png
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture_routed.tcl $(SETTINGS)
+	$(call run_stage,routed picture,$(@D)/picture.log,IN_DEF=$< OUT_PNG=$@ $(VIEWER_RUN) flow/picture_routed.tcl)
+
 # Picture
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
 	$(call run_stage,picture,$(@D)/picture.log,IN_DEF=$< OUT_PNG=$@ $(VIEWER_RUN) flow/picture.tcl)
@@ -252,7 +259,7 @@ check-tools:
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
 CI_STEPS := check-tools check-front xcheck place report early test-check-floorplan check-floorplan gds check-route \
-	test-check-route equiv test-equiv scan-check test-scan-check picture
+	test-check-route equiv test-equiv scan-check test-scan-check picture routed-picture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

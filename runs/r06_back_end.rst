@@ -59,3 +59,5 @@ Eight chains of 2,623 flops (one of 2,622) were stitched by location. The 97 APB
 a lockup latch on each side. A first version ended chain 2 on them and missed the shift-mode output budget by 5.9 ns.
 
 Not run in this record: DRC, LVS, power and IR drop, which the whole sign-off covers.
+
+The picture runs/routed.png is drawn by flow/picture_routed.tcl (``make routed-picture``) from this run's final DEF.
