@@ -162,18 +162,18 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 
 # GDS
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/def2gds.py $(SETTINGS)
-	$(call run_stage,GDS merge,$(@D)/gds.log,DEF=$< GDS=$@ SETTINGS=$(SETTINGS) $(GDS_RUN) scripts/def2gds.py)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def scripts/def2gds.py $(SETTINGS)
+	$(call run_stage,GDS merge,$(@D)/gds.log,DEF=$(BUILD)/final/$(DESIGN).def GDS=$@ SETTINGS=$(SETTINGS) $(GDS_RUN) scripts/def2gds.py)
 
 # Routed layout picture
 routed-picture: $(BUILD)/final/$(DESIGN).png
 
-$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture_routed.tcl $(SETTINGS)
-	$(call run_stage,routed picture,$(@D)/picture.log,IN_DEF=$< OUT_PNG=$@ $(VIEWER_RUN) flow/picture_routed.tcl)
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def flow/picture_routed.tcl $(SETTINGS)
+	$(call run_stage,routed picture,$(@D)/picture.log,IN_DEF=$(BUILD)/final/$(DESIGN).def OUT_PNG=$@ $(VIEWER_RUN) flow/picture_routed.tcl)
 
 # Picture
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
-	$(call run_stage,picture,$(@D)/picture.log,IN_DEF=$< OUT_PNG=$@ $(VIEWER_RUN) flow/picture.tcl)
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
+	$(call run_stage,picture,$(@D)/picture.log,IN_DEF=$(BUILD)/place/$(DESIGN).def OUT_PNG=$@ $(VIEWER_RUN) flow/picture.tcl)
 
 # Early sign-off of the placed layout
 early: $(BUILD)/place/$(DESIGN).def

@@ -52,6 +52,14 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
+# Scan ports
+# With scan_en at 0, scan_in reaches nothing and scan_out only shows the last flop of its chain. They get the
+# descriptor link's budget, so that every port carries a delay in this mode too.
+set_input_delay {*}$core_clock -max 2.5 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
 # Resets
 # Both resets assert asynchronously and reach only their reset synchronizers. Bound them to one core period and
 # drop their hold check, because the synchronizer's two flops retime the release.

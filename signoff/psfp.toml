@@ -29,6 +29,15 @@ name = "test_mode"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 
+# Scan ports in mission mode, with the descriptor link's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Functional ports while shifting
 [[timing.port]]
 name = "desc_*"
