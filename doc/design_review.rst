@@ -61,7 +61,8 @@ run does not exist yet.
        along a pin edge uses up.
      - Each memory's clock arrives about 0.3 ns ahead of the registers around it, checked memory by memory at the slow
        corner.
-     - routed timing of every memory read path and memory input hold; not run yet (the clock tree is not built)
+     - ``make clock-report`` (each memory's clock lead, 0.24 to 0.42 ns at the slow corner in run r06) and the whole
+       sign-off's slack check of every memory read and input hold in both modes at every corner (runs/)
    * - DR-8
      - major
      - 4,800 x 1,200 um at 62% holds only 1.70 mm2 of cells, less than the cells expected.
@@ -86,7 +87,8 @@ run does not exist yet.
        about 3 mm of it.
      - The bit is written and captured in the base, the capture registers are kept through synthesis, and only the APB
        read masks it.
-     - the base netlist keeps the bit's capture registers (runs/); revision B's change count, not run yet
+     - the base netlist keeps the bit's capture registers ``u_meter.s6_config0[62]`` and ``s6_config1[62]`` (run
+       r05); revision B's change count is not run yet, because revision B is not built
    * - DR-12
      - major
      - A meter idle for two to three half wraps (age 2) used the 15-bit difference and got almost no credit, so a frame

@@ -60,4 +60,4 @@ a lockup latch on each side. A first version ended chain 2 on them and missed th
 
 Not run in this record: DRC, LVS, power and IR drop, which the whole sign-off covers.
 
-The picture runs/routed.png is drawn by flow/picture_routed.tcl (``make routed-picture``) from this run's final DEF.
+The picture runs/routed.png is drawn by flow/picture_routed.tcl (``make routed-picture``); the committed copy is from run r07.

@@ -6,3 +6,4 @@ r04a,a485efc+,global route,20,120564,20980,3.592,5.939,70,-2.340,-23.65,,14233,,
 r04b,a485efc+,global route,20,,20980,3.592,5.939,,0.177,0,,6713,,chosen floorplan: 80 um channels; 50 um gaps; blockages; density 0.80; setup repair
 r05,f187284,placement,20,122473,20983,3.604,5.913,71,0.177,0,,8240,,placed and global route trial at the committed flow; slack at the slow corner with ideal clocks
 r06,4ccb27e,GDS,20,136718,20983,3.604,5.949,74,0.228,0,0.093,16,0,flow extraction at slow (setup) and fast (hold); overflow over the derated capacity only; router violations 0
+r07,c9c9c2b,sign-off,20,137658,20983,3.604,5.949,74.2,0.154,0,0.083,16,2,whole sign-off: 28 checks pass; routing fails on 2 Metal1 spacing markers on one clock leaf net
