@@ -20,7 +20,7 @@ export DESIGN THREADS
 .PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
 	signoff \
 	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
-	test-scan-check equiv test-equiv ci clean FORCE
+	test-scan-check equiv test-equiv check-clocks test-check-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -184,7 +184,7 @@ signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds clock-report
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory check-floorplan check-route xcheck scan-check equiv
+	$(MAKE) --no-print-directory check-floorplan check-route check-clocks xcheck scan-check equiv
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
@@ -218,6 +218,19 @@ test-check-route:
 		echo "== the route check passed a bad layout"; exit 1; \
 	else \
 		echo "== the route check rejected the bad layout, as it must"; \
+	fi
+
+# Insertion delay and skew, and each memory's clock lead
+check-clocks: $(BUILD)/cts/clock.rpt
+	python3 scripts/check_clocks.py --report $<
+
+# The clock check must reject a memory whose clock comes too late.
+test-check-clocks:
+	@echo "== clock check on tests/cases/clock_bad, which must fail"
+	@if python3 scripts/check_clocks.py --report tests/cases/clock_bad/clock.rpt; then \
+		echo "== the clock check passed a bad clock tree"; exit 1; \
+	else \
+		echo "== the clock check rejected the bad clock tree, as it must"; \
 	fi
 
 # Four-state check that no control output is unknown after either reset
@@ -259,7 +272,7 @@ check-tools:
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
 CI_STEPS := check-tools check-front xcheck place report early test-check-floorplan check-floorplan gds check-route \
-	test-check-route equiv test-equiv scan-check test-scan-check picture routed-picture
+	test-check-route check-clocks test-check-clocks equiv test-equiv scan-check test-scan-check picture routed-picture
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

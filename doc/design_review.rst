@@ -61,7 +61,7 @@ run does not exist yet.
        along a pin edge uses up.
      - Each memory's clock arrives about 0.3 ns ahead of the registers around it, checked memory by memory at the slow
        corner.
-     - ``make clock-report`` (each memory's clock lead, 0.24 to 0.42 ns at the slow corner in run r06) and the whole
+     - ``make check-clocks`` (each memory's clock lead within 0.15 to 0.6 ns, 0.24 to 0.42 ns at the slow corner in run r07) and the whole
        sign-off's slack check of every memory read and input hold in both modes at every corner (runs/)
    * - DR-8
      - major
