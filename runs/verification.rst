@@ -29,5 +29,6 @@ Mutant     Change                                           Reason
 The four-state reset check (``make xcheck``) passed on seeds 1 to 3 and failed, as it must, on copies of the RTL with
 the reset of ``desc_ready`` or of ``apb_pslverr`` removed. The scan shift simulation (``make scan-check``) shifts all
 eight chains of the final netlist, and rejects a netlist with a broken chain and a chains file with a wrong length.
-The equivalence check (``make equiv``) proved the final netlist equal to the RTL with ``scan_en`` and ``test_mode`` at 0,
+The equivalence check (``make equiv``) proved the final netlist of a CI build at commit 4ccb27e equal to the RTL with
+``scan_en`` and ``test_mode`` at 0,
 and found a netlist with one AND changed to OR different.
