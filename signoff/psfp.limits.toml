@@ -85,9 +85,10 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Outline fixed at RTL freeze: a die of 4,842.72 x 1,228.50 um, under the 7 mm2 limit
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5949300
 
 # Sustained workload: one descriptor accepted every cycle
 [[goal]]
