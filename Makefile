@@ -285,3 +285,5 @@ ci:
 # Remove the build
 clean:
 	rm -rf $(BUILD) $(EARLY_OUT)
+
+include flow/handoff.mk

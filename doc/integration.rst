@@ -72,5 +72,95 @@ The block is full scan with eight chains, shifted at 25 MHz from ``scan_in[7:0]`
 Hand-off views
 --------------
 
-The views that integration needs (GDS, LEF, Liberty at each corner, netlist, SPEF and SDC) are built by the Makefile
-from the signed-off database. They are not built yet, because the block is not routed.
+``make handoff`` builds the views of both revisions from their final routed databases, and ``make handoff-base`` or
+``make handoff-revb`` builds one of them. A view is built again only when its database, its script or the flow
+settings change. A revision takes about a minute once its layout exists.
+
+========== ============================= ==========================
+Revision   Final database                Views
+========== ============================= ==========================
+base       ``build/psfp/final``          ``build/handoff/base``
+revb       ``build/psfp_revb/final``     ``build/handoff/revb``
+========== ============================= ==========================
+
+================== ================================ ===================================================
+View               Made by                          Contents
+================== ================================ ===================================================
+``psfp.gds``       copy                             the final layout
+``psfp.lef``       ``flow/handoff_abstract.tcl``    abstract with outline, pins and obstructions
+``psfp_slow.lib``  ``flow/handoff_model.tcl``       timing model at 1.08 V and 125 C
+``psfp_fast.lib``  ``flow/handoff_model.tcl``       timing model at 1.32 V and -40 C (SRAMs at -55 C)
+``psfp.v``         copy                             final netlist without supply pins
+``psfp_pg.v``      ``flow/handoff_abstract.tcl``    the same netlist with VDD and VSS
+``psfp_slow.spef`` ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 1.11
+``psfp_fast.spef`` ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 0.89
+``psfp_func.sdc``  copy                             functional mode constraints
+``psfp_shift.sdc`` copy                             scan shift constraints
+================== ================================ ===================================================
+
+The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
+views.
+
+Abstract
+~~~~~~~~
+
+The abstract has the block's outline with the pins where they are placed, on Metal2 along the north and south edges
+and on Metal3 along the east edge. VDD and VSS are TopMetal1 straps, 5 um wide, each supply every 100 um with the two
+alternating. Connect them from your TopMetal2 straps by TopVia2 where these cross, for example with a power grid for
+the block's instance that only adds the connections.
+
+Metal1 to TopMetal1 are closed over the whole block, and your router reaches each pin from outside the edge.
+TopMetal2 has no obstruction and is the only layer on which your router can cross the block. Each pin carries its
+antenna values (gate area and the metal inside the block), which your antenna check and repair add to the part of
+the net outside.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are of the functional mode, with ``scan_en`` and ``test_mode`` low. Each was written in a separate
+session with only its corner's cell and SRAM libraries and parasitics loaded. With both corners in one session, the
+fast model would take the slow corner's clock-to-output. A model holds:
+
+- setup and hold checks on every input that is read, against ``clk`` or ``apb_clk``, with the resets as below,
+- a clock-to-output arc on every output,
+- each clock's insertion delay to the registers (minimum and maximum clock tree path), minimum period and pulse width.
+
+``apb_paddr[1:0]``, ``apb_penable``, ``scan_en`` and ``test_mode`` have no arcs. The models were written without a
+driving cell on the inputs, and the delay of your driver is therefore counted once, at your side of the pin.
+
+The setup and hold values include the block's 5% on-chip variation derates. The clock-to-output arcs and the
+insertion delays do not. Give the block's instance the same derates as your other cells, which a design-wide
+``set_timing_derate`` does. Without them, setup and hold at the outputs read up to 0.22 ns optimistic at the slow
+corner and 0.08 ns at the fast corner. The models leave out clock uncertainty, which is yours to add.
+
+``clk`` reaches the registers about 2.3 ns after its pin at the slow corner and 0.95 ns at the fast corner, and
+``apb_clk`` after 1.3 and 0.54 ns. Your clock tree can balance the block against its neighbours with these values,
+which it reads from the models.
+
+The port budgets above stay the agreement between the block and its neighbours. Because the block was closed
+against them, a neighbour that keeps to its side of a budget also meets the block's models. The models show the
+margin that is left at each port.
+
+The models check ``rst_n`` and ``apb_rst_n`` against their clocks for setup only, with no hold check, as the
+block's constraints do. Bound the path from your reset source to each of them to one core period and drop its hold
+check (``set_max_delay 6.25 -ignore_clock_latency`` and ``set_false_path -hold``), because the block's reset
+synchronizers retime the release.
+
+Netlists, parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``psfp.v`` is the final netlist of the flow. Use it for simulation and for timing the block flat. ``psfp_pg.v``
+connects VDD and VSS to every cell and SRAM (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the SRAMs), which LVS of the
+chip needs. Both contain the fill cells.
+
+The parasitics come from the extraction rules of the flow's final timing, which are nominal. The corner's factor is
+written into the unit lines (``*R_UNIT 1.11 OHM`` and ``*C_UNIT 1.11 PF`` at the slow corner), and the values
+themselves are nominal. OpenSTA applies the factor, but a reader that ignores it gets nominal parasitics. Names are
+those of the netlist, with ``/`` as the divider. The ``B_DOUT`` outputs of the two-port SRAMs drive nothing, and
+their 384 nets have no parasitics.
+
+The models leave out the scan shift. Time it, or the block alone, from ``psfp.v``, the corner's SPEF and the mode's
+SDC, with only the corner's libraries loaded. Inside the chip, read the SPEF with ``read_spef -path`` for the
+block's instance and use the chip's constraints. Both SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off
+command, which counts the port budgets from the mean clock arrival at the block's registers. Set
+``::clock_tree_built`` to 1 before you read them, or the budgets count from the clock edge at the pin.

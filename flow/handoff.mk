@@ -1,0 +1,64 @@
+# PSFP hand-off views
+
+# The base revision is read from this build, every other one from build/psfp_<revision>.
+REVISION ?= base
+HANDOFF_FROM ?= $(if $(filter base,$(REVISION)),$(BUILD),build/$(DESIGN)_$(REVISION))
+HANDOFF_DIR ?= build/handoff/$(REVISION)
+HANDOFF_DB := $(HANDOFF_FROM)/final/$(DESIGN).odb
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff handoff-base handoff-revb handoff-views
+
+handoff: handoff-base handoff-revb
+
+handoff-base handoff-revb: handoff-%:
+	$(MAKE) --no-print-directory handoff-views REVISION=$*
+
+handoff-views: $(HANDOFF_VIEWS)
+	@echo "== hand-off views of $(REVISION) in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_VIEWS)
+
+# Layout and netlist copies
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FROM)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_FROM)/final/$(DESIGN).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Mode constraints
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and supply netlist
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl $(SETTINGS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(call run_stage,abstract,$(HANDOFF_WORK)/abstract.log,IN_DB=$(HANDOFF_DB) OUT_DIR=$(@D) $(PNR_RUN) flow/handoff_abstract.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN)_pg.v: $(HANDOFF_DIR)/$(DESIGN).lef
+
+# Parasitics at each corner
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(SETTINGS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(call run_stage,$* corner parasitics,$(HANDOFF_WORK)/spef_$*.log,IN_DB=$(HANDOFF_DB) CORNER=$* OUT_SPEF=$@ $(PNR_RUN) flow/handoff_spef.tcl)
+
+# Constraints of the timing models
+# A driving cell on the inputs would add its delay to every arc from an input, and the chip's own drivers come on
+# top of the model, so the models are written without one.
+$(HANDOFF_WORK)/func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -n '^[^#]*set_driving_cell' $@; then echo "== $@ still sets a driving cell"; exit 1; fi
+
+# Timing model at each corner, one session each
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/func_model.sdc \
+		flow/handoff_model.tcl $(SETTINGS)
+	$(call run_stage,$* corner timing model,$(HANDOFF_WORK)/model_$*.log,IN_DB=$(HANDOFF_DB) CORNER=$* \
+		SPEF_FILE=$(word 2,$^) SDC_FILE=$(word 3,$^) OUT_LIB=$@ $(PNR_RUN) flow/handoff_model.tcl)
+	@sed -n '/^worst slack/p' $(HANDOFF_WORK)/model_$*.log
