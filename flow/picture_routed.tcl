@@ -9,11 +9,65 @@ foreach lef $macro_lefs {
 }
 read_def $::env(IN_DEF)
 
-# Hide Metal1, the vias, the top metals and the supply nets
-# At this width the signal routing on Metal2 to Metal5 shows where the wiring runs, and the rest would only hide it.
-set hidden {}
-foreach layer {Metal1 Via1 Via2 Via3 Via4 TopVia1 TopVia2 TopMetal1 TopMetal2} {
-    lappend hidden -display_option [list Layers/$layer false]
+# Label a group of block pins inside its edge
+proc label_pins {patterns text anchor dx dy} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend xs [[$bterm getBBox] xCenter]
+                lappend ys [[$bterm getBBox] yCenter]
+                break
+            }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu) + $dx}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu) + $dy}]
+    add_label -position [list $x $y] -anchor $anchor -color white -size 12 $text
 }
-lappend hidden -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -width $picture_width {*}$hidden $::env(OUT_PNG)
+
+# Draw in an offscreen layout window, because layer colours, highlights and labels need one. Colours are #RRGGBBAA.
+gui::show {
+    set block [ord::get_db_block]
+
+    # Hide all layers, macro internals and blockage hatching
+    gui::set_display_controls Layers/* visible false
+    gui::set_display_controls Misc/Instances/Pins visible false
+    gui::set_display_controls Misc/Instances/Blockages visible false
+    gui::set_display_controls Blockages/Placement visible false
+
+    # Show the row rails as the standard-cell area
+    # At this width the rails, one every 3.78 um, merge into an even tint wherever rows stand.
+    gui::set_display_controls Layers/Metal1 visible true
+    gui::set_display_controls Layers/Metal1 color "#d0703050"
+
+    # Show the upper routing faintly
+    gui::set_display_controls Layers/Metal4 visible true
+    gui::set_display_controls Layers/Metal4 color "#3080ff30"
+    gui::set_display_controls Layers/Metal5 visible true
+    gui::set_display_controls Layers/Metal5 color "#9098a058"
+
+    # Fill the macros
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            gui::highlight_inst [$inst getName] 1
+        }
+    }
+
+    # Mark the block pins by their nets
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {![$net isSpecial]} {
+            gui::highlight_net [$net getName] 3
+        }
+    }
+    label_pins $pins_north_east desc "top center" 0 -40
+    label_pins $pins_north_spine "clk rst_n" "top left" 40 -40
+    label_pins $pins_south_spine vd "bottom center" 0 40
+    label_pins $pins_east "apb time scan" "right center" -40 0
+
+    save_image -width $picture_width $::env(OUT_PNG)
+} false
