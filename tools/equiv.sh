@@ -45,9 +45,11 @@ scan_out=$(echo 'source flow/settings.tcl; puts $scan_out_port' | tclsh)
 mapfile -t test_controls < <(echo 'source flow/settings.tcl; puts [join $test_control_ports \n]' | tclsh)
 
 # Read the top, the clocks and the RTL files from the design description
-top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' design.json)
-mapfile -t clocks < <(python3 -c 'import json, sys; print("\n".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' design.json)
-mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+# DESIGN_JSON names another revision's description, whose file paths count from the project root too.
+design_json=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
+mapfile -t clocks < <(python3 -c 'import json, sys; print("\n".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design_json")
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 
 # Write the reference
 echo "== equivalence: writing the reference from ${#rtl_files[@]} RTL files"

@@ -7,6 +7,8 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+SYNTH_ECO_SCRIPT := tools/synth_eco.tcl
+SYNTH_ECO_RUN = TMPDIR=/tmp $(SYNTH) $(SYNTH_ECO_SCRIPT)
 
 # Place and route
 PNR := laypnr
@@ -30,7 +32,8 @@ GDS_RUN = $(GDS_TOOL) -zz -r
 # SRAMs' behavioural models, and netlist cells run without their specify blocks, in zero delay.
 SIM := poppy
 SIM_THREADS := 3
-XCHECK_RUN = TMPDIR=/tmp $(SIM) sim -f tests/xcheck.f --top psfp_xcheck_tb --seed 1 -DFUNCTIONAL
+XCHECK_LIST ?= tests/xcheck.f
+XCHECK_RUN = TMPDIR=/tmp $(SIM) sim -f $(XCHECK_LIST) --top psfp_xcheck_tb --seed 1 -DFUNCTIONAL
 SCAN_SIM_RUN = TMPDIR=/tmp $(SIM) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed 1 -f {files} --top {top}
 
 # Equivalence

@@ -1,0 +1,25 @@
+# PSFP ECO logic synthesis
+
+source $::env(FLOW_DIR)/settings.tcl
+set top $::env(ECO_TOP)
+set out_dir $::env(SYNTH_DIR)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Read the slow corner and the technology
+read_liberty -dont_use $dont_use_cells $slow_cell_lib
+read_lef -tech $tech_lef
+read_lef -library $cell_lef
+set_design_rules -same_polarity
+
+# Read the logic
+read_rtl -top $top $::env(ECO_RTL)
+link_design $top
+read_sdc $::env(ECO_SDC)
+
+# Build
+synthesize
+report_results
+report_cell_usage > $out_dir/$top.cells.rpt
+report_checks -path_count 5 > $out_dir/$top.timing.rpt
+write_netlist $out_dir/$top.v
