@@ -128,3 +128,69 @@ run does not exist yet.
      - The pending schedule has its own base time and cycle time. They are loaded with the list at the change time,
        which starts the new cycle.
      - bench ``test=gate``: a pending schedule with a new base time and cycle time
+
+DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - critical
+     - Slots without a descriptor were charged 20 bytes whenever the stale stage-6 capture of their bank had bit 62
+       set, often from another meter. A state write of eb 1,000 to a bit-clear meter in the slot after a descriptor on a
+       bit-set meter stored 980, and a state read then returned 960. A unit change on an uncoupled meter with EIR zero
+       lost 20 bytes of its excess bucket for good. A state write as the first operation after core reset made the
+       bucket X.
+     - Only descriptors are charged. The charge is C only when the slot carries a descriptor and the meter's bit is
+       set, else L, which is zero in a slot without a descriptor.
+     - revision B bench ``test=onwire``: a state write and read on a bit-clear meter after a descriptor on a bit-set
+       meter, a unit change on a bit-set meter, and the model tests. The state write first after reset is not in a run
+       yet.
+   * - DR-19
+     - major
+     - The +20 was planned as a ripple carry chain in series ahead of the stage-7 fold subtractors. By estimate from the
+       slow-corner library, ``s7_cbs_less_length``, ``s7_ebs_less_length``, ``s7_minus_length`` and
+       ``s7_minus_cbs_length`` would arrive at 5.8 to 6.7 ns against about 5.76 ns required, a miss of up to 0.9 ns.
+     - L + 20 is formed from the stage-6 length register beside the configuration select, and one mux level chooses C
+       or L before the fold.
+     - the revision B sign-off's setup check at the slow corner, and the ECO run record with the slack of these four
+       endpoints before and after
+   * - DR-20
+     - minor
+     - L + 20 needs 17 bits, and the plan rewired only bits 15:0. With L = 65,535, the bit set and CBS 8,355,840, the
+       folded CBS less the charge would be 65,536 too large. Carrying bit 16 needs a new flop and borrow logic at six
+       consumers, well beyond the planned 30 to 60 cells.
+     - The charge saturates at 65,535 bytes, so every length operand stays 16 bits and no flop is added. Only lengths
+       above 65,515 bytes are affected.
+     - revision B bench ``test=onwire``: saturation at L = 65,535, and the model tests
+   * - DR-21
+     - minor
+     - The planned flop for the 17th length bit, stitched into the nearest chain of 2,623 flops, would have made it
+       2,624, two more than the short chain.
+     - With the saturated charge of DR-20 no flop is added, and the chains keep their lengths.
+     - the scan shift simulation through every chain of revision B's netlist, which has no new flop
+   * - DR-22
+     - minor
+     - The base interface gave bits 62 and 63 as stored and read zero, with no "write zero". A base driver that sets
+       bit 62 sees no effect, but under revision B its frames are charged. With CBS 64, a full bucket and L = 64, a
+       frame is green in the base and yellow or red in revision B. Neither the model nor the bench knew revision B.
+     - The base interface says write zero for bits 62 and 63. Revision B has its own row for bit 62 (``on_wire``,
+       reads back), and bit 63 stays write zero, reads zero. The model has a revision switch, and the revision B
+       changes to the model and bench are kept as patches with the ECO.
+     - revision B bench ``test=onwire``: read-back, minimum-size frames at 131% of the reservation on the wire,
+       colour-aware and coupled meters with the bit set, and the model tests
+   * - DR-23
+     - minor
+     - No burst sizing rule was given for ``on_wire``. 1,522-byte frames with CBS and EBS of 1,528 bytes are charged
+       1,542, so each is red even on a full bucket, and with mark-all-red enabled the first one makes every later frame
+       red.
+     - With ``on_wire`` set, CBS and EBS must be at least the largest frame plus 20 bytes, as the specification now
+       states.
+     - revision B bench ``test=onwire``: a full bucket with L = CBS - 19, red with the bit set and green with it clear,
+       and the model tests

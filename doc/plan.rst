@@ -154,10 +154,8 @@ it so that (CBS + EBS)/CIR fits. With this rule a saturated age always means ful
 exact. For example a 10 Gbit/s meter (1.25 bytes/ns, 7.8125 bytes a cycle) with a CBS of 1,522 bytes refills in 195
 cycles and takes unit 0, and a 50 kbit/s meter with a CBS of 125 bytes refills in 20 ms and takes unit 8 (1.6 us).
 
-Bit 62 of the configuration word is reserved in this revision. It is stored and reads back as zero. Revision B uses it
-to charge every frame 20 extra bytes (preamble and inter-frame gap), as the reference document proposes ("Understanding
-Per-Stream Filtering and Policing: Configuration, Capabilities, and Limitations", section Solutions, count on-wire
-bytes).
+Bits 62 and 63 of the configuration word are reserved in the base revision, and you must write them as zero. Both are
+stored and read as zero. Revision B gives bit 62 a meaning (see Revision B).
 
 Verdicts
 --------
@@ -380,8 +378,42 @@ layout reaches are recorded with each run.
 Revision B
 ----------
 
-Revision B is a functional ECO on the signed-off database. When bit 62 of a meter's configuration is set, 20 bytes are
-added to the length that feeds both buckets, and the bit reads back. In this revision the bit is written to the
-configuration memories and captured beside them like every other bit, and the capture registers are kept through
-synthesis, so only the APB read path masks it. The ECO then removes the mask and adds the 20-byte addition in stage 7,
-before the credit and bucket logic. Macros, pins, grid and clock tree are frozen for it.
+Revision B adds on-wire metering, as the reference document proposes ("Understanding Per-Stream Filtering and
+Policing: Configuration, Capabilities, and Limitations", section Solutions, count on-wire bytes). Every frame also
+occupies 20 bytes of the link (8 bytes of preamble and 12 of inter-frame gap). A meter that counts only L therefore
+lets 64-byte frames take 131% of its reserved rate on the wire.
+
+You enable it per meter with bit 62 of the configuration word (``on_wire``). Every descriptor metered by that meter is
+then charged
+
+.. math::
+
+   C = \min(L + 20,\ 65{,}535)
+
+bytes in place of L. C is used in both fit tests and is taken from the bucket that colours the frame. Colour-aware
+input, coupling, drop-on-yellow and mark-all-red work exactly as in the base with C in place of L. In revision B, bit 62
+reads back as written. Bit 63 stays reserved in both revisions. You write it as zero and it reads zero. With bit 62
+clear, revision B behaves exactly as the base.
+
+With ``on_wire`` set, CBS and EBS must each be at least the largest frame plus 20 bytes. A frame whose charge is
+larger than the burst size never fits, even in a full bucket. For example, 1,522-byte frames on a meter with CBS and
+EBS of 1,528 bytes (mantissa 191, exponent 3) are charged 1,542 bytes. Each of them is red even after a long idle
+time, and with mark-all-red enabled the first one makes every later frame red.
+
+Only descriptors are charged. A slot that carries a configuration or state operation, a unit change included, is
+charged nothing whatever bit 62 holds. Note that such slots do not read the configuration memories, and the stage-6
+capture then still holds the word of the last meter read in that bank.
+
+The charge saturates at 65,535 bytes so that every length operand stays 16 bits wide and no flop is added. Only
+lengths above 65,515 bytes are affected.
+
+The change sits between edges 6 and 7. L + 20 is formed from the stage-6 length register beside the configuration
+select, and one mux level chooses C or L before the operands are folded at edge 7. This keeps a carry chain out of
+series with the fold subtractors. The one-cycle bucket loop is not touched, because the length enters it only through
+the folded operands. The APB read path masks only bit 63.
+
+In the base revision bit 62 is written and captured at stage 6 like every other bit, and its capture registers are
+kept through synthesis. Only the read mask hides it. Revision B is a functional ECO on the routed base database.
+Macros, pins, the power grid and the clock tree are frozen, and at most 400 cells are added or moved. A script applies
+the change to the base database, and the result is proved equivalent to the changed RTL. Revision B is signed off at
+the same targets as the base, with its own sign-off configuration.
