@@ -373,6 +373,69 @@ module psfp_xcheck_tb;
     $display("XCHECK: configured at cycle %0d", cycle);
   endtask
 
+  // Upper meter bank before any read of it
+  // State operations do not read the configuration macros, so the stage-6 capture of the upper bank still holds the
+  // unknown macro output from power-up when the first operation is a state write there. The buckets must stay known.
+  localparam logic [8:0] UPPER_METER = 9'd300;
+  localparam logic [127:0] UPPER_STATE = 128'(24'd1000) | (128'(24'd500) << 24);
+
+  task automatic read_upper_state(input string phase, output logic [48:0] state);
+    logic [31:0] data;
+    logic [63:0] word;
+    apb_write(ADDR_INDEX, 32'(UPPER_METER));
+    apb_write(ADDR_CMD, 32'd5);
+    for (int w = 0; w < 2; w++) begin
+      apb_read(ADDR_DATA + 16'(4 * w), data);
+      if ($isunknown(data)) begin
+        fail($sformatf("%s: meter %0d state word %0d reads %b", phase, UPPER_METER, w, data));
+      end
+      word[32 * w +: 32] = data;
+    end
+    state = word[48:0];
+    $display("XCHECK: meter %0d state read back %s", UPPER_METER, phase);
+  endtask
+
+  task automatic upper_meter_first();
+    logic [48:0] state;
+    int waited;
+
+    // Write the state as the first table operation, then read it back
+    table_write(4'd5, UPPER_METER, UPPER_STATE);
+    read_upper_state("after the state write", state);
+    if (state !== UPPER_STATE[48:0]) begin
+      fail($sformatf("meter %0d reads buckets 0x%013h after writing 0x%013h", UPPER_METER, state, UPPER_STATE[48:0]));
+    end
+
+    // Meter unknown streams there
+    table_write(4'd4, UPPER_METER, METER_CONFIG);
+    table_write(4'd3, 9'd511, filter_entry(7'd0, 1'b0, UPPER_METER, 1'b1, 16'd0, 1'b0));
+
+    // Offer one green frame that fits the written bucket
+    @(negedge clk);
+    desc_valid = 1'b1;
+    desc_data = descriptor(STREAM_PORT, 48'h02_55_00_00_56_78, 12'd7, 16'd100, 1'b0, 3'd0);
+    while (desc_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    desc_valid = 1'b0;
+    desc_data = 136'hx;
+    accepted++;
+
+    // Wait for its verdict
+    waited = 0;
+    while (vd_valid !== 1'b1 && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (vd_valid !== 1'b1) begin
+      fail($sformatf("no verdict for the frame on meter %0d", UPPER_METER));
+    end else if (vd_reason !== 3'd0 || vd_filter !== 9'd511) begin
+      fail($sformatf("frame on meter %0d: reason %b filter %b", UPPER_METER, vd_reason, vd_filter));
+    end
+    read_upper_state("after a frame", state);
+  endtask
+
   // Table reads and register accesses beside the traffic
   task automatic host_traffic();
     logic [31:0] data;
@@ -402,6 +465,7 @@ module psfp_xcheck_tb;
     repeat (8) @(posedge apb_clk);
     apb_read(ADDR_ID, data, 1'b1);
     wait_ready();
+    upper_meter_first();
 
     configure();
     repeat (400) @(negedge clk);
