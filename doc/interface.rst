@@ -70,7 +70,8 @@ Registers
 Registers are 32 bits at word addresses. A write applies only the bytes whose strobe is set. An address that is not
 listed reads zero, ignores writes and completes with PSLVERR. A write to a read-only register is ignored, and a read of
 TABLE_CMD returns zero, both without an error. While the core domain is in reset or initializing,
-every transfer completes with PSLVERR and has no effect.
+every transfer completes with PSLVERR and has no effect. PRDATA reads zero in every transfer that completes with
+PSLVERR.
 
 ======== ============== ====== ===========================================================================
 Address  Name           Access Content
@@ -91,6 +92,26 @@ Address  Name           Access Content
 0x0044   GATE_PASSING   RO     frames that passed the gate, from the last counter read
 ======== ============== ====== ===========================================================================
 
+Transfer timing
+~~~~~~~~~~~~~~~
+
+A register access takes a fixed number of clock edges, which the table below counts in rising edges from the event
+before. A write to TABLE_CMD that starts an operation also waits for the operation, so it takes longer.
+
+====================== ==========================================================================================
+Event                  Edge
+====================== ==========================================================================================
+request to the core    the ``apb_clk`` edge of the setup phase, but not before the fifth ``apb_clk`` edge after
+                       PREADY of the previous transfer, nor before the sixth after ``apb_rst_n`` rises
+core takes the request the second ``clk`` edge after the request, but not before the fourth after ``rst_n`` rises
+acknowledge            the second ``clk`` edge after the core takes the request
+PREADY                 the third ``apb_clk`` edge after the acknowledge
+====================== ==========================================================================================
+
+While the APB side sees the core in reset, it answers a transfer itself, with PREADY at the edge of the setup
+phase. After an APB reset that cuts a table command, the core finishes that operation before it takes the next
+request.
+
 Table access
 ~~~~~~~~~~~~
 
@@ -108,7 +129,7 @@ Table Name                     Entries Bits    Notes
 1     way 1                    256     80      index = hash1 of the key
 2     CAM                      16      80      reserved bits are not stored
 3     filter                   512     48      indexed by handle
-4     meter configuration      512     64      bits 62 and 63 are stored and read as zero
+4     meter configuration      512     64      bit 63, and bit 62 in the base, read zero
 5     meter state              512     64
 6     counters                 512     128     DATA0 matching, DATA1 SDU drops, DATA2 gate drops, DATA3 red
 7     gate list                512     48
@@ -167,9 +188,9 @@ Bits       Field        Description
 
 Meter configuration entry:
 
-======== ============= ===============================================
+======== ============= =================================================================
 Bits     Field         Description
-======== ============= ===============================================
+======== ============= =================================================================
 [11:0]   cir_mantissa  committed rate, bytes per unit x 2^12
 [14:12]  cir_exponent
 [26:15]  eir_mantissa  excess rate
@@ -183,9 +204,10 @@ Bits     Field         Description
 [59]     coupling      committed overflow feeds the excess bucket
 [60]     drop_yellow   drop yellow frames (reason 6)
 [61]     mark_all_red  a red frame makes every later frame red
-[62]     reserved      stored, reads zero
-[63]     reserved      stored, reads zero
-======== ============= ===============================================
+[62]     reserved      base revision, write zero, reads zero
+[62]     on_wire       revision B, charge preamble and inter-frame gap, reads back
+[63]     reserved      write zero, reads zero
+======== ============= =================================================================
 
 Meter state entry:
 

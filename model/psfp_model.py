@@ -13,6 +13,11 @@ MASK64 = (1 << 64) - 1
 # The schedule unit needs this much time to take up a pending schedule whose base time has passed
 SCHEDULE_LEAD_NS = 2048
 
+# Revisions of the block. Revision B charges on-wire meters for preamble and inter-frame gap, up to a 16-bit charge.
+REVISIONS = ("base", "b")
+ON_WIRE_BYTES = 20
+MAX_CHARGE = 0xFFFF
+
 
 def bits(value, low, width):
     return (value >> low) & ((1 << width) - 1)
@@ -96,13 +101,15 @@ class MeterConfig:
         self.coupling = bits(word, 59, 1)
         self.drop_yellow = bits(word, 60, 1)
         self.mark_red_en = bits(word, 61, 1)
+        self.on_wire = bits(word, 62, 1)
 
 
 def meter_config_word(cir_mant=0, cir_exp=0, eir_mant=0, eir_exp=0, cbs_mant=0, cbs_exp=0, ebs_mant=0,
-                      ebs_exp=0, unit=0, colour_aware=0, coupling=0, drop_yellow=0, mark_red_en=0, reserved=0):
+                      ebs_exp=0, unit=0, colour_aware=0, coupling=0, drop_yellow=0, mark_red_en=0, reserved=0,
+                      on_wire=0):
     return cir_mant | (cir_exp << 12) | (eir_mant << 15) | (eir_exp << 27) | (cbs_mant << 30) \
         | (cbs_exp << 38) | (ebs_mant << 42) | (ebs_exp << 50) | (unit << 54) | (colour_aware << 58) \
-        | (coupling << 59) | (drop_yellow << 60) | (mark_red_en << 61) | (reserved << 62)
+        | (coupling << 59) | (drop_yellow << 60) | (mark_red_en << 61) | (reserved << 62) | (on_wire << 62)
 
 
 def filter_word(gate=0, gate_en=0, meter=0, meter_en=0, max_sdu=0, block=0, reserved=0):
@@ -158,8 +165,10 @@ class Gate:
 
 
 class Psfp:
-    def __init__(self, num_gates=64):
+    def __init__(self, num_gates=64, revision="base"):
+        assert revision in REVISIONS, "unknown revision %r" % revision
         self.num_gates = num_gates
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -260,6 +269,12 @@ class Psfp:
             age = 3
         self.age[meter] = (age, meter_time, unit)
 
+    def charge(self, config, length):
+        """Bytes that a descriptor of `length` bytes takes from a bucket of this meter"""
+        if self.revision == "b" and config.on_wire:
+            return min(length + ON_WIRE_BYTES, MAX_CHARGE)
+        return length
+
     def run_meter(self, meter, length, dei, meter_time):
         config = MeterConfig(self.meter_config[meter])
         committed, excess, red_state, last = self.meter_state[meter]
@@ -279,15 +294,16 @@ class Psfp:
             committed = min(total, config.cbs)
             excess = min(config.ebs, excess + excess_credit + (overflow if config.coupling else 0))
 
+        charge = self.charge(config, length)
         input_yellow = config.colour_aware and dei
         if config.mark_red_en and red_state:
             colour = RED_COLOUR
-        elif not input_yellow and length <= committed:
+        elif not input_yellow and charge <= committed:
             colour = GREEN_COLOUR
-            committed -= length
-        elif length <= excess:
+            committed -= charge
+        elif charge <= excess:
             colour = YELLOW_COLOUR
-            excess -= length
+            excess -= charge
         else:
             colour = RED_COLOUR
         if colour == RED_COLOUR and config.mark_red_en:
@@ -382,7 +398,9 @@ class Psfp:
             if write:
                 self.meter_config[index] = data & MASK64
                 self.set_unit(index, MeterConfig(data).unit, meter_time)
-            return self.meter_config[index] & ((1 << 62) - 1)
+            # Bit 63 reads zero, and so does bit 62 in the base
+            shown = 63 if self.revision == "b" else 62
+            return self.meter_config[index] & ((1 << shown) - 1)
         if table == 5:
             if write:
                 unit = MeterConfig(self.meter_config[index]).unit

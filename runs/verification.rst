@@ -7,24 +7,92 @@ The testbench has ten runs (workload, lookup, meter, gate, timestep, counters, r
 meter_sweep), about 10 s together in the sign-off's build. The workload run measures 1,000 descriptors per 1,000
 cycles and a latency of 10 cycles. Line coverage is 99.45% and branch coverage 98.92%.
 
-The mutation check caught 26 of 30 drawn mutants (three proved equivalent and one set aside by rule) and 18 of 20 in
-control logic. The survivors were read against the specification and are not tested, for these reasons:
+The mutation check of that sign-off caught 26 of 30 drawn mutants (three proved equivalent and one set aside by rule)
+and 18 of 20 in control logic, with six survivors. Each survivor now has a test, or an argument that it is equivalent.
+The tests below were added to the bench runs and to a proof of the gate timer, and the figures after them are from a
+mutation run of the bench at commit e9e676e, not a whole sign-off (``--only bench,mutants``):
 
-========== ================================================ ===============================================================
-Mutant     Change                                           Reason
-========== ================================================ ===============================================================
-15         apb_prdata set to a non-zero constant when a     changes only the read data of a transfer answered with PSLVERR
-           transfer starts                                  while the core is in reset, whose value is not specified
-20         request synchronizer's first flop not reset      at worst a request is seen one cycle early or lands in the
-                                                            initialization, where it gets PSLVERR and has no effect
-30         one gate ignores the flag of a far change time   shows only after more than 2^30 ns without a time step
-32         a meter age written as 2 instead of 3            equivalent: ages 2 and 3 both mean saturated
-92         a meter group's unit select ignores the group    needs a configuration write to another meter in the cycle the
-                                                            group's clock is enabled for another reason, which the
-                                                            specification gives no control over
-102        a gate's setup_first flag is not reset           affects only a gate that is not running, and starting a gate
-                                                            sets it
-========== ================================================ ===============================================================
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 664 s
+   all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   figures: bench_descriptors_per_kcycle=1000 bench_latency_max_cycles=10 bench_cycles=15110
+
+The ten runs took 16.6 s of simulation in this run, against 18.0 s in the same check before the tests were added, on
+a shared machine. Coverage and the gate-level runs were not repeated with the new tests.
+
+======= ========================================== ================================================= =================
+Mutant  Change                                     Test                                              Outcome
+======= ========================================== ================================================= =================
+15      ``apb_prdata`` set to 0x4000_0000 when a   reset_core: transfers in a 200-cycle core reset,  caught by
+        transfer starts                            which the APB side answers itself, check PSLVERR  reset_core
+                                                   and that PRDATA reads zero
+20      request synchronizer's first flop not      reset_core: a read that starts two cycles before  caught by
+        reset                                      each of four core resets, with PREADY checked to  reset_core
+                                                   the ``apb_clk`` edge
+30      gate 12 ignores the flag of a far change   gate timer proof: at a far change time the        fails the proof
+        time                                       pending schedule stays pending and the gate asks  at step 9,
+                                                   for the next step                                 survives the bench
+32      a meter age written as 2 instead of 3      none, equivalent (below)                          survives
+92      meter 419's unit select ignores the group  config_race: a unit change of meter 3 while meter caught by
+                                                   416 is updated, then meter 419 must refill at     config_race
+                                                   unit 0
+102     gate 9's ``setup_first`` is not reset      none, equivalent with ``scan_en`` and             survives
+                                                   ``test_mode`` at 0 (below)
+======= ========================================== ================================================= =================
+
+========================= ======= ==========
+Mutants caught            r07     This run
+========================= ======= ==========
+All modules (30 drawn)    26      28
+Control logic (20 drawn)  18      19
+========================= ======= ==========
+
+Mutant 15 survived because the reads during the core reset were checked for PSLVERR alone, with PRDATA masked. The
+interface description now states that PRDATA reads zero in every transfer answered with PSLVERR, and the case generator
+expects zero under a full mask for every such read. Mutant 20 lets the core see a request one ``clk`` edge early when
+the request is up as the core leaves reset. The bench now checks PREADY of a timed read against the edges of the
+interface description (section Transfer timing), and reset_core times a read across four core resets at whole 16-cycle
+clock patterns from each other, one cycle longer each. One of the four acknowledges then always lies less than a ``clk``
+cycle after an ``apb_clk`` edge, which the early request moves. An APB reset in mid-transfer does not reach this mutant,
+because that synchronizer is reset by the core reset alone. The lookup run times four back-to-back reads, and reset_apb
+times the first read after an APB reset that cut a read.
+
+Mutant 30 shows only when a far change time is reached, more than 2^30 ns after it was computed, and a time step
+computes the change time again, so no bench run reaches it. It is killed by the gate timer proof instead
+(``sby -f tests/gate_timer_check.sby`` from the project root, k-induction with Yices in about 2 s), which passes on
+the RTL and fails at step 9 on a copy of the gate timer with the mutation. No make target runs this proof yet.
+
+Mutant 32 is equivalent. A unit change makes meter 236 write its age as 2 where the RTL writes 3. The age count of a
+meter is read in two places only:
+
+* Its own next state. Initialization sets it to 3. A write-back from stage 9 sets it from ``s9_saturate`` and
+  ``age_write_value``, neither of which reads the old count. A tick of the meter's unit at a half wrap adds one below
+  3, so a count of 2 becomes 3 and a count of 3 stays 3.
+* The group read at edge 5 (``s5_group_age``, then ``s5_age``), which feeds only
+  ``s6_aged = s5_age[1] || (s5_age[0] && s5_late_tick)``. Bit 1 is set in both 2 and 3, so ``s6_aged`` is 1 for both
+  whatever the late tick, and it feeds only the saturation of a descriptor with no writer in flight.
+
+A writer in flight hands its saturation on as ``s9_saturate`` through ``s5_forward_saturate``,
+``s6_forward_saturate`` and ``near_saturate``, taken from the stage 9 flag and not from the count, so forwarding is
+unchanged. The count is not part of the meter state word that a table read returns, and the group clock enable does
+not read it. Every cycle therefore keeps the RTL's count at 3 where the mutant's is 2 or 3, with all other registers
+and outputs equal.
+
+Mutant 102 is equivalent in mission mode, which every bench run uses. Without its reset, ``setup_first`` of gate 9
+becomes a plain flop with the same next state. The core reset synchronizer holds the reset for at least two ``clk``
+edges, and at the first of them every other flop of the gate is in reset, so the next state of ``setup_first`` is 0.
+A difference therefore arises only when the reset arrives in the cycle after the gate started a cycle or a schedule,
+and then it is one extra set-up step at the first edge in reset. That step loads ``current``, ``index`` and
+``next_change``. ``current`` and ``index`` already hold the first entry and 0 in every cycle with ``setup_first`` set,
+which the gate timer proof asserts. ``next_change`` is read only by a running gate outside its set-up steps, and the
+gate, stopped by the reset, next runs after a schedule start whose set-up step rewrites it from the cycle end and the
+first entry. A miter of the gate timer and a copy without that reset, behind the core reset synchronizer, was proved
+equal at every output by k-induction with ``scan_en`` and ``test_mode`` at 0. That miter was a single run and is not
+kept in the repository. With ``scan_en`` at 1 the extra step can leave a different entry in a stopped gate, which the
+gate decision ignores for a gate that is not running.
 
 The four-state reset check (``make xcheck``) passed on seeds 1 to 3 and failed, as it must, on copies of the RTL with
 the reset of ``desc_ready`` or of ``apb_pslverr`` removed. The scan shift simulation (``make scan-check``) shifts all

@@ -119,6 +119,13 @@ module psfp_tb;
   bit in_reset = 1'b1;
   bit waiting_ready = 1'b0;
 
+  // Reset releases for the transfer timing. The first clk edge after rst_n rises is numbered core_release, and
+  // apb_edges counts the apb_clk rising edges, so the first after apb_rst_n rises is apb_release + 1.
+  longint core_release = 0;
+  int core_resets = 0;
+  longint apb_edges = 0;
+  longint apb_release = 0;
+
   // Program cycles run later by the resynchronization wait from stretch_from on
   longint shift_before = 0;
   longint shift_after = 0;
@@ -196,7 +203,11 @@ module psfp_tb;
   initial begin
     #(apb_phase);
     forever begin
-      #(apb_period / 2.0) apb_clk = ~apb_clk;
+      #(apb_period / 2.0);
+      if (!apb_clk) begin
+        apb_edges++;
+      end
+      apb_clk = ~apb_clk;
     end
   end
 
@@ -217,18 +228,21 @@ module psfp_tb;
   // Load programs
   initial begin
     string path;
+    string cases;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    cases = "tests/cases/";
+    void'($value$plusargs("cases=%s", cases));
     for (int i = 0; i < PROGRAM_WORDS; i++) begin
       desc_program[i] = '0;
       apb_program[i] = '0;
     end
-    path = {"tests/cases/", test_name, "_desc.hex"};
+    path = {cases, test_name, "_desc.hex"};
     $readmemh(path, desc_program);
-    path = {"tests/cases/", test_name, "_apb.hex"};
+    path = {cases, test_name, "_apb.hex"};
     $readmemh(path, apb_program);
     if (desc_program[0] != 32'h5053_4631 || apb_program[0] != 32'h5053_4631) begin
-      $display("BENCH FAIL %s: no program in tests/cases", test_name);
+      $display("BENCH FAIL %s: no program in %s", test_name, cases);
       $finish;
     end
     ready_delay = int'(desc_program[1]);
@@ -329,6 +343,7 @@ module psfp_tb;
 
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    core_resets++;
     in_reset = 1'b1;
     offer = 1'b0;
     queue_head = 0;
@@ -495,6 +510,8 @@ module psfp_tb;
     // Release both resets; the next edge is the first after release
     expected_ready = 0;
     time_ns = time_at(cycle);
+    core_release = cycle;
+    apb_release = apb_edges;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     in_reset = 1'b0;
@@ -538,6 +555,7 @@ module psfp_tb;
         assert_core_reset();
       end
       if (reset_at >= 0 && in_reset && cycle >= reset_at + reset_length) begin
+        core_release = cycle;
         rst_n = 1'b1;
         in_reset = 1'b0;
         waiting_ready = 1'b1;
@@ -577,10 +595,54 @@ module psfp_tb;
     end
   end
 
+  // apb_clk edges of PREADY: the one that a timed register access must rise at, and the last one seen
+  longint ready_due = -1;
+  longint ready_last = -8;
+
+  task automatic time_transfer();
+    longint request_edge;
+    longint ack_edge;
+    int resets;
+
+    // Request at the first edge of the setup phase at which the APB side is idle
+    ready_due = -1;
+    do begin
+      @(posedge apb_clk);
+    end while (apb_edges < apb_release + 6 || apb_edges < ready_last + 5);
+
+    // The core takes the request at the second clk edge after it, but not before the fourth after rst_n rises,
+    // and acknowledges two edges later. A core reset on the way starts it again.
+    repeat (2) @(posedge clk);
+    request_edge = cycle;
+    forever begin
+      if (!rst_n) begin
+        @(posedge rst_n);
+      end
+      resets = core_resets;
+      ack_edge = ((request_edge > core_release + 3) ? request_edge : core_release + 3) + 2;
+      while (cycle < ack_edge && core_resets == resets) begin
+        @(posedge clk);
+      end
+      if (core_resets == resets) begin
+        break;
+      end
+    end
+
+    // Two synchronizer edges and the edge that raises PREADY
+    repeat (3) @(posedge apb_clk);
+    ready_due = apb_edges;
+  endtask
+
   // APB driver
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                              input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+                              input logic [3:0] strobe, input bit timed, output logic [31:0] read_data,
+                              output logic error);
     int waited;
+    if (timed) begin
+      fork
+        time_transfer();
+      join_none
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -606,6 +668,14 @@ module psfp_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
+    ready_last = apb_edges;
+    if (timed) begin
+      if (apb_edges != ready_due) begin
+        fail($sformatf("APB transfer to 0x%04h: PREADY at apb_clk edge %0d, expected edge %0d", address, apb_edges,
+                       ready_due));
+      end
+      disable fork;
+    end
     if (verbose) begin
       $display("BENCH %s: cycle %0d: APB %s 0x%04h data 0x%08h error %b", test_name, cycle, write ? "write" : "read",
                address, write ? data : read_data, error);
@@ -639,8 +709,8 @@ module psfp_tb;
         end
         OP_APB_WRITE: begin
           word1 = apb_program[pc + 1];
-          apb_transfer(1'b1, word1[15:0], apb_program[pc + 2] + (word1[22] ? num_gates : 0), word1[19:16], read_data,
-                       error);
+          apb_transfer(1'b1, word1[15:0], apb_program[pc + 2] + (word1[22] ? num_gates : 0), word1[19:16], word1[23],
+                       read_data, error);
           if (error !== word1[20]) begin
             fail($sformatf("APB write 0x%04h: PSLVERR %b, expected %b", word1[15:0], error, word1[20]));
           end
@@ -650,7 +720,7 @@ module psfp_tb;
           word1 = apb_program[pc + 1];
           expected = apb_program[pc + 2] + (word1[22] ? num_gates : 0);
           mask = apb_program[pc + 3];
-          apb_transfer(1'b0, word1[15:0], 32'h0, 4'h0, read_data, error);
+          apb_transfer(1'b0, word1[15:0], 32'h0, 4'h0, word1[23], read_data, error);
           if (error !== word1[20]) begin
             fail($sformatf("APB read 0x%04h: PSLVERR %b, expected %b", word1[15:0], error, word1[20]));
           end else if (word1[21]) begin
@@ -687,7 +757,7 @@ module psfp_tb;
           mask = apb_program[pc + 3];
           tries = 0;
           forever begin
-            apb_transfer(1'b0, word1[15:0], 32'h0, 4'h0, read_data, error);
+            apb_transfer(1'b0, word1[15:0], 32'h0, 4'h0, 1'b0, read_data, error);
             if (!error && (read_data & mask) == (expected & mask)) begin
               break;
             end
@@ -722,6 +792,7 @@ module psfp_tb;
           apb_psel = 1'b0;
           apb_penable = 1'b0;
           repeat (int'(apb_program[pc + 3][31:16])) @(negedge apb_clk);
+          apb_release = apb_edges;
           apb_rst_n = 1'b1;
           pc += 4;
         end
@@ -730,7 +801,7 @@ module psfp_tb;
           pc += 1;
         end
         OP_APB_GATES: begin
-          apb_transfer(1'b0, 16'h0014, 32'h0, 4'h0, read_data, error);
+          apb_transfer(1'b0, 16'h0014, 32'h0, 4'h0, 1'b0, read_data, error);
           if (error !== 1'b0 || read_data < 20 || read_data > 96) begin
             $display("BENCH FAIL %s: NUM_GATES reads %0d, error %b", test_name, read_data, error);
             $finish;

@@ -3,6 +3,7 @@
 
 import filecmp
 import os
+import random
 import subprocess
 import sys
 import tempfile
@@ -215,6 +216,119 @@ class TableTest(unittest.TestCase):
         model = fresh_model()
         word = meter_config_word(cir_mant=5, unit=3, reserved=3)
         self.assertEqual(model.table(4, 7, 1, word), word & ((1 << 62) - 1))
+
+
+def metered_model(revision, word, meter=0):
+    model = pm.Psfp(revision=revision)
+    model.filters[511] = filter_word(meter=meter, meter_en=1)
+    model.table(4, meter, 1, word)
+    return model
+
+
+class OnWireTest(unittest.TestCase):
+    # CBS 64 bytes, full at the first frame
+    SMALL = dict(cir_mant=1, cbs_mant=64)
+
+    def test_base_ignores_bit(self):
+        plain = metered_model("base", meter_config_word(**self.SMALL))
+        marked = metered_model("base", meter_config_word(on_wire=1, **self.SMALL))
+        for n, length in enumerate((64, 1, 40, 64)):
+            frame = Descriptor(length, port=1)
+            self.assertEqual(plain.descriptor(frame, 10 + n, 0), marked.descriptor(frame, 10 + n, 0))
+            self.assertEqual(plain.meter_state[0], marked.meter_state[0])
+        self.assertEqual(marked.table(4, 0, 0, 0) >> 62, 0)
+
+    def test_revision_b_charges_preamble_and_gap(self):
+        base = metered_model("base", meter_config_word(on_wire=1, **self.SMALL))
+        self.assertEqual(base.descriptor(Descriptor(64, port=1), 10, 0).reason, pm.PASS)
+        model = metered_model("b", meter_config_word(on_wire=1, **self.SMALL))
+        self.assertEqual(model.descriptor(Descriptor(64, port=1), 10, 0).reason, pm.RED)
+        self.assertEqual(model.meter_state[0][0], 64)
+        self.assertEqual(model.descriptor(Descriptor(44, port=1), 11, 0).reason, pm.PASS)
+        self.assertEqual(model.meter_state[0][0], 0)
+
+    def test_bit_clear_matches_base(self):
+        rng = random.Random(62)
+        words = [meter_config_word(cir_mant=3200, cbs_mant=200, cbs_exp=3, eir_mant=1600, ebs_mant=200, ebs_exp=3,
+                                   colour_aware=1, drop_yellow=1),
+                 meter_config_word(cir_mant=2048, cbs_mant=125, cbs_exp=2, ebs_mant=250, ebs_exp=4, coupling=1),
+                 meter_config_word(cir_mant=1000, cbs_mant=128, cbs_exp=3, mark_red_en=1)]
+        for word in words:
+            models = [metered_model(revision, word) for revision in pm.REVISIONS]
+            cycle = 0
+            for _ in range(300):
+                frame = Descriptor(rng.randint(1, 1522), dei=rng.randint(0, 1), port=1)
+                cycle += rng.randint(1, 200)
+                verdicts = [model.descriptor(frame, cycle, 0) for model in models]
+                self.assertEqual(verdicts[0], verdicts[1])
+                self.assertEqual(models[0].meter_state[0], models[1].meter_state[0])
+
+    def test_charge_saturates(self):
+        # CBS 255 x 2^15 = 8,355,840 bytes, and no credit between the frames
+        model = metered_model("b", meter_config_word(cir_mant=1, cbs_mant=255, cbs_exp=15, on_wire=1))
+        committed = 8_355_840
+        for length, charge in ((65_535, 65_535), (65_516, 65_535), (65_515, 65_535), (65_514, 65_534), (0, 20)):
+            self.assertEqual(model.descriptor(Descriptor(length, port=1), 10, 0).reason, pm.PASS)
+            committed -= charge
+            self.assertEqual(model.meter_state[0][0], committed, length)
+        self.assertEqual(committed, 8_355_840 - 4 * 65_535 + 1 - 20)
+
+    def test_configuration_reads(self):
+        word = meter_config_word(cir_mant=5, unit=3, reserved=3)
+        self.assertEqual(pm.Psfp(revision="b").table(4, 7, 1, word), word & ((1 << 63) - 1))
+        self.assertEqual(pm.Psfp().table(4, 7, 1, word), word & ((1 << 62) - 1))
+        marked = meter_config_word(cbs_mant=9, on_wire=1)
+        self.assertEqual(pm.Psfp(revision="b").table(4, 300, 1, marked), marked)
+        self.assertEqual(pm.Psfp().table(4, 300, 1, marked), marked & ((1 << 62) - 1))
+
+    def test_colour_aware_and_drop_yellow(self):
+        # EBS 2,000 with 100 bytes left: 90 bytes fit, 110 do not
+        word = dict(cbs_mant=1, ebs_mant=250, ebs_exp=3, colour_aware=1)
+        yellow = Descriptor(90, dei=1, port=1)
+        for revision, reason, excess in (("base", pm.PASS, 10), ("b", pm.RED, 100)):
+            model = metered_model(revision, meter_config_word(on_wire=1, **word))
+            model.table(5, 0, 1, 100 << 24, 0)
+            verdict = model.descriptor(yellow, 10, 0)
+            self.assertEqual((verdict.reason, model.meter_state[0][1]), (reason, excess), revision)
+        model = metered_model("b", meter_config_word(on_wire=1, drop_yellow=1, **word))
+        model.table(5, 0, 1, 100 << 24, 0)
+        self.assertEqual(model.descriptor(Descriptor(80, dei=1, port=1), 10, 0), pm.Verdict(pm.YELLOW, 0, 1, 511))
+        self.assertEqual(model.meter_state[0][1], 0)
+
+    def test_coupled_eir_zero(self):
+        # 0.5 byte a cycle for 100 cycles: 10 bytes fill the committed bucket and 40 overflow into the excess one
+        word = meter_config_word(cir_mant=2048, cbs_mant=250, cbs_exp=2, ebs_mant=100, coupling=1, colour_aware=1,
+                                 on_wire=1)
+        for revision, excess in (("base", 20), ("b", 0)):
+            model = metered_model(revision, word)
+            model.table(5, 0, 1, 990 | (10 << 24), 0)
+            verdict = model.descriptor(Descriptor(30, dei=1, port=1), 100, 0)
+            self.assertEqual((verdict.reason, verdict.dei), (pm.PASS, 1))
+            self.assertEqual(model.meter_state[0][:2], [1000, excess], revision)
+
+    def test_full_bucket_needs_frame_plus_twenty(self):
+        # CBS 1,528 bytes, full after a long idle time
+        word = dict(cir_mant=100, cbs_mant=191, cbs_exp=3, mark_red_en=1)
+        reasons = []
+        for on_wire in (0, 1):
+            model = metered_model("b", meter_config_word(on_wire=on_wire, **word))
+            reasons.append([model.descriptor(Descriptor(length, port=1), 10 + n, 0).reason
+                            for n, length in enumerate((1509, 1))])
+        self.assertEqual(reasons, [[pm.PASS, pm.PASS], [pm.RED, pm.RED]])
+        model = metered_model("b", meter_config_word(on_wire=1, **word))
+        self.assertEqual(model.descriptor(Descriptor(1508, port=1), 10, 0).reason, pm.PASS)
+        self.assertEqual(model.meter_state[0][0], 0)
+
+    def test_operations_are_not_charged(self):
+        # EIR zero and uncoupled, so the excess bucket is never refilled
+        word = dict(cir_mant=100, cbs_mant=100, ebs_mant=250, ebs_exp=2, colour_aware=1, on_wire=1)
+        model = metered_model("b", meter_config_word(unit=3, **word))
+        model.table(5, 0, 1, 100 | (300 << 24), 0)
+        self.assertEqual(model.descriptor(Descriptor(10, port=1), 20, 0).reason, pm.PASS)
+        self.assertEqual(model.table(5, 0, 0, 0, 30) >> 24 & 0xFFFFFF, 300)
+        model.table(4, 0, 1, meter_config_word(unit=4, **word), 40)
+        self.assertEqual(model.descriptor(Descriptor(280, dei=1, port=1), 50, 0), pm.Verdict(pm.PASS, 0, 1, 511))
+        self.assertEqual(model.meter_state[0][1], 0)
 
 
 class VerdictTest(unittest.TestCase):
