@@ -17,6 +17,7 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
+.PHONY: gate-proof test-gate-proof
 .PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
 	signoff \
 	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
@@ -263,6 +264,144 @@ equiv: $(NETLIST)
 test-equiv: $(BUILD)/synth/$(DESIGN).v
 	NUM_GATES=$(NUM_GATES) $(EQUIV_RUN) --bad $< $(EQUIV_DIR)_bad
 
+# Proof of the gate timer's change-time properties
+# One property covers the far change time flag, which no bench run can reach in its time budget.
+PROVER := sby
+PROOF_DIR := build/proof
+
+gate-proof:
+	rm -rf $(PROOF_DIR)/gate_timer
+	mkdir -p $(PROOF_DIR)
+	$(PROVER) -f -d $(PROOF_DIR)/gate_timer tests/gate_timer_check.sby
+
+# The proof must fail on a gate timer that ignores the far change time flag.
+test-gate-proof:
+	rm -rf $(PROOF_DIR)/bad
+	mkdir -p $(PROOF_DIR)/bad/rtl $(PROOF_DIR)/bad/tests
+	sed 's/pend_due \&\& !change_far \&\& pend_first_valid/pend_due \&\& pend_first_valid/' rtl/psfp_gate_timer.sv \
+		> $(PROOF_DIR)/bad/rtl/psfp_gate_timer.sv
+	@if cmp -s rtl/psfp_gate_timer.sv $(PROOF_DIR)/bad/rtl/psfp_gate_timer.sv; then \
+		echo "== found no change time check to break in the gate timer"; exit 1; \
+	fi
+	cp rtl/psfp_clock_gate.sv $(PROOF_DIR)/bad/rtl/
+	cp tests/gate_timer_check.sv tests/gate_timer_check.sby $(PROOF_DIR)/bad/tests/
+	@echo "== gate timer proof on a timer that ignores the far change time, which must fail"
+	@if cd $(PROOF_DIR)/bad && $(PROVER) -f -d run tests/gate_timer_check.sby > proof.log 2>&1; then \
+		echo "== the proof passed a broken gate timer"; exit 1; \
+	else \
+		tail -n 3 proof.log; echo "== the proof failed on the broken gate timer, as it must"; \
+	fi
+
+# Revision B
+# The ECO runs on the routed base database. Its RTL, bench and case changes are patches applied to a copy of the
+# sources, so the base sources and scripts stay as they are.
+REVB := build/$(DESIGN)_revb
+REVB_SRC := $(REVB)/src
+REVB_CONFIG := signoff/psfp_revb.toml
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_LOGIC := eco/psfp_eco_charge.sv
+ECO_SDC := constraints/eco_charge.sdc
+ECO_CELL_LIMIT := 400
+
+.PHONY: revb revb-sources check-front-revb revb-check-route revb-xcheck revb-scan-check revb-equiv revb-eco-size test-revb-eco-size \
+	revb-picture revb-signoff
+
+revb: $(REVB)/final/$(DESIGN).gds
+revb-sources: $(REVB_SRC)/design.json
+
+# Sources of revision B
+$(REVB)/src.sha256: FORCE
+	$(call hash_inputs,$(RTL_FILES) design.json $(wildcard tb/* tests/*.sv tests/*.f model/*.py) $(ECO_PATCHES) \
+		scripts/revb_sources.py,)
+
+$(REVB_SRC)/design.json: $(REVB)/src.sha256
+	python3 scripts/revb_sources.py --out $(REVB_SRC) --patches $(ECO_PATCHES)
+
+# Synthesis of the patched RTL, which sign-off reads for its checks of the RTL and of gate-level simulation
+REVB_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(REVB_SRC)/design.json)
+
+$(REVB)/synth/inputs.sha256: $(REVB_SRC)/design.json FORCE
+	$(call hash_inputs,$(REVB_RTL_FILES) $(REVB_SRC)/design.json $(FUNC_SDC) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk,\
+		NUM_GATES=$(NUM_GATES) $(SYNTH_VERSION))
+
+$(REVB)/synth/$(DESIGN).v: $(REVB)/synth/inputs.sha256
+	$(call run_stage,revision B synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) NUM_GATES=$(NUM_GATES) SDC_FILE=$(FUNC_SDC) \
+		RTL_FILES="$(REVB_RTL_FILES)" $(SYNTH_RUN))
+
+# Logic of the change, synthesized alone
+$(REVB)/eco/inputs.sha256: FORCE
+	$(call hash_inputs,$(ECO_LOGIC) $(ECO_SDC) $(SYNTH_ECO_SCRIPT) $(SETTINGS) tools/tools.mk,$(SYNTH_VERSION))
+
+$(REVB)/eco/psfp_eco_charge.v: $(REVB)/eco/inputs.sha256
+	$(call run_stage,ECO logic synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) ECO_TOP=psfp_eco_charge ECO_RTL=$(ECO_LOGIC) \
+		ECO_SDC=$(ECO_SDC) $(SYNTH_ECO_RUN))
+
+# ECO on the routed base database
+$(REVB)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(REVB)/eco/psfp_eco_charge.v FORCE
+	$(call hash_inputs,$(BUILD)/final/$(DESIGN).odb $(BUILD)/scan/chains.txt $(REVB)/eco/psfp_eco_charge.v \
+		flow/eco_revb.tcl flow/scan_trace.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(REVB)/final/$(DESIGN).odb: $(REVB)/final/inputs.sha256
+	$(call run_stage,revision B ECO,$(@D)/log.txt,IN_DB=$(BUILD)/final/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
+		ECO_NETLIST=$(REVB)/eco/psfp_eco_charge.v CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) \
+		$(PNR_RUN) flow/eco_revb.tcl)
+	@sed -n '/^eco/p;/^route:/p;/^final:/p' $(@D)/log.txt
+
+$(REVB)/final/$(DESIGN).def $(REVB)/final/$(DESIGN).v: $(REVB)/final/$(DESIGN).odb
+
+$(REVB)/final/$(DESIGN).gds: $(REVB)/final/$(DESIGN).odb scripts/def2gds.py $(SETTINGS)
+	$(call run_stage,revision B GDS merge,$(@D)/gds.log,DEF=$(REVB)/final/$(DESIGN).def GDS=$@ SETTINGS=$(SETTINGS) \
+		$(GDS_RUN) scripts/def2gds.py)
+
+# Sign-off of revision B's design files and testbench
+check-front-revb: $(REVB_SRC)/design.json
+	$(SIGNOFF) run $(REVB_CONFIG) --only design,bench --out build/signoff/front_revb
+
+# Router violations, antennas and the flow's extracted slack of revision B
+revb-check-route: $(REVB)/final/$(DESIGN).odb
+	python3 scripts/check_route.py --route-log $(REVB)/final/log.txt --final-log $(REVB)/final/log.txt \
+		--pending signoff/pending
+
+# Cells that the ECO added, removed, moved or resized, against its bound
+revb-eco-size: $(REVB)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
+	python3 scripts/check_eco_size.py --base $(BUILD)/final/$(DESIGN).def --eco $(REVB)/final/$(DESIGN).def \
+		--limit $(ECO_CELL_LIMIT)
+
+# The size check must reject an ECO that adds too many cells.
+test-revb-eco-size:
+	@echo "== ECO size check on tests/cases/eco_bad, which must fail"
+	@if python3 scripts/check_eco_size.py --base tests/cases/eco_bad/base.def --eco tests/cases/eco_bad/eco.def \
+		--limit $(ECO_CELL_LIMIT); then \
+		echo "== the ECO size check passed an oversized ECO"; exit 1; \
+	else \
+		echo "== the ECO size check rejected the oversized ECO, as it must"; \
+	fi
+
+# Four-state reset check, scan shift and equivalence of revision B
+revb-xcheck: XCHECK_LIST = $(REVB_SRC)/tests/xcheck.f
+revb-xcheck: $(REVB_SRC)/design.json
+	$(XCHECK_RUN)
+
+revb-scan-check: $(REVB)/final/$(DESIGN).v $(SCAN_CHAINS)
+	SCAN_SIM_RUN='$(SCAN_SIM_RUN)' python3 scripts/scan_shift.py --netlist $(REVB)/final/$(DESIGN).v --chains $(SCAN_CHAINS) \
+		--out $(REVB)/scan_shift
+
+revb-equiv: $(REVB)/final/$(DESIGN).v $(REVB_SRC)/design.json
+	DESIGN_JSON=$(REVB_SRC)/design.json NUM_GATES=$(NUM_GATES) $(EQUIV_RUN) $(REVB)/final/$(DESIGN).v $(REVB)/equiv
+
+# Routed picture of revision B
+revb-picture: $(REVB)/final/$(DESIGN).png
+
+$(REVB)/final/$(DESIGN).png: $(REVB)/final/$(DESIGN).def flow/picture_routed.tcl $(SETTINGS)
+	$(call run_stage,revision B routed picture,$(@D)/picture.log,IN_DEF=$(REVB)/final/$(DESIGN).def OUT_PNG=$@ \
+		$(VIEWER_RUN) flow/picture_routed.tcl)
+
+# Sign-off of revision B, both modes and every corner, after the base's
+revb-signoff: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_SRC)/design.json
+	$(SIGNOFF) run $(REVB_CONFIG) --out build/signoff/$(DESIGN)_revb
+	$(MAKE) --no-print-directory revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
+
 # Tool check
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do \
@@ -271,8 +410,10 @@ check-tools:
 
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
-CI_STEPS := check-tools check-front xcheck place report early test-check-floorplan check-floorplan gds check-route \
-	test-check-route check-clocks test-check-clocks equiv test-equiv scan-check test-scan-check picture routed-picture
+CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof place report early test-check-floorplan \
+	check-floorplan gds check-route test-check-route check-clocks test-check-clocks equiv test-equiv scan-check \
+	test-scan-check picture routed-picture check-front-revb revb revb-check-route revb-eco-size test-revb-eco-size \
+	revb-xcheck revb-scan-check revb-equiv
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
