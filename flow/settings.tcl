@@ -140,7 +140,9 @@ set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
 # Detailed route and fill
-set detail_bottom_layer Metal1
+# Signal wires start on Metal2, and Metal1 keeps only the cells' own shapes. A Metal1 jog that the router laid 25 nm
+# off a clock buffer's output pin left a notch that its own check accepts and the technology's spacing rule does not.
+set detail_bottom_layer Metal2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set layer_map $platform_dir/sg13g2.map
