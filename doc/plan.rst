@@ -301,6 +301,12 @@ With ``NUM_GATES`` = 20, synthesis gives 1.737 mm2 of cells, so the core is (1.7
 4,822.56 x 1,205.82 um on the site grid. With a 10 um margin the die is 4,842.72 x 1,228.50 um (5.95 mm2), under the
 limit of 7 mm2. This outline is fixed at RTL freeze.
 
+The plan's 100,000 placed cells do not hold. The layout has about 127,000 (run r09). Synthesis alone gives 95,283
+cells at ``NUM_GATES`` = 20. The layout adds about 9,600 buffers for the fanout-8 trees of three static nets (the scan
+enable, the tie-high of the registers without reset and the core reset), about 11,500 more placement and repair
+buffers on wide enables and selects, about 6,000 clock tree cells and about 1,100 hold buffers, and placement removes
+about 7,100 of the synthesized buffers.
+
 The macros stand in four rows, two against each long edge, all with their pins on the edge that faces the middle. The
 north rows are placed R0 and the south rows MX. Every macro has a 10 um halo.
 

@@ -47,6 +47,47 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $capture_flops] SRAM capture flops pulled to their pins"
 
+# Share the SRAMs' tie cells
+# Synthesis ties the bit masks, test inputs and delay selects of every SRAM to one constant, and the repair would
+# give each of those 4,630 pins a tie cell of its own. Neighbouring pins of one macro share a tie cell instead, up
+# to the fanout limit, and the repair leaves these nets whole.
+set db [ord::get_db]
+set sram_tie_count 0
+set sram_tie_pins 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set groups [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            set tie_master [[$driver getInst] getMaster]
+            if {[$driver isOutputSignal] && [$tie_master getName] in [list $tie_high_cell $tie_low_cell]} {
+                dict lappend groups [$tie_master getName] [list [[$iterm getBBox] xMin] $iterm]
+            }
+        }
+    }
+    dict for {tie_name members} $groups {
+        set tie_pin [expr {$tie_name eq $tie_high_cell ? $tie_high_pin : $tie_low_pin}]
+        set members [lsort -integer -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+            set tie [odb::dbInst_create $block [$db findMaster $tie_name] sram_tie_$sram_tie_count]
+            set net [odb::dbNet_create $block sram_tie_net_$sram_tie_count]
+            [$tie findITerm $tie_pin] connect $net
+            foreach member [lrange $members $first [expr {$first + $tie_fanout - 1}]] {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $net
+                incr sram_tie_pins
+            }
+            $net setDoNotTouch 1
+            incr sram_tie_count
+        }
+    }
+}
+global_connect
+puts "place: $sram_tie_count tie cells for $sram_tie_pins SRAM pins"
+
 # Buffer the test control ports at their pins
 # buffer_ports skips inputs under case analysis, and the mission mode holds scan_en and test_mode constant, so they
 # get their port buffers here. Without dont_touch the placer would take them out again, and without the fixed place

@@ -114,7 +114,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The library allows a fanout of 8, and the tree is held to it like every other net.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# At 60 um most leaf clusters held two to four registers. Twice that cuts the tree by a third and its skew too.
+set cts_cluster_diameter 120
 # Each SRAM's clock arrives this much ahead of its capture flops, within the tolerance. A buffer of its own taps a
 # tree net within reach of its clock pins.
 set sram_clock_advance 0.35
@@ -134,8 +135,9 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.1 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set cell_metal2_adjustment 0.4
 set groute_setup_margin 0.3
-# Hold slack falls by about 0.08 ns from the global routes to the extracted wires at the fast corner
-set groute_hold_margin 0.15
+# Hold slack fell by 0.025 ns from the global routes to the extracted wires at the fast corner, and sign-off read
+# 0.012 ns less than the flow's extraction, so 0.05 ns covers both.
+set groute_hold_margin 0.05
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
