@@ -20,3 +20,21 @@ Utilization in the routed layout        74.2%                    sign-off, r07
 
 The growth from synthesis to the routed layout comes from the scan flops (an sdfrbpq cell is 64 um2 against 49 um2
 for the plain flop), the clock tree, the port and high-fanout buffers and about 6,000 hold buffers.
+
+Later layouts of the same outline
+---------------------------------
+
+The outline did not change after freeze. Runs r08 and r09 changed the routing layers and the repairs, and revision
+B added its ECO on the layout of r10:
+
+======================================= ============== ============== ==============
+Figure                                  r07            r10            revision B
+======================================= ============== ============== ==============
+Placed cells (fill and macros excluded) 137,658        127,322        127,382
+Standard cells in the routed layout     2.445 mm2      2.363 mm2      2.364 mm2
+Utilization in the routed layout        74.2%          72.7%          72.7%
+======================================= ============== ============== ==============
+
+Revision B adds 60 cells and resizes 23 (run r11), 733 um2 of cell area in all, 0.03% of the base's. Its die, core
+and macros are those of the base.
+
