@@ -1,6 +1,6 @@
 # On-wire charge logic of revision B
 
-# The charge feeds the meter's folding adders, which had about 1.6 ns to spare in the base. The layout adds the wires
+# The charge feeds the meter's folding adders, which had 0.94 ns or more to spare in the base. The layout adds the wires
 # and the load of the select to this budget, and repairs them.
 set_max_delay 1.2 -from [all_inputs] -to [all_outputs]
 

@@ -88,7 +88,8 @@ run does not exist yet.
      - The bit is written and captured in the base, the capture registers are kept through synthesis, and only the APB
        read masks it.
      - the base netlist keeps the bit's capture registers ``u_meter.s6_config0[62]`` and ``s6_config1[62]`` (run
-       r05); revision B's change count is not run yet, because revision B is not built
+       r05); revision B's ECO added 60 cells and resized 23, none of them outside the meter and the read mask (run
+       r11)
    * - DR-12
      - major
      - A meter idle for two to three half wraps (age 2) used the 15-bit difference and got almost no credit, so a frame
@@ -150,8 +151,9 @@ DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
      - Only descriptors are charged. The charge is C only when the slot carries a descriptor and the meter's bit is
        set, else L, which is zero in a slot without a descriptor.
      - revision B bench ``test=onwire``: a state write and read on a bit-clear meter after a descriptor on a bit-set
-       meter, a unit change on a bit-set meter, and the model tests. The state write first after reset is not in a run
-       yet.
+       meter, a unit change on a bit-set meter, and the model tests. The four-state check (``make xcheck`` and
+       ``make revb-xcheck``) makes a state write to a never-read upper-bank meter the first operation after reset and
+       compares the buckets read back.
    * - DR-19
      - major
      - The +20 was planned as a ripple carry chain in series ahead of the stage-7 fold subtractors. By estimate from the
@@ -159,8 +161,8 @@ DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
        ``s7_minus_cbs_length`` would arrive at 5.8 to 6.7 ns against about 5.76 ns required, a miss of up to 0.9 ns.
      - L + 20 is formed from the stage-6 length register beside the configuration select, and one mux level chooses C
        or L before the fold.
-     - the revision B sign-off's setup check at the slow corner, and the ECO run record with the slack of these four
-       endpoints before and after
+     - the revision B sign-off's setup check at the slow corner, and the ECO run record (run r11) with the slack of
+       these four endpoints before and after
    * - DR-20
      - minor
      - L + 20 needs 17 bits, and the plan rewired only bits 15:0. With L = 65,535, the bit set and CBS 8,355,840, the
