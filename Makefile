@@ -17,7 +17,7 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: gate-proof test-gate-proof
+.PHONY: gate-proof test-gate-proof cell-breakdown
 .PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
 	signoff \
 	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
@@ -180,12 +180,22 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESI
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT)
 
-# Sign-off of the whole layout, both modes and every corner, from a clean build
+# Sign-off of both revisions, both modes and every corner, from a clean build
+# Every step runs even after one fails, so that one run shows every miss of both revisions.
+SIGNOFF_STEPS := signoff-base check-floorplan check-route check-clocks xcheck gate-proof scan-check equiv \
+	revb-signoff-run revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
 signoff:
-	rm -rf $(BUILD) build/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory gds clock-report
+	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== sign-off step $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== sign-off failed:$$failed"; exit 1; fi; \
+	echo "== both revisions signed off, and the project's own checks passed"
+
+signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/cts/clock.rpt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory check-floorplan check-route check-clocks xcheck scan-check equiv
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
@@ -264,6 +274,25 @@ equiv: $(NETLIST)
 test-equiv: $(BUILD)/synth/$(DESIGN).v
 	NUM_GATES=$(NUM_GATES) $(EQUIV_RUN) --bad $< $(EQUIV_DIR)_bad
 
+# Cell count by origin, stage and unit, from every stage's database
+CELL_STAGES := scan place stitch cts groute route final
+
+cell-breakdown: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cells
+	NETLIST=$(BUILD)/synth/$(DESIGN).v STAGE=synth OUT_FILE=$(BUILD)/cells/synth.cells \
+		$(PNR_RUN) scripts/cell_breakdown.tcl > $(BUILD)/cells/synth.log 2>&1
+	@for stage in $(CELL_STAGES); do \
+		echo "== cell dump of $$stage"; \
+		extra=""; \
+		if [ $$stage = final ]; then \
+			extra="NETS_FILE=$(BUILD)/cells/final.nets SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(BUILD)/final/$(DESIGN).spef"; \
+		fi; \
+		env $$extra IN_DB=$(BUILD)/$$stage/$(DESIGN).odb STAGE=$$stage OUT_FILE=$(BUILD)/cells/$$stage.cells \
+			$(PNR_RUN) scripts/cell_breakdown.tcl > $(BUILD)/cells/$$stage.log 2>&1 || { tail -n 20 $(BUILD)/cells/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/cell_breakdown.py $(addprefix $(BUILD)/cells/,$(addsuffix .cells,synth $(CELL_STAGES))) \
+		--nets $(BUILD)/cells/final.nets --rst $(BUILD)/cells/breakdown.rst --csv $(BUILD)/cells/breakdown.csv
+
 # Proof of the gate timer's change-time properties
 # One property covers the far change time flag, which no bench run can reach in its time budget.
 PROVER := sby
@@ -304,7 +333,7 @@ ECO_SDC := constraints/eco_charge.sdc
 ECO_CELL_LIMIT := 400
 
 .PHONY: revb revb-sources check-front-revb revb-check-route revb-xcheck revb-scan-check revb-equiv revb-eco-size test-revb-eco-size \
-	revb-picture revb-signoff
+	revb-picture revb-signoff revb-signoff-run signoff-base
 
 revb: $(REVB)/final/$(DESIGN).gds
 revb-sources: $(REVB_SRC)/design.json
@@ -397,14 +426,16 @@ $(REVB)/final/$(DESIGN).png: $(REVB)/final/$(DESIGN).def flow/picture_routed.tcl
 	$(call run_stage,revision B routed picture,$(@D)/picture.log,IN_DEF=$(REVB)/final/$(DESIGN).def OUT_PNG=$@ \
 		$(VIEWER_RUN) flow/picture_routed.tcl)
 
-# Sign-off of revision B, both modes and every corner, after the base's
-revb-signoff: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_SRC)/design.json
-	$(SIGNOFF) run $(REVB_CONFIG) --out build/signoff/$(DESIGN)_revb
+# Sign-off of revision B, both modes and every corner, then its own checks
+revb-signoff: revb-signoff-run
 	$(MAKE) --no-print-directory revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
+
+revb-signoff-run: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_SRC)/design.json
+	$(SIGNOFF) run $(REVB_CONFIG) --out build/signoff/$(DESIGN)_revb
 
 # Tool check
 check-tools:
-	@for tool in $(TOOL_COMMANDS); do \
+	@for tool in $(TOOL_COMMANDS) $(PROVER); do \
 		if command -v $$tool >/dev/null; then echo "== found $$tool"; else echo "== $$tool is not on PATH"; exit 1; fi; \
 	done
 
