@@ -7,3 +7,7 @@ r04b,a485efc+,global route,20,,20980,3.592,5.939,,0.177,0,,6713,,chosen floorpla
 r05,f187284,placement,20,122473,20983,3.604,5.913,71,0.177,0,,8240,,placed and global route trial at the committed flow; slack at the slow corner with ideal clocks
 r06,4ccb27e,GDS,20,136718,20983,3.604,5.949,74,0.228,0,0.093,16,0,flow extraction at slow (setup) and fast (hold); overflow over the derated capacity only; router violations 0
 r07,c9c9c2b,sign-off,20,137658,20983,3.604,5.949,74.2,0.154,0,0.083,16,2,whole sign-off: 28 checks pass; routing fails on 2 Metal1 spacing markers on one clock leaf net
+r08,0518d4a+,GDS,20,137658,20983,3.604,5.949,74.2,0.291,0,0.083,,0,router signal wires start on Metal2 (no Metal1 signal wire); flow extraction; cell recovery not yet in
+r09,7416e5e,GDS,20,127322,20983,3.604,5.949,72.7,0.222,0,0.069,,0,shared SRAM tie cells; global route hold margin 0.05 ns; clock clusters 120 um; flow extraction
+r10,7416e5e,sign-off,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,whole sign-off: all checks pass but the pending row of the fixed Metal1 markers; row removed
+r11,cf84d77+,ECO,20,127382,20983,3.604,5.949,72.7,0.223,0,0.069,,0,revision B ECO on r10: 60 cells added and 23 resized; flow extraction
