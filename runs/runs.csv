@@ -11,3 +11,4 @@ r08,0518d4a+,GDS,20,137658,20983,3.604,5.949,74.2,0.291,0,0.083,,0,router signal
 r09,7416e5e,GDS,20,127322,20983,3.604,5.949,72.7,0.222,0,0.069,,0,shared SRAM tie cells; global route hold margin 0.05 ns; clock clusters 120 um; flow extraction
 r10,7416e5e,sign-off,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,whole sign-off: all checks pass but the pending row of the fixed Metal1 markers; row removed
 r11,cf84d77+,ECO,20,127382,20983,3.604,5.949,72.7,0.223,0,0.069,,0,revision B ECO on r10: 60 cells added and 23 resized; flow extraction
+r12,cf84d77+,sign-off,20,127382,20983,3.604,5.949,72.8,0.104,0,0.050,,0,revision B whole sign-off: SIGNOFF PASS; worst path through the ECO charge select
