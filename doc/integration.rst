@@ -99,8 +99,8 @@ View               Made by                          Contents
 ================== ================================ ===================================================
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
-views. The views of release 1.0 come from the layouts of run r10 (base) and run r11 (revision B), which both passed
-sign-off (runs/r10_signoff.rst, runs/r12_revb_signoff.rst).
+views. The views of release 1.0 come from the layouts of run r10 (base) and run r11 (revision B), signed off in runs r10
+and r12 and again from a clean checkout in the release run r13 (see ``runs/``).
 
 Abstract
 ~~~~~~~~
