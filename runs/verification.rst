@@ -21,7 +21,10 @@ mutation run of the bench at commit e9e676e, not a whole sign-off (``--only benc
    figures: bench_descriptors_per_kcycle=1000 bench_latency_max_cycles=10 bench_cycles=15110
 
 The ten runs took 16.6 s of simulation in this run, against 18.0 s in the same check before the tests were added, on
-a shared machine. Coverage and the gate-level runs were not repeated with the new tests.
+a shared machine. The whole sign-off of run r10 (commit 7416e5e) then repeated the mutation check with the same result,
+28 of 30 and 19 of 20, with line coverage 99.45%, branch coverage 98.92% and every gate-level run passing. Revision
+B's sign-off (run r12) gave the same mutant figures with its eleventh run, ``test=onwire``. The sign-off still lists
+30, 32 and 102 as survivors, because it judges mutants by the bench alone.
 
 ======= ========================================== ================================================= =================
 Mutant  Change                                     Test                                              Outcome
@@ -62,8 +65,8 @@ times the first read after an APB reset that cut a read.
 
 Mutant 30 shows only when a far change time is reached, more than 2^30 ns after it was computed, and a time step
 computes the change time again, so no bench run reaches it. It is killed by the gate timer proof instead
-(``sby -f tests/gate_timer_check.sby`` from the project root, k-induction with Yices in about 2 s), which passes on
-the RTL and fails at step 9 on a copy of the gate timer with the mutation. No make target runs this proof yet.
+(``make gate-proof``, k-induction with Yices in about 2 s), which passes on the RTL and fails at step 9 on a copy of
+the gate timer with the mutation (``make test-gate-proof``). Both targets run in CI.
 
 Mutant 32 is equivalent. A unit change makes meter 236 write its age as 2 where the RTL writes 3. The age count of a
 meter is read in two places only:
