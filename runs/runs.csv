@@ -12,3 +12,4 @@ r09,7416e5e,GDS,20,127322,20983,3.604,5.949,72.7,0.222,0,0.069,,0,shared SRAM ti
 r10,7416e5e,sign-off,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,whole sign-off: all checks pass but the pending row of the fixed Metal1 markers; row removed
 r11,cf84d77+,ECO,20,127382,20983,3.604,5.949,72.7,0.223,0,0.069,,0,revision B ECO on r10: 60 cells added and 23 resized; flow extraction
 r12,cf84d77+,sign-off,20,127382,20983,3.604,5.949,72.8,0.104,0,0.050,,0,revision B whole sign-off: SIGNOFF PASS; worst path through the ECO charge select
+r13,24fdb45,release,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,clean checkout make signoff: SIGNOFF PASS for the base and revision B (revision B setup +0.104 ns); every own check passes
