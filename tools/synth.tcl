@@ -33,6 +33,9 @@ if {$::env(NUM_GATES) ne ""} {
 read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+if {[info exists ::env(RESERVE_SDC)] && $::env(RESERVE_SDC) ne ""} {
+    read_sdc $::env(RESERVE_SDC)
+}
 
 # Keep the clock gates, also those that are always enabled
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -51,4 +54,5 @@ report_results
 report_cell_usage > $out_dir/$top.cells.rpt
 report_design_area > $out_dir/$top.area.rpt
 report_checks -path_count 10 > $out_dir/$top.timing.rpt
+report_checks -from [get_cells {u_meter.s6_length*}] -to [get_cells {u_meter.s7_*}] -path_count 1 > $out_dir/$top.reserve.rpt
 write_netlist $out_dir/$top.v
