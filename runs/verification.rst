@@ -42,8 +42,8 @@ Mutant  Change                                     Test                         
 92      meter 419's unit select ignores the group  config_race: a unit change of meter 3 while meter caught by
                                                    416 is updated, then meter 419 must refill at     config_race
                                                    unit 0
-102     gate 9's ``setup_first`` is not reset      none, equivalent with ``scan_en`` and             survives
-                                                   ``test_mode`` at 0 (below)
+102     gate 9's ``setup_first`` is not reset      mutant miter (``make mutant-proof``): equivalent  survives, proved
+                                                   with ``scan_en`` and ``test_mode`` at 0 (below)   equivalent
 ======= ========================================== ================================================= =================
 
 ========================= ======= ==========
@@ -86,15 +86,21 @@ and outputs equal.
 
 Mutant 102 is equivalent in mission mode, which every bench run uses. Without its reset, ``setup_first`` of gate 9
 becomes a plain flop with the same next state. The core reset synchronizer holds the reset for at least two ``clk``
-edges, and at the first of them every other flop of the gate is in reset, so the next state of ``setup_first`` is 0.
-A difference therefore arises only when the reset arrives in the cycle after the gate started a cycle or a schedule,
-and then it is one extra set-up step at the first edge in reset. That step loads ``current``, ``index`` and
-``next_change``. ``current`` and ``index`` already hold the first entry and 0 in every cycle with ``setup_first`` set,
-which the gate timer proof asserts. ``next_change`` is read only by a running gate outside its set-up steps, and the
-gate, stopped by the reset, next runs after a schedule start whose set-up step rewrites it from the cycle end and the
-first entry. A miter of the gate timer and a copy without that reset, behind the core reset synchronizer, was proved
-equal at every output by k-induction with ``scan_en`` and ``test_mode`` at 0. That miter was a single run and is not
-kept in the repository. With ``scan_en`` at 1 the extra step can leave a different entry in a stopped gate, which the
+edges, and at the first of them every other flop of the gate is in reset, so the next state of ``setup_first`` is 0. A
+difference therefore arises only when the reset arrives in the cycle after the gate started a cycle or a schedule, and
+then it is one extra set-up step at the first edge in reset. That step loads ``current``, ``index`` and ``next_change``.
+``current`` and ``index`` already hold the first entry and 0 in every cycle with ``setup_first`` set, which the gate
+timer proof asserts. ``next_change`` is read only by a running gate outside its set-up steps, and the gate, stopped by
+the reset, next runs after a schedule start whose set-up step rewrites it from the cycle end and the first entry.
+``make mutant-proof`` proves a miter of the gate timer and a copy without that reset, behind the core reset
+synchronizer, equal at every output by k-induction with ``scan_en`` and ``test_mode`` at 0. The copy is the RTL with the
+reset line of ``setup_first`` (line 329 of the gate timer) removed, under another module name, and the proof script
+makes that register the plain flop of a lost reset. Both copies start alike, and besides the outputs the miter asserts
+that every other register is equal, with ``setup_first`` and ``next_change`` different only as described above. A run on
+the working tree over commit 61b9a7b passed base case and induction at a depth of 8 steps, in 9.7 s and 9.1 s of wall
+time for the whole target in two runs. ``make test-mutant-proof`` runs the same miter on a copy that also loses the
+reset of ``request_pend``, and it fails at step 7 on the output comparison, as it must. Both targets run in CI, and the
+sign-off runs the proof. With ``scan_en`` at 1 the extra step can leave a different entry in a stopped gate, which the
 gate decision ignores for a gate that is not running.
 
 The four-state reset check (``make xcheck``) passed on seeds 1 to 3 and failed, as it must, on copies of the RTL with
