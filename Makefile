@@ -10,6 +10,8 @@ BUILD ?= build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/psfp.toml
 EARLY_OUT := build/signoff/early
 FUNC_SDC := constraints/func.sdc
+# Synthesis also keeps a timing reserve on the paths that revision B's charge logic lengthens.
+RESERVE_SDC := constraints/charge_reserve.sdc
 SETTINGS := flow/settings.tcl
 
 RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/design.json))
@@ -17,11 +19,11 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: gate-proof test-gate-proof cell-breakdown
+.PHONY: gate-proof test-gate-proof mutant-proof test-mutant-proof cell-breakdown
 .PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
 	signoff \
-	check-tools check-front check-floorplan test-check-floorplan check-route test-check-route xcheck scan-check \
-	test-scan-check equiv test-equiv check-clocks test-check-clocks ci clean FORCE
+	check-tools check-front check-floorplan test-check-floorplan check-spares test-check-spares check-route test-check-route \
+	xcheck scan-check test-scan-check equiv test-equiv check-clocks test-check-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -62,10 +64,11 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call hash_inputs,$(RTL_FILES) $(SOURCE_ROOT)/design.json $(FUNC_SDC) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk,NUM_GATES=$(NUM_GATES) $(SYNTH_VERSION))
+	$(call hash_inputs,$(RTL_FILES) $(SOURCE_ROOT)/design.json $(FUNC_SDC) $(RESERVE_SDC) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk,NUM_GATES=$(NUM_GATES) $(SYNTH_VERSION))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
-	$(call run_stage,synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) NUM_GATES=$(NUM_GATES) SDC_FILE=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+	$(call run_stage,synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) NUM_GATES=$(NUM_GATES) SDC_FILE=$(FUNC_SDC) RESERVE_SDC=$(RESERVE_SDC) \
+		RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 
 # Floorplan
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
@@ -90,7 +93,7 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 
 # Placement
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/place.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+	$(call hash_inputs,$< flow/place.tcl flow/spares.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call run_stage,placement,$(@D)/log.txt,IN_DB=$(BUILD)/pdn/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/place.tcl)
@@ -133,6 +136,19 @@ $(BUILD)/cts/clock.rpt: $(BUILD)/cts/$(DESIGN).odb flow/clock_report.tcl $(SETTI
 		sed -n '/^== clock arrival/,$$p' $(@D)/clock_$$corner.log; \
 	done > $@
 	@sed -n '/^== clock arrival/,/^$$/p' $@
+
+# Clock arrivals on the routed tree with its extracted wires, one corner to a session
+.PHONY: routed-clock-report
+routed-clock-report: $(BUILD)/final/clock.rpt
+
+$(BUILD)/final/clock.rpt: $(BUILD)/final/$(DESIGN).odb flow/clock_report.tcl $(SETTINGS) $(FUNC_SDC)
+	@echo "== routed clock report started"
+	@for corner in slow fast; do \
+		CORNER=$$corner IN_DB=$< SPEF_FILE=$(@D)/$(DESIGN).spef SDC_FILE=$(FUNC_SDC) $(PNR_RUN) flow/clock_report.tcl \
+			> $(@D)/clock_$$corner.log 2>&1 || { tail -n 30 $(@D)/clock_$$corner.log >&2; exit 1; }; \
+		sed -n '/^== clock arrival/,$$p' $(@D)/clock_$$corner.log; \
+	done > $@
+	@sed -n '/^== SRAM clock lead/,/^$$/p' $@
 
 # Global route
 $(BUILD)/groute/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
@@ -182,8 +198,8 @@ early: $(BUILD)/place/$(DESIGN).def
 
 # Sign-off of both revisions, both modes and every corner, from a clean build
 # Every step runs even after one fails, so that one run shows every miss of both revisions.
-SIGNOFF_STEPS := signoff-base check-floorplan check-route check-clocks xcheck gate-proof scan-check equiv \
-	revb-signoff-run revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
+SIGNOFF_STEPS := signoff-base check-floorplan check-spares check-route check-clocks xcheck gate-proof mutant-proof scan-check \
+	equiv revb-signoff-run revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
 signoff:
 	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb
 	@failed=""; \
@@ -212,6 +228,26 @@ test-check-floorplan:
 		echo "== the floorplan check rejected the bad floorplan, as it must"; \
 	fi
 
+# Spare cells of the final layout, against the groups that placement planned
+$(BUILD)/place/spare_groups.txt: $(BUILD)/place/$(DESIGN).odb
+
+check-spares: $(BUILD)/final/$(DESIGN).def $(BUILD)/place/spare_groups.txt
+	python3 scripts/check_spares.py --settings $(SETTINGS) --def $(BUILD)/final/$(DESIGN).def \
+		--groups $(BUILD)/place/spare_groups.txt
+
+# The spare check must reject each fault of tests/cases/spares_bad, which tests/gen_spares_bad.py writes.
+test-check-spares:
+	@echo "== spare check on tests/cases/spares_bad, which must fail"
+	@if output=$$(python3 scripts/check_spares.py --settings $(SETTINGS) --def tests/cases/spares_bad/psfp.def \
+		--groups tests/cases/spares_bad/spare_groups.txt 2>&1); then \
+		echo "$$output"; echo "== the spare check passed a bad layout"; exit 1; \
+	fi; \
+	echo "$$output"; \
+	for fault in 'from g001' 'not a spare tie' 'tied high' 'A is open' 'drives u_meter'; do \
+		echo "$$output" | grep -q "$$fault" || { echo "== the spare check missed the fault '$$fault'"; exit 1; }; \
+	done
+	@echo "== the spare check rejected each fault of the bad layout, as it must"
+
 # Sign-off of the lock, the design files and the testbench
 check-front:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/front
@@ -231,11 +267,11 @@ test-check-route:
 		echo "== the route check rejected the bad layout, as it must"; \
 	fi
 
-# Insertion delay and skew, and each memory's clock lead
-check-clocks: $(BUILD)/cts/clock.rpt
+# Insertion delay and skew, and each memory's clock lead over every capture flop, on the routed tree
+check-clocks: $(BUILD)/final/clock.rpt
 	python3 scripts/check_clocks.py --report $<
 
-# The clock check must reject a memory whose clock comes too late.
+# The clock check must reject a memory whose clock comes too late. tests/gen_clock_bad.py makes the bad report.
 test-check-clocks:
 	@echo "== clock check on tests/cases/clock_bad, which must fail"
 	@if python3 scripts/check_clocks.py --report tests/cases/clock_bad/clock.rpt; then \
@@ -321,6 +357,47 @@ test-gate-proof:
 		tail -n 3 proof.log; echo "== the proof failed on the broken gate timer, as it must"; \
 	fi
 
+# Miter of the gate timer and mutant 102, a copy whose setup_first has lost its reset
+# The copy is the RTL with that reset line removed, under a module name of its own. $(2) removes more lines.
+SETUP_FIRST_RESET := ^ *setup_first      <= 1'b0;$$
+
+define setup_first_miter
+	rm -rf $(1)
+	mkdir -p $(1)/rtl $(1)/tests
+	sed "/$(SETUP_FIRST_RESET)/d; s/^module psfp_gate_timer (/module psfp_gate_timer_mutant (/; $(2)" \
+		rtl/psfp_gate_timer.sv > $(1)/rtl/psfp_gate_timer_mutant.sv
+	@if ! grep -q "$(SETUP_FIRST_RESET)" rtl/psfp_gate_timer.sv || grep -q "$(SETUP_FIRST_RESET)" \
+		$(1)/rtl/psfp_gate_timer_mutant.sv || ! grep -q '^module psfp_gate_timer_mutant (' \
+		$(1)/rtl/psfp_gate_timer_mutant.sv; then \
+		echo "== found no reset of setup_first to remove in the gate timer"; exit 1; \
+	fi
+	cp rtl/psfp_clock_gate.sv rtl/psfp_reset_sync.sv rtl/psfp_gate_timer.sv $(1)/rtl/
+	cp tests/gate_timer_check.sv tests/setup_first_miter.sv tests/setup_first_miter.sby $(1)/tests/
+endef
+
+mutant-proof:
+	$(call setup_first_miter,$(PROOF_DIR)/setup_first,)
+	cd $(PROOF_DIR)/setup_first && $(PROVER) -f -d run tests/setup_first_miter.sby
+
+# The miter must fail on a copy that also loses the reset of request_pend, which shows at the next reset.
+REQUEST_PEND_RESET := ^ *request_pend     <= 1'b0;$$
+
+test-mutant-proof:
+	$(call setup_first_miter,$(PROOF_DIR)/setup_first_bad,/$(REQUEST_PEND_RESET)/d)
+	@if grep -q "$(REQUEST_PEND_RESET)" $(PROOF_DIR)/setup_first_bad/rtl/psfp_gate_timer_mutant.sv; then \
+		echo "== found no reset of request_pend to remove in the gate timer"; exit 1; \
+	fi
+	@echo "== setup_first miter on a copy that also loses the reset of request_pend, which must fail"
+	@cd $(PROOF_DIR)/setup_first_bad; \
+	if $(PROVER) -f -d run tests/setup_first_miter.sby > proof.log 2>&1; then \
+		echo "== the miter passed a copy with another output"; exit 1; \
+	elif grep -q 'DONE (FAIL' proof.log; then \
+		grep -m 1 'basecase.*Assert failed' proof.log; tail -n 1 proof.log; \
+		echo "== the miter failed on that copy, as it must"; \
+	else \
+		tail -n 5 proof.log; echo "== the miter stopped without a counterexample"; exit 1; \
+	fi
+
 # Revision B
 # The ECO runs on the routed base database. Its RTL, bench and case changes are patches applied to a copy of the
 # sources, so the base sources and scripts stay as they are.
@@ -358,23 +435,29 @@ $(REVB)/synth/$(DESIGN).v: $(REVB)/synth/inputs.sha256
 	$(call run_stage,revision B synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) NUM_GATES=$(NUM_GATES) SDC_FILE=$(FUNC_SDC) \
 		RTL_FILES="$(REVB_RTL_FILES)" $(SYNTH_RUN))
 
+# Revision B is built on the base's spare cells, changing metal and vias only. REVB_ECO = added builds it as in
+# release 1.0 instead, with new and resized cells.
+REVB_ECO ?= spares
+REVB_ECO_SCRIPT := $(if $(filter added,$(REVB_ECO)),flow/eco_revb_added.tcl,flow/eco_revb.tcl)
+ECO_SPARES_ONLY := $(if $(filter added,$(REVB_ECO)),0,1)
+
 # Logic of the change, synthesized alone
 $(REVB)/eco/inputs.sha256: FORCE
-	$(call hash_inputs,$(ECO_LOGIC) $(ECO_SDC) $(SYNTH_ECO_SCRIPT) $(SETTINGS) tools/tools.mk,$(SYNTH_VERSION))
+	$(call hash_inputs,$(ECO_LOGIC) $(ECO_SDC) $(SYNTH_ECO_SCRIPT) $(SETTINGS) tools/tools.mk,$(SYNTH_VERSION) $(REVB_ECO))
 
 $(REVB)/eco/psfp_eco_charge.v: $(REVB)/eco/inputs.sha256
 	$(call run_stage,ECO logic synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) ECO_TOP=psfp_eco_charge ECO_RTL=$(ECO_LOGIC) \
-		ECO_SDC=$(ECO_SDC) $(SYNTH_ECO_RUN))
+		ECO_SDC=$(ECO_SDC) ECO_SPARES_ONLY=$(ECO_SPARES_ONLY) $(SYNTH_ECO_RUN))
 
 # ECO on the routed base database
 $(REVB)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(REVB)/eco/psfp_eco_charge.v FORCE
 	$(call hash_inputs,$(BUILD)/final/$(DESIGN).odb $(BUILD)/scan/chains.txt $(REVB)/eco/psfp_eco_charge.v \
-		flow/eco_revb.tcl flow/scan_trace.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+		$(REVB_ECO_SCRIPT) flow/scan_trace.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(REVB)/final/$(DESIGN).odb: $(REVB)/final/inputs.sha256
 	$(call run_stage,revision B ECO,$(@D)/log.txt,IN_DB=$(BUILD)/final/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
 		ECO_NETLIST=$(REVB)/eco/psfp_eco_charge.v CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) \
-		$(PNR_RUN) flow/eco_revb.tcl)
+		$(PNR_RUN) $(REVB_ECO_SCRIPT))
 	@sed -n '/^eco/p;/^route:/p;/^final:/p' $(@D)/log.txt
 
 $(REVB)/final/$(DESIGN).def $(REVB)/final/$(DESIGN).v: $(REVB)/final/$(DESIGN).odb
@@ -392,12 +475,15 @@ revb-check-route: $(REVB)/final/$(DESIGN).odb
 	python3 scripts/check_route.py --route-log $(REVB)/final/log.txt --final-log $(REVB)/final/log.txt \
 		--pending signoff/pending
 
-# Cells that the ECO added, removed, moved or resized, against its bound
+# Cells that the ECO added, removed, moved, resized or took from the spares, against its bound
+# An ECO on the spares must leave every cell, fill included, where it was.
+ECO_SIZE_MODE := $(if $(filter added,$(REVB_ECO)),,--metal-only)
+
 revb-eco-size: $(REVB)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
 	python3 scripts/check_eco_size.py --base $(BUILD)/final/$(DESIGN).def --eco $(REVB)/final/$(DESIGN).def \
-		--limit $(ECO_CELL_LIMIT)
+		--limit $(ECO_CELL_LIMIT) $(ECO_SIZE_MODE)
 
-# The size check must reject an ECO that adds too many cells.
+# The size check must reject an ECO that adds too many cells, and a metal-only ECO that moves a fill cell.
 test-revb-eco-size:
 	@echo "== ECO size check on tests/cases/eco_bad, which must fail"
 	@if python3 scripts/check_eco_size.py --base tests/cases/eco_bad/base.def --eco tests/cases/eco_bad/eco.def \
@@ -405,6 +491,13 @@ test-revb-eco-size:
 		echo "== the ECO size check passed an oversized ECO"; exit 1; \
 	else \
 		echo "== the ECO size check rejected the oversized ECO, as it must"; \
+	fi
+	@echo "== metal-only ECO size check on tests/cases/eco_metal_bad, which must fail"
+	@if python3 scripts/check_eco_size.py --base tests/cases/eco_metal_bad/base.def \
+		--eco tests/cases/eco_metal_bad/eco.def --limit $(ECO_CELL_LIMIT) --metal-only; then \
+		echo "== the ECO size check passed a moved fill cell in a metal-only ECO"; exit 1; \
+	else \
+		echo "== the ECO size check rejected the moved fill cell, as it must"; \
 	fi
 
 # Four-state reset check, scan shift and equivalence of revision B
@@ -435,16 +528,17 @@ revb-signoff-run: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_S
 
 # Tool check
 check-tools:
-	@for tool in $(TOOL_COMMANDS) $(PROVER); do \
+	@for tool in $(TOOL_COMMANDS) $(PROVER) $(SDC_CHECK); do \
 		if command -v $$tool >/dev/null; then echo "== found $$tool"; else echo "== $$tool is not on PATH"; exit 1; fi; \
 	done
 
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
-CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof place report early test-check-floorplan \
-	check-floorplan gds check-route test-check-route check-clocks test-check-clocks equiv test-equiv scan-check \
-	test-scan-check picture routed-picture check-front-revb revb revb-check-route revb-eco-size test-revb-eco-size \
-	revb-xcheck revb-scan-check revb-equiv
+CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof mutant-proof test-mutant-proof place report \
+	early test-check-floorplan \
+	check-floorplan test-check-spares check-spares gds check-route test-check-route check-clocks test-check-clocks \
+	equiv test-equiv scan-check test-scan-check picture routed-picture check-front-revb revb revb-check-route \
+	revb-eco-size test-revb-eco-size revb-xcheck revb-scan-check revb-equiv
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

@@ -196,3 +196,74 @@ DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
        states.
      - revision B bench ``test=onwire``: a full bucket with L = CBS - 19, red with the bit set and green with it clear,
        and the model tests
+
+DR-24 to DR-31 come from the review of the spare cell plan, which was read with the requirements, the specification
+and the record of the revision B ECO of release 1.0 by a reviewer who had no part in it. Figures in the failing cases
+are the reviewer's estimates from the Liberty tables and the placed base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - critical
+     - The charge path cannot close without resizing. Release 1.0 reached +0.104 ns at sign-off only with 23 base
+       cells resized, and stopped at +0.06 to +0.08 ns in the flow without them. The planned spare buffers stood 155
+       to 224 um from the three select registers, and the length paths had 1.46 ns in the base against 1.15 to 1.2 ns
+       of charge logic before wires. A first trial of the ECO on the planned spares missed setup by 0.20 ns in the flow.
+     - Synthesis of the base keeps the length paths 2 ns inside the clock. The charge logic is synthesized with the
+       select inputs arriving 0.35 ns late, and the cluster and the select buffers follow DR-25 and DR-26.
+     - revision B ECO on spares and its whole sign-off (runs r15 and r16)
+   * - DR-25
+     - major
+     - The cluster was split in two parts 262 um apart, and neither part held the mapped logic (20 ``sg13g2_inv_2``,
+       25 ``sg13g2_nand2_2``, 15 ``sg13g2_a21oi_1`` needed, 16, 20 and 12 in a part), so every mapping straddled
+       both. A crossing net into one small gate input also exceeds the antenna ratio (217 to 232 against 200).
+     - One cluster at the centre of the stage-6 length registers, with 1.1 to 1.7 times the largest mapping seen for
+       every master.
+     - spare check (``make check-spares``) on the base of run r14, and the ECO record of run r15
+   * - DR-26
+     - major
+     - The select registers (bit 62 captures at the two configuration memories, the descriptor flag) had no buffer
+       beside them. The nearest group buffers were 155 to 224 um away, and the buffered routes 509 to 587 um long,
+       which adds 0.13 to 0.19 ns and breaks the antenna ratio into a single gate input.
+     - A strong buffer and a diode are placed beside each of the three registers, found by name.
+     - spare check of run r14 (select groups within 60 um of their registers), ECO record of run r15
+   * - DR-27
+     - major
+     - Nothing held the change to metal. The revision B configuration froze only pins, pin order, outline and clock
+       tree, and the ECO script of release 1.0 places new cells, resizes, and takes out and puts back fill.
+     - The revision B configuration freezes the base layers (every cell, fill included, in its place) and the
+       ports as well. The ECO script adds, moves, resizes and removes nothing, keeps the fill, and repairs an antenna
+       with a spare diode. The ECO size check fails in metal-only mode on any changed cell, fill included.
+     - revision B sign-off ``frozen`` check (run r16), ``make revb-eco-size`` and its failing case
+       ``tests/cases/eco_metal_bad``
+   * - DR-28
+     - major
+     - A register field fix was poorly served. Each group had one flop with its reset tied high, so a 4-bit field at the
+       APB completer needed flops from four groups 107 to 319 um away, without a reset.
+     - Each group has two flops and two multiplexers, and each spare flop takes the core reset, so a bit held by a
+       multiplexer and reset with the core needs one group.
+     - spare check of run r14, four-state check and scan shift check of run r14
+   * - DR-29
+     - minor
+     - Every spare tie net carried eight inputs, so no group had a free constant. Revision B's read mask of bit 62
+       had to reach a tie net 205 um away.
+     - Spare tie cells take six inputs.
+     - spare check of run r14, the tie net named in the ECO record of run r15
+   * - DR-30
+     - minor
+     - The only delay cell (``sg13g2_dlygate4sd3_1``, 0.24 to 0.30 ns at the fast corner) overshoots a small hold
+       miss, and a hold repair 255 um from a group breaks the antenna ratio with one diode a group.
+     - Each group has a ``sg13g2_dlygate4sd1_1`` (0.08 to 0.15 ns) and a second diode.
+     - spare check of run r14
+   * - DR-31
+     - minor
+     - The specification gave the chains as 2,623 flops, which the spare flops change.
+     - The Test section gives the chain lengths of the base with spares.
+     - scan shift check of run r14, which reads the lengths from the chains file

@@ -83,20 +83,21 @@ base       ``build/psfp/final``          ``build/handoff/base``
 revb       ``build/psfp_revb/final``     ``build/handoff/revb``
 ========== ============================= ==========================
 
-================== ================================ ===================================================
-View               Made by                          Contents
-================== ================================ ===================================================
-``psfp.gds``       copy                             the final layout
-``psfp.lef``       ``flow/handoff_abstract.tcl``    abstract with outline, pins and obstructions
-``psfp_slow.lib``  ``flow/handoff_model.tcl``       timing model at 1.08 V and 125 C
-``psfp_fast.lib``  ``flow/handoff_model.tcl``       timing model at 1.32 V and -40 C (SRAMs at -55 C)
-``psfp.v``         copy                             final netlist without supply pins
-``psfp_pg.v``      ``flow/handoff_abstract.tcl``    the same netlist with VDD and VSS
-``psfp_slow.spef`` ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 1.11
-``psfp_fast.spef`` ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 0.89
-``psfp_func.sdc``  copy                             functional mode constraints
-``psfp_shift.sdc`` copy                             scan shift constraints
-================== ================================ ===================================================
+=================== ================================ ===================================================
+View                Made by                          Contents
+=================== ================================ ===================================================
+``psfp.gds``        copy                             the final layout
+``psfp.lef``        ``flow/handoff_abstract.tcl``    abstract with outline, pins and obstructions
+``psfp_slow.lib``   ``flow/handoff_model.tcl``       timing model at 1.08 V and 125 C
+``psfp_fast.lib``   ``flow/handoff_model.tcl``       timing model at 1.32 V and -40 C (SRAMs at -55 C)
+``psfp.v``          copy                             final netlist without supply pins
+``psfp_pg.v``       ``flow/handoff_abstract.tcl``    the same netlist with VDD and VSS
+``psfp_slow.spef``  ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 1.11
+``psfp_fast.spef``  ``flow/handoff_spef.tcl``        parasitics, resistance and capacitance times 0.89
+``psfp_func.sdc``   ``flow/handoff_sdc.tcl``         functional mode constraints, standalone
+``psfp_shift.sdc``  ``flow/handoff_sdc.tcl``         scan shift constraints, standalone
+``psfp_spares.csv`` ``scripts/spare_list.py``        the spare cells with their place and input nets
+=================== ================================ ===================================================
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
 views. The views of release 1.0 come from the layouts of run r10 (base) and run r11 (revision B), signed off in runs r10
@@ -162,6 +163,40 @@ their 384 nets have no parasitics.
 
 The models leave out the scan shift. Time it, or the block alone, from ``psfp.v``, the corner's SPEF and the mode's
 SDC, with only the corner's libraries loaded. Inside the chip, read the SPEF with ``read_spef -path`` for the
-block's instance and use the chip's constraints. Both SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off
-command, which counts the port budgets from the mean clock arrival at the block's registers. Set
-``::clock_tree_built`` to 1 before you read them, or the budgets count from the clock edge at the pin.
+block's instance and use the chip's constraints. Both SDC files stand alone. Each was written from the final
+database at the slow corner with the mean clock arrival at the block's registers folded into every port delay, which
+is therefore a plain number from the clock edge at the pin. Time them with propagated clocks and at the slow corner
+only, because ``clk`` reaches the registers about 1.3 ns earlier at the fast corner. Against the flow's own timing,
+the input delays agree to within 0.5 ps and the output delays are up to 0.13 ns tighter, because a plain number
+can't carry the flow's clock reconvergence credit.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells in groups spread over the core, in a denser cluster in the meter and beside the
+registers that the meter's charge selects on, so that a later fix can change metal and vias only.
+``psfp_spares.csv`` lists them, one cell a line, after a first line that names the script and the layout it was
+written from. The tie cells that hold their inputs are not listed.
+
+================== ====================================================================================================
+Column             Contents
+================== ====================================================================================================
+``instance``       ``spare_<group>_<master>_<k>``, the master without its ``sg13g2_`` prefix
+``master``         library cell
+``group``          ``m0`` for the meter cluster, ``s0`` onwards for the select buffers, ``g000`` onwards for the groups
+``x_um``, ``y_um`` placement origin in um, the lower left corner of the cell
+``orientation``    DEF orientation (``N``, ``S``, ``FN`` or ``FS``)
+``input_nets``     each input pin with its net (``A=spare_g004_low_1``), ``-`` for an open pin
+``used``           revision B only, ``yes`` for a spare that its ECO connected to the function
+================== ====================================================================================================
+
+A spare is free while each of its inputs is on a low tie net of its own group and its output is open. The flop
+(``sg13g2_sdfrbpq_1``) differs, with its reset on a high tie, its clock on a ``clk`` leaf of the tree and its scan
+pins in a chain, and the antenna diode (``sg13g2_antennanp``) has its pin open.
+
+To make a fix on the spares, take for each new cell the nearest free spare of its master, cut the spare's inputs
+from their tie nets, connect its pins to the fix's nets and route again only the nets that changed. Leave every cell
+where it is, fill included, because a moved, added or resized cell changes the base layers. A fix can use the flop
+through its data input and output without touching the chain, because the flop is already clocked and stitched.
+Keep its scan input (``SCD``), its scan enable and the wire from its output to the next scan input as they are, or
+the chain shifts other data than the test patterns expect. A spare diode protects a gate on a long new route.

@@ -290,7 +290,7 @@ The block is full scan with eight chains of equal length. In ``shift`` mode both
 ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test input and every reset is held off. The
 97 APB-domain flops sit inside one chain, with a lockup latch on each side, so that every chain starts and ends on
 ``clk`` flops. No chain ends on a synchronizer's first stage. The chains are stitched by location after placement,
-2,623 flops each (one chain has 2,622).
+2,640 flops each (one chain has 2,639), which includes the 136 spare flops.
 
 Floorplan
 ---------
@@ -381,6 +381,76 @@ The memory clock pins are taken off the tree while it is built and then hung on 
 lead, each through its own buffer. The tree builder's skew bound is 0.15 ns. The insertion delay and skew that the
 layout reaches are recorded with each run.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a fix after the base masks are made, revision B included, changes only metal and
+vias. They are a reserve for such changes and take no part in the function. Every input of a spare is tied, every
+output is open, and the cells are counted apart from the function's cells.
+
+A spare group serves general fixes. It holds gates, inverters, multiplexers, a strong buffer, two delay cells, two
+scan flops and two antenna diodes, with tie cells for its inputs:
+
+======================== ======= =======================================================
+Master                   Count   Typical use
+======================== ======= =======================================================
+``sg13g2_inv_2``         2       invert a control bit or a field
+``sg13g2_nand2_2``       2       gate an enable, build a decode
+``sg13g2_nor2_2``        2       gate an enable, build a decode
+``sg13g2_a21oi_1``       1       and-or term, mask with a condition
+``sg13g2_o21ai_1``       1       or-and term
+``sg13g2_xnor2_1``       1       compare, or invert under control
+``sg13g2_mux2_2``        2       hold a new register bit, select a field or a constant
+``sg13g2_buf_8``         1       drive a long or heavily loaded wire
+``sg13g2_dlygate4sd1_1`` 1       repair a small hold miss (0.08 to 0.15 ns at the fast corner)
+``sg13g2_dlygate4sd3_1`` 1       repair a larger hold miss (0.24 to 0.30 ns at the fast corner)
+``sg13g2_sdfrbpq_1``     2       a register bit, already on a ``clk`` leaf and in a chain
+``sg13g2_antennanp``     2       protect a gate on a long new route
+``sg13g2_tielo``         5       ties of the inputs above
+======================== ======= =======================================================
+
+Every gate input is tied low, which holds the cell still. A tie cell serves at most six inputs, two below the
+library's fanout limit, so that a fix finds a free constant in every group. The flop's data input is tied low, its
+reset is the core reset and its clock is ``clk``, so it is reset with the core, holds 0 in mission mode, sits on a
+clock leaf and shifts in its chain like every other flop. Repair may upsize it to ``sg13g2_sdfrbpq_2``. The diode's
+pin stays open, because it is a diode and not a gate input.
+
+The groups stand on lines along the free bands between the macro rows, at a pitch of 300 um. Each 80 um channel has
+one line at its middle, and the 418 um central band has two, a quarter of its height from each edge. Each macro row
+also has a line east of the macros, in the ingress area. With the core's 4,822 um this gives 16 groups a line on the
+four long lines and one on each of the four short ones, 68 groups in all. From any cell in the band or a channel, the
+nearest group is at most 150 um away along the band and 105 um across it.
+
+The meter cluster is denser, because revision B's charge logic lands there. It stands at the centre of the stage-6
+length registers (``s6_length``), so that the adder reads the length over short wires and only the charge runs to the
+fold logic. Synthesized onto the spare masters alone, the charge logic took 80 to 85 cells in the trials:
+
+================== ================ ========= =========
+Master             Charge logic     Cluster   Margin
+================== ================ ========= =========
+``sg13g2_inv_2``   20 to 21         32        1.5
+``sg13g2_nand2_2`` 11 to 25         40        1.6
+``sg13g2_nor2_2``  8 to 11          16        1.5
+``sg13g2_a21oi_1`` 15 to 28         32        1.1
+``sg13g2_o21ai_1`` 6 to 13          20        1.5
+``sg13g2_xnor2_1`` 3 to 6           10        1.7
+``sg13g2_mux2_2``  0 to 1           4
+``sg13g2_buf_8``   0                8
+================== ================ ========= =========
+
+The cluster also holds four delay cells, eight diodes and 58 low tie cells. The charge selects on the configuration
+captures of bit 62, which stand at the two configuration memories, and on the descriptor flag, each several hundred
+microns from the cluster. A strong buffer and a diode stand beside each of these three registers, so that the select
+wire is driven from its start and protected at its end.
+
+The charge logic lengthens the paths from the stage-6 length registers to the meter's stage-7 registers. Synthesis
+of the base therefore builds these paths 2 ns inside the clock (4.25 ns), so that the change closes without a new or
+resized cell. Sign-off does not read that reserve.
+
+In all the spares are 68 groups of 23 cells, a cluster of 232 cells and three select buffers with their diodes and
+ties, 1,805 cells or about 1.4% of the layout's cells. Their area is given with the run that places them. The spare
+flops lengthen the chains by 136 flops in all.
+
 Revision B
 ----------
 
@@ -420,6 +490,8 @@ the folded operands. The APB read path masks only bit 63.
 
 In the base revision bit 62 is written and captured at stage 6 like every other bit, and its capture registers are
 kept through synthesis. Only the read mask hides it. Revision B is a functional ECO on the routed base database.
-Macros, pins, the power grid and the clock tree are frozen, and at most 400 cells are added or moved. A script applies
-the change to the base database, and the result is proved equivalent to the changed RTL. Revision B is signed off at
+It is built on the base's spare cells and changes only metal and vias. No cell is added, moved, resized or removed,
+and the fill stays. Macros, pins, the power grid and the clock tree are frozen, and at most 400 cells are used or
+changed, spares included. A script applies the change to the base database, and the result is proved equivalent to
+the changed RTL. Revision B is signed off at
 the same targets as the base, with its own sign-off configuration.

@@ -88,7 +88,8 @@ dict for {name pins} $sram_clock_pins {
             }
         }
     }
-    set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    # Aim at the earliest capture flop, because the lead must hold for each of them and not only on average
+    set capture [tcl::mathfunc::min {*}$arrivals]
     set target [expr {$capture - $sram_clock_advance}]
     set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -145,7 +146,7 @@ dict for {name pins} $sram_clock_pins {
     $buffer setDoNotTouch 1
     estimate_parasitics -placement
     set measured [late_arrival $macro [lindex $pins 0]]
-    puts [format "cts: %-40s capture flops %.3f ns, SRAM %.3f ns, ahead by %.3f ns (%d taps tried)" \
+    puts [format "cts: %-40s earliest capture flop %.3f ns, SRAM %.3f ns, ahead by %.3f ns (%d taps tried)" \
         $name $capture $measured [expr {$capture - $measured}] [llength $tried]]
 }
 detailed_placement
@@ -160,6 +161,15 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 report_clock_latency -digits 3
+
+# Keep the spare flops as placed
+# They join the tree free, because a dont_touch sink stops the tree builder, and are held from here on so that the
+# repair does not resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Repair against both corners
 set_max_transition $repair_max_slew [current_design]

@@ -1,4 +1,4 @@
-# PSFP revision B ECO
+# PSFP revision B ECO on spare cells
 
 source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $::env(THREADS)
@@ -48,6 +48,11 @@ proc is_buffer {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
 
+proc center_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
 # Return 1 when every sink behind this pin is a scan data input, 0 when none is, and stop on a mix
 proc scan_only {iterm} {
     set inst [$iterm getInst]
@@ -68,12 +73,77 @@ proc scan_only {iterm} {
     return [lindex $kinds 0]
 }
 
-proc signal_nets {inst} {
-    lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }
+# Collect the free spare gates, buffers and diodes by master
+# A spare is free while its output is open and each of its inputs is on a tie net of its own group. The spare flops
+# are left alone, because revision B adds no state.
+proc is_spare_tie {net} {
+    expr {$net ne "NULL" && [string match spare_* [$net getName]]}
+}
+set free_spares [dict create]
+set spare_total 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master in [list $tie_low_cell $tie_high_cell] || [[$inst getMaster] isSequential]} continue
+    incr spare_total
+    set free 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set free 0
+        }
+        if {[$iterm isInputSignal] && $master ne $spare_diode_cell && ![is_spare_tie [$iterm getNet]]} {
+            set free 0
+        }
+    }
+    if {!$free} {
+        error "eco: spare [$inst getName] is not free in the base"
+    }
+    dict lappend free_spares $master $inst
+}
+puts "eco: $spare_total free spare gates, buffers and diodes in the base"
+
+# Take the free spare of a master nearest to a point, from the groups whose names start with the prefix
+proc take_spare {master x y {prefix spare_}} {
+    if {![dict exists $::free_spares $master] || ![llength [dict get $::free_spares $master]]} {
+        error "eco: no free spare $master left"
+    }
+    set best ""
+    set best_distance 1e18
+    foreach inst [dict get $::free_spares $master] {
+        if {![string match $prefix* [$inst getName]]} continue
+        lassign [center_of $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free spare $master left in $prefix*"
+    }
+    dict set ::free_spares $master [lsearch -all -inline -not -exact [dict get $::free_spares $master] $best]
+    lappend ::used_spares $best
+    return $best
+}
+set used_spares {}
+
+# Cut a spare's inputs from their ties
+# Spares and their tie nets are dont_touch, so that no repair in the base takes them, and are opened for the edit.
+set touched_nets {}
+proc release_spare {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lappend ::touched_nets $net
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch 1
+    }
 }
 
 # Read the logic netlist
-# It is one flat module of library cells, written by synthesis from the ECO's logic.
+# It is one flat module of library cells, written by synthesis from the ECO's logic onto the spare masters.
 set stream [open $::env(ECO_NETLIST)]
 set netlist_text [read $stream]
 close $stream
@@ -97,36 +167,106 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Give every function load of the length register to the charge
 # Scan data inputs, and buffers that only serve them, stay on the register, so the chains are unchanged.
-set touched_nets {}
 set moved_loads 0
-set load_x 0
-set load_y 0
+set anchors [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
     set length_net [find_net "u_meter.s6_length\[$bit\]"]
     set charge_net [odb::dbNet_create $block "u_meter.charge\[$bit\]"]
     dict set port_nets "charge\[$bit\]" [$charge_net getName]
+    set load_x 0.0
+    set load_y 0.0
+    set count 0
     foreach iterm [$length_net getITerms] {
         if {![$iterm isInputSignal] || [scan_only $iterm]} continue
         $iterm disconnect
         $iterm connect $charge_net
         incr moved_loads
-        lassign [[$iterm getInst] getLocation] x y
-        incr load_x $x
-        incr load_y $y
+        lassign [center_of [$iterm getInst]] x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        incr count
     }
+    dict set anchors "charge\[$bit\]" [list [expr {$load_x / $count}] [expr {$load_y / $count}]]
+    dict set anchors "length\[$bit\]" [center_of [[$length_net getFirstOutput] getInst]]
     lappend touched_nets $length_net $charge_net
 }
 puts "eco: $moved_loads loads moved from the length register to the charge"
 
-# Create the logic's cells and nets beside the meter registers they join
-set new_insts {}
+# Drive the far registers' select wires through a spare strong buffer beside each register
+# The configuration captures of bit 62 sit at the two configuration memories and the descriptor flag further west,
+# several hundred microns from the meter cluster.
+set select_buffer_cell sg13g2_buf_8
+foreach port {on_wire0 on_wire1 desc} {
+    set net [find_net [dict get $port_nets $port]]
+    lassign [center_of [[$net getFirstOutput] getInst]] x y
+    set buffer [take_spare $select_buffer_cell $x $y]
+    release_spare $buffer
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block "u_meter.eco_${port}_buffered"]
+    [$buffer findITerm X] connect $buffered
+    dict set port_nets $port [$buffered getName]
+    dict set anchors $port [center_of $buffer]
+    lappend touched_nets $net $buffered
+    lassign [center_of $buffer] buffer_x buffer_y
+    puts [format "eco: %s buffered by %s, %.1f um from its register" $port [$buffer getName] \
+        [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]]
+}
+dict set anchors bank [center_of [[[find_net [dict get $port_nets bank]] getFirstOutput] getInst]]
+
+# Find each logic cell's place from its neighbours
+# The ports are fixed at their registers, buffers and loads. Each cell moves to the mean of the cells and ports on
+# its nets, which after a few rounds settles the logic between the length registers and the fold registers.
+set net_members [dict create]
+set cell_names {}
 foreach cell $cells {
-    lassign $cell master_name name connections
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "eco: no master $master_name"
+    lassign $cell master name connections
+    lappend cell_names $name
+    foreach {pin net} $connections {
+        dict lappend net_members $net $name
     }
-    set inst [odb::dbInst_create $block $master "u_meter.eco_charge[string trim $name _]"]
+}
+lassign [dict get $anchors "length\[0\]"] start_x start_y
+set positions [dict create]
+foreach name $cell_names {
+    dict set positions $name [list $start_x $start_y]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach cell $cells {
+        lassign $cell master name connections
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach {pin net} $connections {
+            set points {}
+            if {[dict exists $anchors $net]} {
+                lappend points [dict get $anchors $net]
+            }
+            foreach other [dict get $net_members $net] {
+                if {$other ne $name} {
+                    lappend points [dict get $positions $other]
+                }
+            }
+            foreach point $points {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set positions $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# Give each logic cell the nearest free spare of its master in the meter cluster and connect it
+# Taken from the groups nearer the select registers, the bank select would cross the band twice.
+set cell_spare [dict create]
+foreach cell $cells {
+    lassign $cell master name connections
+    lassign [dict get $positions $name] x y
+    set inst [take_spare $master $x $y $spare_eco_prefix]
+    release_spare $inst
+    dict set cell_spare $name $inst
     foreach {pin net_name} $connections {
         if {[dict exists $port_nets $net_name]} {
             set net [find_net [dict get $port_nets $net_name]]
@@ -137,120 +277,105 @@ foreach cell $cells {
                 set net [odb::dbNet_create $block $full_name]
             }
         }
-        [$inst findITerm $pin] connect $net
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: [$inst getName] has no pin $pin"
+        }
+        $iterm connect $net
         lappend touched_nets $net
     }
-    lappend new_insts $inst
 }
 
+# Report how far each spare stands from where its cell wanted to be
+set worst_distance 0.0
+foreach name $cell_names {
+    lassign [dict get $positions $name] x y
+    lassign [center_of [dict get $cell_spare $name]] inst_x inst_y
+    set worst_distance [expr {max($worst_distance, (abs($inst_x - $x) + abs($inst_y - $y)) / $dbu)}]
+}
+puts [format "eco: every logic cell is on a spare within %.1f um of its best place" $worst_distance]
+
 # Let bit 62 of the meter configuration through the read path
-# The base masks bits 62 and 63 with hide_reserved. The gate that masks bit 62 gets a constant low in place of
-# hide_reserved, which leaves bit 63's own gate as it is.
+# The base masks bits 62 and 63 with hide_reserved. Where a gate masks bit 62 alone, it takes a constant low from
+# the nearest tie net with room left in place of hide_reserved. Where synthesis shared one NOR of hide_reserved and
+# another term between both bits, bit 62's reader takes that other term through a spare inverter, which is the NOR
+# with hide_reserved low, and bit 63 keeps the shared gate.
 set hide_net [find_net u_config.hide_reserved]
 set bit62_net [find_net {u_meter.cfg_rdata[62]}]
 set bit62_readers [lmap iterm [$bit62_net getITerms] { $iterm getInst }]
 set mask_pins {}
+set shared_pins {}
 foreach iterm [$hide_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set output [output_iterm [$iterm getInst]]
-    set readers [lmap sink [[$output getNet] getITerms] { expr {[$sink isInputSignal] ? [$sink getInst] : [continue]} }]
-    if {[llength $readers] && [llength [lmap reader $readers { expr {$reader in $bit62_readers ? [continue] : $reader} }]] == 0} {
+    set sinks [lmap sink [[$output getNet] getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+    set readers [lmap sink $sinks { $sink getInst }]
+    set bit62_sinks [lmap sink $sinks { expr {[$sink getInst] in $bit62_readers ? $sink : [continue]} }]
+    if {![llength $bit62_sinks]} continue
+    if {[llength $bit62_sinks] == [llength $sinks]} {
         lappend mask_pins $iterm
-    }
-}
-if {[llength $mask_pins] != 1} {
-    error "eco: found [llength $mask_pins] gates that mask bit 62 alone, expected one"
-}
-set mask_pin [lindex $mask_pins 0]
-set mask_inst [$mask_pin getInst]
-set tie_inst [odb::dbInst_create $block [$db findMaster $tie_low_cell] u_config.eco_tie_on_wire]
-set tie_net [odb::dbNet_create $block u_config.eco_on_wire_visible]
-[$tie_inst findITerm $tie_low_pin] connect $tie_net
-$mask_pin disconnect
-$mask_pin connect $tie_net
-lappend new_insts $tie_inst
-lappend touched_nets $hide_net $tie_net
-puts "eco: [$mask_inst getName] ([[$mask_inst getMaster] getName]) reads a constant low in place of hide_reserved"
-
-# Place the new cells
-# The charge logic starts at the middle of the loads that it takes over, and the tie cell beside the gate that it
-# feeds. Only the new cells are legalized.
-remove_fillers
-global_connect
-set load_center [list [expr {$load_x / $moved_loads}] [expr {$load_y / $moved_loads}]]
-set start_locations [dict create]
-foreach inst $new_insts {
-    if {$inst eq $tie_inst} {
-        set center [$mask_inst getLocation]
     } else {
-        set center $load_center
+        lappend shared_pins $iterm $bit62_sinks
     }
-    $inst setLocation {*}$center
-    $inst setPlacementStatus PLACED
-    dict set start_locations $inst $center
 }
-
-# Drive the far registers' wires
-# The configuration captures sit at the two configuration memories and the descriptor flag further west, several
-# hundred microns from the charge logic, so each gets a strong buffer beside its register for the new loads.
-set eco_buffer_cell sg13g2_buf_8
-foreach {port buffer_name} {on_wire0 eco_on_wire0_buffer on_wire1 eco_on_wire1_buffer desc eco_desc_buffer} {
-    set net [find_net [dict get $port_nets $port]]
-    set load_pins {}
-    foreach iterm [$net getITerms] {
-        if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
-            lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set buffer [insert_buffer -buffer_cell $eco_buffer_cell -load_pins $load_pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name u_meter.$buffer_name \
-        -net_name u_meter.${buffer_name}_net]
-    set buffer_inst NULL
+if {[llength $mask_pins] + [llength $shared_pins] / 2 != 1} {
+    error "eco: found [llength $mask_pins] gates that mask bit 62 alone and [expr {[llength $shared_pins] / 2}] shared ones, expected one in all"
+}
+if {[llength $mask_pins]} {
+    set mask_pin [lindex $mask_pins 0]
+    set mask_inst [$mask_pin getInst]
+    lassign [center_of $mask_inst] mask_x mask_y
+    set tie_net NULL
+    set best_distance 1e18
     foreach inst [$block getInsts] {
-        if {[string match u_meter.$buffer_name* [$inst getName]]} {
-            set buffer_inst $inst
+        if {[[$inst getMaster] getName] ne $tie_low_cell} continue
+        set net [[$inst findITerm $tie_low_pin] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $tie_fanout} continue
+        lassign [center_of $inst] x y
+        set distance [expr {abs($x - $mask_x) + abs($y - $mask_y)}]
+        if {$distance < $best_distance} {
+            set tie_net $net
+            set best_distance $distance
         }
     }
-    if {$buffer_inst eq "NULL"} {
-        error "eco: no buffer u_meter.$buffer_name after insert_buffer"
+    if {$tie_net eq "NULL"} {
+        error "eco: no tie-low net with room for the mask of bit 62"
     }
-    lappend new_insts $buffer_inst
-    dict set start_locations $buffer_inst [$buffer_inst getLocation]
-    lappend touched_nets {*}[signal_nets $buffer_inst]
+    $mask_pin disconnect
+    $tie_net setDoNotTouch 0
+    $mask_pin connect $tie_net
+    $tie_net setDoNotTouch 1
+    lappend touched_nets $hide_net $tie_net
+    puts [format "eco: %s (%s) reads %s, %.1f um away, in place of hide_reserved" [$mask_inst getName] \
+        [[$mask_inst getMaster] getName] [$tie_net getName] [expr {$best_distance / $dbu}]]
+} else {
+    lassign $shared_pins hide_pin bit62_sinks
+    set mask_inst [$hide_pin getInst]
+    if {![string match sg13g2_nor2_* [[$mask_inst getMaster] getName]]} {
+        error "eco: the shared mask of bits 62 and 63 is a [[$mask_inst getMaster] getName], not a NOR"
+    }
+    set other_net NULL
+    foreach iterm [$mask_inst getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $hide_pin} {
+            set other_net [$iterm getNet]
+        }
+    }
+    set mask_net [[output_iterm $mask_inst] getNet]
+    lassign [center_of [[lindex $bit62_sinks 0] getInst]] x y
+    set inverter [take_spare sg13g2_inv_2 $x $y]
+    release_spare $inverter
+    set unmasked [odb::dbNet_create $block u_config.eco_bit62_unmasked]
+    [$inverter findITerm A] connect $other_net
+    [$inverter findITerm Y] connect $unmasked
+    foreach sink $bit62_sinks {
+        $sink disconnect
+        $sink connect $unmasked
+    }
+    lappend touched_nets $other_net $unmasked $mask_net
+    puts "eco: bit 62 reads [$other_net getName] through [$inverter getName] in place of [$mask_inst getName], which keeps masking bit 63"
 }
 
-# Legalize only the cells in this list, holding every other cell where it stands
-proc legalize_only {movable} {
-    set held {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
-set movable [dict create]
-foreach inst $new_insts {
-    dict set movable $inst 1
-}
-legalize_only $movable
-
-# Report how far legalization took the new cells
-set worst_move 0.0
-foreach inst $new_insts {
-    lassign [dict get $start_locations $inst] start_x start_y
-    lassign [$inst getLocation] x y
-    set worst_move [expr {max($worst_move, (abs($x - $start_x) + abs($y - $start_y)) / double($dbu))}]
-}
-puts [format "eco: new cells legalized within %.1f um of their start" $worst_move]
-
-# Route the changed nets, which are those of every moved, new or resized cell
+# Route the changed nets only
 proc route_changed {nets} {
     set nets [lsort -unique [lmap net $nets { expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]} }]]
     foreach net $nets {
@@ -288,67 +413,35 @@ file mkdir $::env(OUT_DIR)
 set routed_nets [route_changed $touched_nets]
 time_extracted eco
 
-# Size the new logic for its wires
-# Synthesis sized the logic without wires. The repair runs on the extracted wires, where only paths through the
-# change miss, and changes a few cells at a time on those paths, the base's cells behind the charge included.
-# Registers keep their cells, because the clock tree's sinks are frozen. Slack is worth more than area here, since
-# the ECO adds so few cells.
-set_dont_use $dont_use_cells
-set_dont_touch [all_registers]
-set_opt_config -area_per_period 20
-set resized_insts [dict create]
-# The margin covers the sign-off's extraction, which reads paths up to about 0.15 ns later than the flow's.
-set eco_setup_margin 0.25
-for {set round 1} {$round <= 3 && [worst_slack slow max] < $eco_setup_margin} {incr round} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters $inst [[$inst getMaster] getName]
-    }
-    repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp \
-        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-    set movable [dict create]
-    set repair_nets {}
-    set added 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $masters $inst]} {
-            dict set movable $inst 1
-            lappend new_insts $inst
-            lappend repair_nets {*}[signal_nets $inst]
-            incr added
-        } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
-            dict set movable $inst 1
-            lappend repair_nets {*}[signal_nets $inst]
-            if {$inst ni $new_insts} {
-                dict set resized_insts $inst 1
+# Protect gates on long new routes with spare diodes
+# Each violating net takes the free spare diode nearest to its first gate, and is routed again.
+set antenna_count [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
+for {set round 1} {$antenna_count && $round <= 3} {incr round} {
+    set stream [open $::env(OUT_DIR)/antenna.rpt]
+    set report [read $stream]
+    close $stream
+    set diode_nets {}
+    foreach {match net_name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $report] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || $net in $diode_nets} continue
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [$iterm getInst]
+                break
             }
         }
+        if {$sink eq ""} continue
+        lassign [center_of $sink] x y
+        set diode [take_spare $spare_diode_cell $x $y]
+        $diode setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        lappend diode_nets $net
+        puts "eco: $net_name takes spare diode [$diode getName]"
     }
-    puts "eco: repair round $round added $added cells and resized [dict size $movable] cells"
-    if {![llength $repair_nets]} break
-    remove_fillers
-    legalize_only $movable
-    incr routed_nets [route_changed $repair_nets]
-    time_extracted eco
-}
-set resized [dict size $resized_insts]
-
-# Repair antennas on the new routes
-set antenna_count [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
-if {$antenna_count} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters $inst 1
+    if {![llength $diode_nets]} {
+        error "eco: $antenna_count antenna violations, and no net read from the report"
     }
-    repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-    set movable [dict create]
-    set diode_nets {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $masters $inst]} continue
-        dict set movable $inst 1
-        lappend new_insts $inst
-        lappend diode_nets {*}[signal_nets $inst]
-    }
-    legalize_only $movable
     incr routed_nets [route_changed $diode_nets]
     set antenna_count [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
 }
@@ -358,11 +451,6 @@ if {[file exists $::env(OUT_DIR)/drc.rpt]} {
 }
 puts "route: $marker_count router violations, $antenna_count antenna violations"
 
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement
-
 # Trace the scan chains, which the ECO must leave as they are
 source $::env(FLOW_DIR)/scan_trace.tcl
 set errors [check_scan_chains $::env(CHAINS_FILE)]
@@ -370,8 +458,25 @@ if {$errors} {
     error "eco: $errors scan chains do not trace"
 }
 
+# Record the spares that the ECO used
+set used_by_master [dict create]
+set stream [open $::env(OUT_DIR)/spares_used.txt w]
+puts $stream "# instance master x_um y_um output_net"
+foreach inst $used_spares {
+    lassign [center_of $inst] x y
+    set output [output_iterm $inst]
+    set output_net [expr {$output ne "NULL" && [$output getNet] ne "NULL" ? [[$output getNet] getName] : "-"}]
+    puts $stream [format "%s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] [expr {$x / $dbu}] \
+        [expr {$y / $dbu}] $output_net]
+    dict incr used_by_master [[$inst getMaster] getName]
+}
+close $stream
+dict for {master count} $used_by_master {
+    puts "eco: spares used, $master $count"
+}
+puts "eco: [llength $used_spares] spares used, 0 cells added, moved, resized or removed, $routed_nets nets routed again"
+
 # Time the extracted wires at both corners
-puts "eco: [llength $new_insts] cells added, $resized resized, $routed_nets nets routed again"
 time_extracted final
 report_checks -corner slow -path_delay max -through [get_nets {u_meter.charge*}] -group_path_count 5 \
     -endpoint_path_count 1 -format end

@@ -8,7 +8,7 @@ HANDOFF_DB := $(HANDOFF_FROM)/final/$(DESIGN).odb
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 .PHONY: handoff handoff-base handoff-revb handoff-views
@@ -31,10 +31,35 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_FROM)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Mode constraints
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
+# Spare cell list
+# A revision built on the spares marks the ones its ECO used, and the layout's connections must agree with the
+# ECO's own record of them.
+SPARES_USED := $(if $(filter base,$(REVISION))$(filter added,$(REVB_ECO)),,$(HANDOFF_FROM)/final/spares_used.txt)
+
+$(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(HANDOFF_FROM)/final/$(DESIGN).def scripts/spare_list.py scripts/check_spares.py \
+		$(SETTINGS)
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/spare_list.py --def $< --settings $(SETTINGS) --out $@ $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Mode constraints with numbers for the port budgets
+# The mode SDCs take the mean clock arrival at the registers from the sign-off installation, which the chip team
+# does not have. Each is read on the final database at the slow corner and written again with that arrival folded
+# into every port delay. The written file is then read alone with the hand-off netlist in a fresh timer session,
+# and any warning or error there fails the view.
+SDC_CHECK := sta
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
+		$(HANDOFF_DIR)/$(DESIGN).v flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl $(SETTINGS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(call run_stage,$* mode constraints,$(HANDOFF_WORK)/sdc_$*.log,IN_DB=$(HANDOFF_DB) SDC_FILE=$< \
+		SPEF_FILE=$(word 3,$^) OUT_SDC=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
+	@sed -n '/^handoff:/p' $(HANDOFF_WORK)/sdc_$*.log
+	$(call run_stage,$* mode constraints check,$(HANDOFF_WORK)/sdc_$*_check.log,NETLIST=$(word 4,$^) SDC_FILE=$@ \
+		$(SDC_CHECK) -no_splash -exit flow/handoff_sdc_check.tcl)
+	@if sed -n '/^== reading/,$$p' $(HANDOFF_WORK)/sdc_$*_check.log | grep -E '^(Warning|Error)'; then \
+		echo "== $@ does not stand alone"; exit 1; \
+	fi
+	@grep -q '^== read $@' $(HANDOFF_WORK)/sdc_$*_check.log || { echo "== $@ was not read to its end"; exit 1; }
 
 # Abstract and supply netlist
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl $(SETTINGS)

@@ -57,6 +57,24 @@ gui::show {
         }
     }
 
+    # Mark the spare cells, with a square at each group's centre
+    # A group is a few pixels wide at this scale, so the square is what shows it.
+    set dbu [$block getDbUnitsPerMicron]
+    set spare_points [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z][0-9]+)_} [$inst getName] -> group]} continue
+        gui::highlight_inst [$inst getName] 4
+        set box [$inst getBBox]
+        dict lappend spare_points $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    dict for {group points} $spare_points {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / ([llength $points] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / ([llength $points] * $dbu)}]
+        add_label -position [list $x $y] -anchor center -color "#ff3030" -size 18 "\u25fb"
+    }
+    puts "picture: [dict size $spare_points] spare groups marked"
+
     # Mark the block pins by their nets
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]

@@ -119,6 +119,9 @@ foreach inst [concat $capture_flops $port_buffers] {
     $inst setPlacementStatus PLACED
 }
 
+# Add the spare cells
+source $::env(FLOW_DIR)/spares.tcl
+
 # Buffer the other ports and repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 buffer_ports
@@ -126,6 +129,15 @@ repair_design
 
 # Legalize
 detailed_placement
+
+# Hold the spares where the legalizer put them
+# Placement improvement would pull the spare flops and buffers toward their clock, scan and reset nets, away from
+# their groups.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 improve_placement
 
 # Repair setup on the placed wires

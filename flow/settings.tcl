@@ -107,6 +107,37 @@ set repair_max_fanout 8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Spare cells
+# A group serves a general late fix. The meter cluster holds 1.6 to 3 times what the on-wire charge of revision B
+# needs when mapped onto these masters, in one place beside the stage-6 length registers. A strong buffer and a
+# diode stand beside each far register that the charge selects on.
+set spare_group_cells {
+    sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1
+    sg13g2_mux2_2 2 sg13g2_buf_8 1 sg13g2_dlygate4sd1_1 1 sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 2
+    sg13g2_antennanp 2
+}
+set spare_cluster_cells {
+    sg13g2_inv_2 32 sg13g2_nand2_2 40 sg13g2_nor2_2 16 sg13g2_a21oi_1 32 sg13g2_o21ai_1 20 sg13g2_xnor2_1 10
+    sg13g2_mux2_2 4 sg13g2_buf_8 8 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 8
+}
+set spare_cluster_anchor u_meter.s6_length
+set spare_select_cells {sg13g2_buf_8 1 sg13g2_antennanp 1}
+set spare_select_anchors {u_meter.s6_config0[62] u_meter.s6_config1[62] u_meter.s6_desc}
+# A change built on spares is synthesized onto the logic masters of the groups and the cluster alone.
+set spare_logic_masters {
+    sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_2 sg13g2_buf_8
+}
+# Revision B takes its logic from the meter cluster alone.
+set spare_eco_prefix spare_m0_
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_diode_cell sg13g2_antennanp
+# Spare tie cells take six inputs, below the fanout limit of 8, so that a fix finds a free constant in every group.
+set spare_tie_fanout 6
+set spare_group_pitch 300.0
+set spare_group_width 30.0
+set spare_min_band 40.0
+set spare_double_line_band 200.0
+
 # Clock tree
 set core_clock_net clk
 set sram_clock_pin_names {A_CLK B_CLK}
@@ -116,8 +147,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 # At 60 um most leaf clusters held two to four registers. Twice that cuts the tree by a third and its skew too.
 set cts_cluster_diameter 120
-# Each SRAM's clock arrives this much ahead of its capture flops, within the tolerance. A buffer of its own taps a
-# tree net within reach of its clock pins.
+# Each SRAM's clock arrives this much ahead of its earliest capture flop, within the tolerance. A buffer of its own
+# taps a tree net within reach of its clock pins.
 set sram_clock_advance 0.35
 set sram_clock_tolerance 0.05
 set sram_clock_buffer sg13g2_buf_4

@@ -24,10 +24,12 @@ LOCKUP = "lockup latches"
 ANTENNA = "antenna diodes"
 MACROS = "SRAM macros"
 FILL = "fill and tap"
+SPARES = "spare cells and their ties"
 
 ORIGIN_ORDER = [SYNTH_LOGIC, SYNTH_BUFFERS, REGISTERS, TIES, PORT_BUFFERS, DESIGN_REPAIR, PLACEMENT_BUFFERS,
                 SETUP_BUFFERS, SETUP_LOGIC, CLOCK_TREE, HOLD, LOCKUP, ANTENNA]
-EXCLUDED = [MACROS, FILL]
+# Spares are a reserve for later metal-only changes and take no part in the function, so they are counted apart.
+EXCLUDED = [SPARES, MACROS, FILL]
 
 # Short column names for the unit table
 UNIT_COLUMNS = [
@@ -92,6 +94,8 @@ def classify(name, master, synth_master, first_stage, limits):
         return FILL
     if MACRO_MASTER.match(master):
         return MACROS
+    if name.startswith("spare_"):
+        return SPARES
     if synth_master is not None:
         if TIE_MASTER.match(synth_master):
             return TIES

@@ -11,10 +11,11 @@ synth = "build/psfp_revb/synth/psfp.v"
 def = "build/psfp_revb/final/psfp.def"
 gds = "build/psfp_revb/final/psfp.gds"
 
-# Macros, pins, outline, clock tree and the TopMetal1 grid stay as the routed base left them
+# Revision B changes only metal and vias. Every cell of the routed base, fill included, stays in its place, and the
+# ports, pins, outline, clock tree and TopMetal1 grid stay as the base left them.
 [frozen]
 start = "build/psfp/final/psfp.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
 
 # Clock and reset inputs

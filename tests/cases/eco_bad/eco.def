@@ -406,4 +406,7 @@ COMPONENTS 403 ;
     - eco_399 sg13g2_buf_1 + PLACED ( 776080 7560 ) N ;
     - eco_400 sg13g2_buf_1 + PLACED ( 778000 7560 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - n_a ( u_a Y ) ( u_b A ) ;
+END NETS
 END DESIGN
