@@ -409,6 +409,7 @@ ECO_LOGIC := eco/psfp_eco_charge.sv
 ECO_SDC := constraints/eco_charge.sdc
 ECO_CELL_LIMIT := 400
 
+.PHONY: revb-layers
 .PHONY: revb revb-sources check-front-revb revb-check-route revb-xcheck revb-scan-check revb-equiv revb-eco-size test-revb-eco-size \
 	revb-picture revb-signoff revb-signoff-run signoff-base
 
@@ -478,6 +479,11 @@ revb-check-route: $(REVB)/final/$(DESIGN).odb
 # Cells that the ECO added, removed, moved, resized or took from the spares, against its bound
 # An ECO on the spares must leave every cell, fill included, where it was.
 ECO_SIZE_MODE := $(if $(filter added,$(REVB_ECO)),,--metal-only)
+
+# Layers of revision B's GDS that differ from the base's, for the ECO record
+revb-layers: $(REVB)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds
+	BASE_GDS=$(BUILD)/final/$(DESIGN).gds ECO_GDS=$(REVB)/final/$(DESIGN).gds \
+		LAYER_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(GDS_RUN) scripts/layer_changes.py | tee $(REVB)/layers.txt
 
 revb-eco-size: $(REVB)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
 	python3 scripts/check_eco_size.py --base $(BUILD)/final/$(DESIGN).def --eco $(REVB)/final/$(DESIGN).def \

@@ -191,8 +191,8 @@ Column             Contents
 ================== ====================================================================================================
 
 A spare is free while each of its inputs is on a low tie net of its own group and its output is open. The flop
-(``sg13g2_sdfrbpq_1``) differs, with its reset on a high tie, its clock on a ``clk`` leaf of the tree and its scan
-pins in a chain, and the antenna diode (``sg13g2_antennanp``) has its pin open.
+(``sg13g2_sdfrbpq_1``) differs, with its data input on a low tie, its reset on the core reset, its clock on a ``clk``
+leaf of the tree and its scan pins in a chain, and the antenna diode (``sg13g2_antennanp``) has its pin open.
 
 To make a fix on the spares, take for each new cell the nearest free spare of its master, cut the spare's inputs
 from their tie nets, connect its pins to the fix's nets and route again only the nets that changed. Leave every cell

@@ -378,7 +378,11 @@ memories' input hold times of 0.85 to 1.03 ns at the slow corner. Their address 
 nanoseconds to spare.
 
 The memory clock pins are taken off the tree while it is built and then hung on the tap that gives each memory its
-lead, each through its own buffer. The tree builder's skew bound is 0.15 ns. The insertion delay and skew that the
+lead, each through its own buffer. The tap aims 0.35 ns ahead of the memory's earliest capture flop, and where the
+capture flops spread wide, no more than 0.55 ns ahead of its latest. On the routed, extracted tree every capture
+flop must lead by 0.20 to 0.75 ns at the slow corner and 0.05 to 0.75 ns at the fast corner. The lower bounds keep
+the read path's time after the derates. A longer lead comes off the setup of the memory's own inputs, of which the
+tightest kept 0.385 ns at a lead of 0.6 ns, so the upper bound keeps about 0.2 ns of it. The tree builder's skew bound is 0.15 ns. The insertion delay and skew that the
 layout reaches are recorded with each run.
 
 Spare cells
@@ -412,8 +416,9 @@ Master                   Count   Typical use
 Every gate input is tied low, which holds the cell still. A tie cell serves at most six inputs, two below the
 library's fanout limit, so that a fix finds a free constant in every group. The flop's data input is tied low, its
 reset is the core reset and its clock is ``clk``, so it is reset with the core, holds 0 in mission mode, sits on a
-clock leaf and shifts in its chain like every other flop. Repair may upsize it to ``sg13g2_sdfrbpq_2``. The diode's
-pin stays open, because it is a diode and not a gate input.
+clock leaf and shifts in its chain like every other flop. The spares are held in place once legalized, and the
+spare flops are kept from resizing once the tree is built. The diode's pin stays open, because it is a diode and not
+a gate input.
 
 The groups stand on lines along the free bands between the macro rows, at a pitch of 300 um. Each 80 um channel has
 one line at its middle, and the 418 um central band has two, a quarter of its height from each edge. Each macro row

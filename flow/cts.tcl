@@ -89,8 +89,10 @@ dict for {name pins} $sram_clock_pins {
         }
     }
     # Aim at the earliest capture flop, because the lead must hold for each of them and not only on average
+    # Where the capture flops' arrivals spread wide, the SRAM comes later, so that the latest flop's lead stays
+    # within its bound too.
     set capture [tcl::mathfunc::min {*}$arrivals]
-    set target [expr {$capture - $sram_clock_advance}]
+    set target [expr {max($capture - $sram_clock_advance, [tcl::mathfunc::max {*}$arrivals] - $sram_clock_max_lead)}]
     set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set halo [expr {round($macro_halo * $dbu)}]

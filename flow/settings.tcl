@@ -151,6 +151,9 @@ set cts_cluster_diameter 120
 # taps a tree net within reach of its clock pins.
 set sram_clock_advance 0.35
 set sram_clock_tolerance 0.05
+# The latest capture flop's lead is held to this at the tree stage. The check's upper bound of 0.75 ns leaves 0.2 ns
+# for the tap's tolerance and for routing, which made the latest flop of a counter memory up to 0.08 ns later.
+set sram_clock_max_lead 0.55
 set sram_clock_buffer sg13g2_buf_4
 set sram_stage_delay 0.12
 set sram_wire_delay 0.0003

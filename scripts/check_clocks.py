@@ -8,13 +8,14 @@ import sys
 # Lead of each memory over every capture flop, late arrivals on both sides, in ns
 # At the slow corner the slowest read leaves 0.10 ns with ideal clocks (6.25 - 5.66 - 0.19 - 0.30), and the 5% derates
 # take back about 0.2 ns over a capture branch of some 2 ns, so each capture flop needs 0.20 ns of lead to keep it.
-SLOW_LEAD = (0.20, 0.60)
+SLOW_LEAD = (0.20, 0.75)
 # The read has about 4 ns to spare at the fast corner, so the memory only has to stay ahead of every capture flop by
 # the 0.05 ns hold uncertainty.
-FAST_LEAD = (0.05, 0.60)
-# The upper bound is the tap's 0.35 ns target over the earliest flop, its 0.05 ns tolerance, the tree builder's 0.15 ns
-# skew bound over the other flops and 0.05 ns for routing. A longer lead comes off the memory's input setup (up to
-# 0.97 ns at the slow corner) and gains the read nothing.
+FAST_LEAD = (0.05, 0.75)
+# A longer lead gains the read nothing and comes off the setup of the memory's own inputs, whose registers are clocked
+# about with the capture flops. The tightest memory input kept 0.385 ns of setup with its latest capture flop 0.597 ns
+# behind the memory, so a bound of 0.75 ns keeps about 0.2 ns of it. The capture flops of one counter memory spread
+# over 0.25 ns after routing, so a tighter bound would fail on spread that the tree builder's skew bound allows.
 
 REGISTER_LINE = re.compile(r"^(clk|apb_clk)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", re.M)
 MEMORY_LINE = re.compile(r"^(u_\S+\.u_macro)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)$",
