@@ -41,8 +41,13 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width * $core_aspect / $row_height) * $row_height}]
+puts [format "floorplan: the synthesized area would size the core at %.2f x %.2f um" $sized_width $sized_height]
+
+# Keep the core fixed at RTL freeze
+# Later synthesis changes the cell area a little, and the outline must not follow it.
+lassign $core_size core_width core_height
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_left}]

@@ -33,6 +33,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set core_utilization 0.62
 set core_aspect 0.25
 set core_margin 10.0
+# Core fixed at RTL freeze, sized then from the synthesized area at the utilization and aspect above
+set core_size {4822.56 1205.82}
 set macro_halo 10.0
 set spine_width 150.0
 # Rows that face each other across a channel need room for the outer row's pins to escape sideways.

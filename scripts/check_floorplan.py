@@ -14,7 +14,7 @@ SETTING_NAMES = [
     "tech_lef", "cell_lef", "macro_lefs", "core_utilization", "core_aspect", "macro_halo", "macro_gap", "spine_width",
     "macro_rows", "signal_layers", "track_pitch_x", "track_pitch_y", "pin_layer_horizontal", "pin_layer_vertical",
     "pins_north_east", "pins_north_spine", "pins_south_spine", "pins_east", "grid_strap_layer", "grid_trunk_layer",
-    "max_routing_layer",
+    "max_routing_layer", "core_size",
 ]
 
 
@@ -45,6 +45,7 @@ def read_settings(path):
         settings[name] = settings[name] if isinstance(settings[name], str) else " ".join(settings[name])
     rows = flatten(settings["macro_rows"])
     settings["macro_rows"] = [(rows[i], rows[i + 1], rows[i + 2], rows[i + 3]) for i in range(0, len(rows), 4)]
+    settings["core_size"] = [float(value) for value in settings["core_size"]]
     return settings
 
 
@@ -216,6 +217,10 @@ def check_floorplan(check, settings, limits, design, sizes):
     aspect = core_height / core_width
     check.expect(abs(aspect - settings["core_aspect"]) <= 0.01 * settings["core_aspect"] + 0.002,
                  f"core aspect (height over width) {aspect:.4f}, planned {settings['core_aspect']}")
+    frozen_width, frozen_height = settings["core_size"]
+    check.expect(abs(core_width - frozen_width) < 0.005 and abs(core_height - frozen_height) < 0.005,
+                 f"core {core_width:.2f} x {core_height:.2f} um, fixed at RTL freeze as {frozen_width:.2f} x "
+                 f"{frozen_height:.2f} um")
     goal = next((goal["max"] for goal in limits.get("goal", []) if goal["figure"] == "die_area_um2"), None)
     check.expect(goal is not None and die_area <= goal, f"die area {die_area:.0f} um2 within {goal} um2")
 
