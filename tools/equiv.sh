@@ -5,7 +5,7 @@ set -euo pipefail
 
 usage() {
     echo "usage: tools/equiv.sh [--bad] NETLIST WORK_DIR" >&2
-    echo "  --bad  change one AND gate on a counter data bit to OR, and pass only if eqcheck finds the difference" >&2
+    echo "  --bad  change one AND or NAND gate on a counter data bit to OR or NOR, and pass only if eqcheck finds the difference" >&2
     exit 2
 }
 
@@ -90,13 +90,19 @@ if grep -qE "^\s*output\s*(\[[0-9]+:[0-9]+\])?\s*$scan_out\s*;" "$inputs/$top.v"
 fi
 
 # Break one gate for the negative test
+# The first AND, or failing that NAND, gate that reads a counter data bit becomes an OR or NOR, whose pins are alike.
 if (( bad )); then
-    perl -0777 -i -pe '
-        s{\bsg13g2_and2_1(\s+(\S+)\s*\((?:(?!\);).)*?u_counters\.hold_wdata\[)}{sg13g2_or2_1$1}s
-            and print STDERR "== equivalence: $2 changed from sg13g2_and2_1 to sg13g2_or2_1\n";
-    ' "$inputs/$top.v"
-    if (( $(grep -c 'sg13g2_and2_1 ' "$inputs/$top.v") == $(grep -c 'sg13g2_and2_1 ' "$netlist") )); then
-        echo "== equivalence: found no AND gate on a counter data bit to change" >&2
+    before=$(md5sum < "$inputs/$top.v")
+    for swap in "sg13g2_and2_1 sg13g2_or2_1" "sg13g2_and2_2 sg13g2_or2_2" "sg13g2_nand2_1 sg13g2_nor2_1"; do
+        read -r from to <<< "$swap"
+        FROM=$from TO=$to perl -0777 -i -pe '
+            s{\b$ENV{FROM}(\s+(\S+)\s*\((?:(?!\);).)*?u_counters\.hold_wdata\[)}{$ENV{TO}$1}s
+                and print STDERR "== equivalence: $2 changed from $ENV{FROM} to $ENV{TO}\n";
+        ' "$inputs/$top.v"
+        [[ $(md5sum < "$inputs/$top.v") != "$before" ]] && break
+    done
+    if [[ $(md5sum < "$inputs/$top.v") == "$before" ]]; then
+        echo "== equivalence: found no AND or NAND gate on a counter data bit to change" >&2
         exit 1
     fi
 fi
