@@ -13,3 +13,6 @@ r10,7416e5e,sign-off,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,whole sig
 r11,cf84d77+,ECO,20,127382,20983,3.604,5.949,72.7,0.223,0,0.069,,0,revision B ECO on r10: 60 cells added and 23 resized; flow extraction
 r12,cf84d77+,sign-off,20,127382,20983,3.604,5.949,72.8,0.104,0,0.050,,0,revision B whole sign-off: SIGNOFF PASS; worst path through the ECO charge select
 r13,24fdb45,release,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,clean checkout make signoff: SIGNOFF PASS for the base and revision B (revision B setup +0.104 ns); every own check passes
+r14a,3f0631d,sign-off,20,127909,20983,3.593,5.940,,0.162,0,0.046,,0,base with 1805 spare cells and the charge reserve: SIGNOFF PASS; core 7.2 um narrower than frozen; cells exclude spares
+r14,febf80d,final,20,125855,20983,3.593,5.949,,0.133,0,0.062,,0,base with spares on the frozen core; flow extraction; cells exclude the 1805 spares
+r15,febf80d,ECO,20,125855,20983,3.593,5.949,,0.134,0,0.062,,0,revision B on 89 spares: no cell added moved or resized; charge paths +0.38 ns; flow extraction

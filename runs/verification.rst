@@ -109,3 +109,11 @@ eight chains of the final netlist, and rejects a netlist with a broken chain and
 The equivalence check (``make equiv``) proved the final netlist of a CI build at commit 4ccb27e equal to the RTL with
 ``scan_en`` and ``test_mode`` at 0,
 and found a netlist with one AND changed to OR different.
+
+The spare check (``make check-spares``) passed on the base of run r14 and failed, as it must, on
+``tests/cases/spares_bad``, which ``tests/gen_spares_bad.py`` writes with six faults, each reported. Its clean variant
+(``--clean``) passes. The ECO size check in metal-only mode (``make revb-eco-size``) passed on revision B of run r15
+and failed on ``tests/cases/eco_metal_bad``, a moved fill cell and one used spare. The clock check
+(``make check-clocks``) reads the routed, extracted tree, and failed, as it must, on ``tests/cases/clock_bad``, a
+routed report from ``tests/gen_clock_bad.py`` with one memory's clock 0.25 ns late. The scan shift simulation and the
+equivalence check passed on the base with its 136 spare flops in the chains (run r14).
