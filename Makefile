@@ -168,12 +168,23 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,detailed route,$(@D)/log.txt,IN_DB=$(BUILD)/groute/$(DESIGN).odb GUIDE_FILE=$(BUILD)/groute/$(DESIGN).guide SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/detail_route.tcl)
 	@sed -n '/^route:/p;/^worst slack/p;/^tns/p' $(@D)/log.txt
 
+# Repair after detailed route
+$(BUILD)/repair/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< flow/route_repair.tcl flow/corner_spef.tcl flow/corner_rc.tcl scripts/scale_spef.py $(SETTINGS) \
+		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
+	$(call run_stage,repair after route,$(@D)/log.txt,IN_DB=$(BUILD)/route/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) \
+		$(PNR_RUN) flow/route_repair.tcl)
+	@sed -n '/^repair:/p;/^route:/p' $(@D)/log.txt
+
 # Fill and final database
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+$(BUILD)/final/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/corner_spef.tcl scripts/scale_spef.py \
+		flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/route/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
+	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/repair/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
 	@sed -n '/^final:/p' $(@D)/log.txt
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
@@ -197,6 +208,8 @@ early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT)
 
 # Sign-off of both revisions, both modes and every corner, from a clean build
+# SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
 # Every step runs even after one fails, so that one run shows every miss of both revisions.
 SIGNOFF_STEPS := signoff-base check-floorplan check-spares check-route check-clocks xcheck gate-proof mutant-proof scan-check \
 	equiv revb-signoff-run revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
@@ -211,7 +224,7 @@ signoff:
 	echo "== both revisions signed off, and the project's own checks passed"
 
 signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/cts/clock.rpt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
@@ -255,6 +268,8 @@ check-front:
 # Router violations, antennas and the flow's extracted slack, against the open items
 check-route: $(BUILD)/final/$(DESIGN).odb
 	python3 scripts/check_route.py --route-log $(BUILD)/route/log.txt --final-log $(BUILD)/final/log.txt \
+		--pending signoff/pending
+	python3 scripts/check_route.py --route-log $(BUILD)/repair/log.txt --final-log $(BUILD)/final/log.txt \
 		--pending signoff/pending
 
 # The route check must reject a log with router violations and negative slack.
@@ -453,7 +468,8 @@ $(REVB)/eco/psfp_eco_charge.v: $(REVB)/eco/inputs.sha256
 # ECO on the routed base database
 $(REVB)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(REVB)/eco/psfp_eco_charge.v FORCE
 	$(call hash_inputs,$(BUILD)/final/$(DESIGN).odb $(BUILD)/scan/chains.txt $(REVB)/eco/psfp_eco_charge.v \
-		$(REVB_ECO_SCRIPT) flow/scan_trace.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+		$(REVB_ECO_SCRIPT) flow/scan_trace.tcl flow/corner_rc.tcl flow/corner_spef.tcl scripts/scale_spef.py $(SETTINGS) \
+		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(REVB)/final/$(DESIGN).odb: $(REVB)/final/inputs.sha256
 	$(call run_stage,revision B ECO,$(@D)/log.txt,IN_DB=$(BUILD)/final/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
@@ -530,7 +546,7 @@ revb-signoff: revb-signoff-run
 	$(MAKE) --no-print-directory revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
 
 revb-signoff-run: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_SRC)/design.json
-	$(SIGNOFF) run $(REVB_CONFIG) --out build/signoff/$(DESIGN)_revb
+	$(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb
 
 # Tool check
 check-tools:

@@ -1,6 +1,7 @@
 # PSFP revision B ECO on spare cells
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corner_spef.tcl
 set_thread_count $::env(THREADS)
 
 # Read both corners, macros included
@@ -399,10 +400,7 @@ proc worst_slack {corner delay} {
 }
 
 proc time_extracted {label} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::env(OUT_DIR)/$::env(DESIGN).spef
-    read_spef -corner slow $::env(OUT_DIR)/$::env(DESIGN).spef
-    read_spef -corner fast $::env(OUT_DIR)/$::env(DESIGN).spef
+    read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
     foreach corner {slow fast} {
         puts [format "%s: %s corner, setup %.3f ns, hold %.3f ns" $label $corner [worst_slack $corner max] \
             [worst_slack $corner min]]

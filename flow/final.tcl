@@ -1,6 +1,7 @@
 # PSFP fill and final timing
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corner_spef.tcl
 set_thread_count $::env(THREADS)
 
 # Read both corners, macros included
@@ -39,10 +40,7 @@ write_def $::env(OUT_DIR)/$::env(DESIGN).def
 write_verilog $::env(OUT_DIR)/$::env(DESIGN).v
 
 # Time the extracted wires at both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(OUT_DIR)/$::env(DESIGN).spef
-read_spef -corner slow $::env(OUT_DIR)/$::env(DESIGN).spef
-read_spef -corner fast $::env(OUT_DIR)/$::env(DESIGN).spef
+read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
 proc worst_slack {corner delay} {
     set worst 1e9
     foreach path_end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {

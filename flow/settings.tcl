@@ -174,6 +174,12 @@ set groute_setup_margin 0.3
 # Hold slack fell by 0.025 ns from the global routes to the extracted wires at the fast corner, and sign-off read
 # 0.012 ns less than the flow's extraction, so 0.05 ns covers both.
 set groute_hold_margin 0.05
+
+# Repair after detailed route
+# Paths below this setup slack on the extracted wires are repaired a few cells at a time, and only their nets are
+# routed again.
+set route_setup_margin 0.1
+set route_repair_rounds 3
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
@@ -183,6 +189,9 @@ set antenna_ratio_margin 10
 set detail_bottom_layer Metal2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules $platform_dir/rcx_patterns.rules
+# Sign-off reads the extraction rules as nominal and times the slow corner with their capacitance times 1.12 and the
+# fast corner with 0.88, which adds about 0.25 ns to a path of long wires at the slow corner.
+set extracted_cap_scale {slow 1.12 fast 0.88}
 set layer_map $platform_dir/sg13g2.map
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set macro_gds [lmap master $macro_masters { file join $sram_dir gds $master.gds }]
