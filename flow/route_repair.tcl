@@ -84,7 +84,13 @@ report_slack repair
 # Repair setup on the extracted wires
 # The repair changes a few cells at a time on the paths below the margin. Registers, the clock tree and the spares
 # keep their cells, so the tree and the spare plan stay as built.
-set_dont_touch [all_registers]
+set held_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_registers $inst
+    }
+}
 set changed_cells 0
 set routed_nets 0
 for {set round 1} {$round <= $route_repair_rounds && [worst_slack slow max] < $route_setup_margin} {incr round} {
@@ -109,6 +115,11 @@ for {set round 1} {$round <= $route_repair_rounds && [worst_slack slow max] < $r
     incr routed_nets [route_changed $repair_nets]
     read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
     report_slack repair
+}
+
+# Free the registers again, so that a later ECO can reconnect them
+foreach inst $held_registers {
+    $inst setDoNotTouch 0
 }
 
 # Repair antennas on the routes that changed
