@@ -11,8 +11,14 @@ The layout was built from synthesis with ``make gds clock-report routed-clock-re
     spares: spare flops take their reset from _008226_
     spares: a meter cluster, 3 select buffers and 68 groups on 8 lines, 1404 spare cells and 401 tie cells
     floorplan: cells 1725986 um2, macros 1867575 um2, core 4822.56 x 1205.82 um, die 4842.72 x 1228.50 um (5.949 mm2)
-    final: slow corner, setup 0.133 ns, hold 0.166 ns
-    final: fast corner, setup 1.791 ns, hold 0.062 ns
+    repair: slow corner, setup -0.146 ns, hold 0.148 ns
+    repair: 8 cells changed, 20 nets routed again
+    final: slow corner, setup 0.148 ns, hold 0.143 ns
+    final: fast corner, setup 1.861 ns, hold 0.060 ns
+
+The repair after detailed route and the timing of the extracted wires with the capacitance of each corner came in
+with run r16, and the figures above are those of that build (commit 984e041). Before them the flow had read this
+layout's worst path at +0.133 ns on nominal parasitics.
 
 Spares
 ------
@@ -89,4 +95,4 @@ equivalence (``make equiv``)               equivalent to the RTL, in 24 s, with 
 gate timer and mutant 102 proofs           passed
 ========================================== ==============================================================
 
-The table gives the results on the layout above (commit febf80d).
+The table gives the results on the layout above (commit 984e041).

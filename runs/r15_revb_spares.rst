@@ -11,20 +11,22 @@ Three attempts
 --------------
 
 Each attempt was routed on a base built with the spares of its plan, and judged on the flow's extracted wires at the
-slow corner (worst path through the charge, before the whole sign-off).
+slow corner (worst path through the charge, before the whole sign-off). The extraction was read at its nominal
+capacitance then, which reads long-wire paths up to 0.25 ns better than sign-off (run r16).
 
-========= ======================================================================== ================
-Attempt   Change                                                                   Charge paths
-========= ======================================================================== ================
-1         the cluster in two parts, at the stage-6 length registers and at the    -0.202 ns
-          fold registers, 262 um apart; select buffers from the nearest groups
-2         one cluster at the length registers, a strong buffer beside each of     -0.385 ns, and
-          the three select registers; logic from any group, then from the          -0.156 ns from
-          cluster alone                                                            the cluster alone
-3         as 2, with synthesis of the base keeping the length-to-fold paths 2 ns  +0.46 ns
-          inside the clock, and the charge logic synthesized with its select
-          inputs 0.35 ns late
-========= ======================================================================== ================
+========= ================================================================= ====================
+Attempt   Change                                                            Charge paths
+========= ================================================================= ====================
+1         the cluster in two parts, at the stage-6 length registers and at  -0.202 ns
+          the fold registers, 262 um apart, and select buffers from the
+          nearest groups
+2         one cluster at the length registers, and a strong buffer beside   -0.385 ns, and
+          each of the three select registers, with the logic from any       -0.156 ns from the
+          group, then from the cluster alone                                cluster alone
+3         as 2, with synthesis of the base keeping the length-to-fold paths +0.46 ns
+          2 ns inside the clock, and the charge logic synthesized with its
+          select inputs 0.35 ns late
+========= ================================================================= ====================
 
 Attempt 1 lost most of its time on wires: the length register's output took 0.60 ns to reach the first spare, and
 the mapping crossed between the two parts. In attempt 2 with logic from any group, the bank select's gates went to
@@ -36,7 +38,7 @@ base the room: synthesis builds the fold logic behind the length registers again
 The ECO of attempt 3
 --------------------
 
-On the base of run r14 (commit febf80d), ``make revb`` gave:
+On the base of run r14 (commit 984e041, with the repair after route of run r16), ``make revb`` gave:
 
 ::
 
@@ -49,8 +51,8 @@ On the base of run r14 (commit febf80d), ``make revb`` gave:
     eco: bit 62 reads net13542 through spare_g042_inv_2_0 in place of _093906_, which keeps masking bit 63
     eco: 89 spares used, 0 cells added, moved, resized or removed, 160 nets routed again
     route: 0 router violations, 0 antenna violations
-    final: slow corner, setup 0.134 ns, hold 0.166 ns
-    final: fast corner, setup 1.789 ns, hold 0.062 ns
+    final: slow corner, setup 0.140 ns, hold 0.144 ns
+    final: fast corner, setup 1.859 ns, hold 0.060 ns
 
 Synthesis of this base shared one NOR of ``hide_reserved`` between the read masks of bits 62 and 63, so bit 62's
 reader takes the NOR's other term through a spare inverter, and bit 63 keeps its mask. No antenna needed a spare
@@ -65,21 +67,22 @@ Spares used                        89: 28 ``sg13g2_a21oi_1``, 22 ``sg13g2_inv_2`
 Cells added, moved, resized,       0, fill included (``make revb-eco-size`` in metal-only mode)
 removed
 Nets routed again                  160
-Charge paths, flow extraction      setup +0.38 ns (slow), hold +0.28 ns (fast)
+Charge paths, flow extraction      setup +0.14 ns (slow), hold +0.27 ns (fast), with the capacitance
+                                   of each corner as sign-off takes it
 ================================== ======================================================================
 
-``make revb-layers`` compares the two GDS files. The library cells (244,660 instances, fill included) are the same
+``make revb-layers`` compares the two GDS files. The library cells (244,659 instances, fill included) are the same
 in both, so every base layer is unchanged. Metal2 to Metal5 and the Via1 to Via4 cuts changed, and Metal1 and
 TopMetal1 did not:
 
 ::
 
-    library cells: 244660 and 244660, same
+    library cells: 244659 and 244659, same
     8/0              Metal1            1026      1026  same
-    10/0             Metal2          665927    666164  changed
-    30/0             Metal3          378395    378627  changed
-    50/0             Metal4          129463    129577  changed
-    67/0             Metal5           84760     84801  changed
+    10/0             Metal2          665933    666170  changed
+    30/0             Metal3          378343    378575  changed
+    50/0             Metal4          129558    129672  changed
+    67/0             Metal5           84964     85005  changed
     126/0            TopMetal1          208       208  same
 
 Own checks of revision B

@@ -1,7 +1,7 @@
 Run r16: whole sign-off of revision B on spares
 ===============================================
 
-Revision B of run r15 (commit febf80d) was signed off with ``signoff run signoff/psfp_revb.toml --record`` (10 jobs)
+Revision B as built at commit febf80d, the ECO of run r15 on the base before the repair after route, was signed off with ``signoff run signoff/psfp_revb.toml --record`` (10 jobs)
 in 58 minutes, with the base layers, placement, ports, pins, pin order, outline, clock tree and TopMetal1 frozen
 against the base of run r14.
 
@@ -32,10 +32,13 @@ The flow now scales the extracted capacitance by corner as sign-off does (``extr
 ``flow/corner_spef.tcl``), in its final timing and in the ECO. A new stage after detailed route
 (``flow/route_repair.tcl``) repairs setup below 0.1 ns on those parasitics, a few cells at a time with registers,
 the clock tree and the spares held, legalizes only the changed cells and routes only their nets again. The base of
-run r14 had not been signed off on its frozen core, and it has the same path, so both revisions are built again.
+run r14 had not been signed off on its frozen core, and it has the same path, so both revisions were built again
+(commit 984e041). On the new parasitics that base read -0.146 ns before the repair, close to sign-off's -0.114 ns,
+and +0.174 ns after two rounds, which changed 8 cells and routed 20 nets again. Revision B on it reads +0.140 ns,
+and +0.14 ns through the charge.
 
 ================================ ================== ==================
-Figure                           Flow (r15)         Sign-off (r16)
+Figure                           Flow, febf80d      Sign-off (r16)
 ================================ ================== ==================
 Setup, slow corner               +0.134 ns          -0.114 ns
 Setup through the charge         +0.38 ns           +0.153 ns
