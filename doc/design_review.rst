@@ -197,9 +197,9 @@ DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
      - revision B bench ``test=onwire``: a full bucket with L = CBS - 19, red with the bit set and green with it clear,
        and the model tests
 
-DR-24 to DR-31 come from the review of the spare cell plan, which was read with the requirements, the specification
-and the record of the revision B ECO of release 1.0 by a reviewer who had no part in it. Figures in the failing cases
-are the reviewer's estimates from the Liberty tables and the placed base.
+DR-24 to DR-31 come from the review of the spare cell plan, read with the requirements, the specification and the
+record of the revision B ECO of release 1.0 by someone with no part in the plan. Figures in the failing cases are
+estimates from the Liberty tables and the placed base, except where a run is named.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ are the reviewer's estimates from the Liberty tables and the placed base.
        of charge logic before wires. A first trial of the ECO on the planned spares missed setup by 0.20 ns in the flow.
      - Synthesis of the base keeps the length paths 2 ns inside the clock. The charge logic is synthesized with the
        select inputs arriving 0.35 ns late, and the cluster and the select buffers follow DR-25 and DR-26.
-     - revision B ECO on spares and its whole sign-off (runs r15 and r16)
+     - revision B ECO on spares (run r15) and its whole sign-offs (runs r16 and r18)
    * - DR-25
      - major
      - The cluster was split in two parts 262 um apart, and neither part held the mapped logic (20 ``sg13g2_inv_2``,
@@ -241,7 +241,7 @@ are the reviewer's estimates from the Liberty tables and the placed base.
      - The revision B configuration freezes the base layers (every cell, fill included, in its place) and the
        ports as well. The ECO script adds, moves, resizes and removes nothing, keeps the fill, and repairs an antenna
        with a spare diode. The ECO size check fails in metal-only mode on any changed cell, fill included.
-     - revision B sign-off ``frozen`` check (run r16), ``make revb-eco-size`` and its failing case
+     - revision B sign-off ``frozen`` check (runs r16 and r18), ``make revb-eco-size`` and its failing case
        ``tests/cases/eco_metal_bad``
    * - DR-28
      - major
@@ -249,7 +249,7 @@ are the reviewer's estimates from the Liberty tables and the placed base.
        APB completer needed flops from four groups 107 to 319 um away, without a reset.
      - Each group has two flops and two multiplexers, and each spare flop takes the core reset, so a bit held by a
        multiplexer and reset with the core needs one group.
-     - spare check of run r14, four-state check and scan shift check of run r14
+     - spare check, four-state check and scan shift check of run r14
    * - DR-29
      - minor
      - Every spare tie net carried eight inputs, so no group had a free constant. Revision B's read mask of bit 62
