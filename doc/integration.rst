@@ -101,7 +101,8 @@ View                Made by                          Contents
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
 views. The views of release 1.0 come from the layouts of run r10 (base) and run r11 (revision B), signed off in runs r10
-and r12 and again from a clean checkout in the release run r13 (see ``runs/``).
+and r12 and again from a clean checkout in the release run r13 (see ``runs/``). With the spare cells, ``make handoff``
+builds them from the base of run r17 and revision B of run r15 (commit 984e041).
 
 Abstract
 ~~~~~~~~

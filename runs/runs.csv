@@ -16,3 +16,6 @@ r13,24fdb45,release,20,127322,20983,3.604,5.949,72.7,0.228,0,0.050,,0,clean chec
 r14a,3f0631d,sign-off,20,127909,20983,3.593,5.940,,0.162,0,0.046,,0,base with 1805 spare cells and the charge reserve: SIGNOFF PASS; core 7.2 um narrower than frozen; cells exclude spares
 r14,febf80d,final,20,125855,20983,3.593,5.949,,0.133,0,0.062,,0,base with spares on the frozen core; flow extraction; cells exclude the 1805 spares
 r15,febf80d,ECO,20,125855,20983,3.593,5.949,,0.134,0,0.062,,0,revision B on 89 spares: no cell added moved or resized; charge paths +0.38 ns; flow extraction
+r15b,984e041,ECO,20,125855,20983,3.593,5.949,,0.140,0,0.060,,0,revision B on 89 spares over the repaired base; charge paths +0.14 ns; corner-scaled extraction
+r16,febf80d,sign-off,20,125855,20983,3.593,5.949,,-0.114,-0.114,0.036,,0,revision B on spares: SIGNOFF FAIL on one base path into a filter memory enable; frozen base layers pass
+r17,984e041,sign-off,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,base with spares after the repair on corner parasitics: SIGNOFF PASS; cells exclude the 1805 spares

@@ -2,19 +2,19 @@ name,figure,value
 psfp,bench_cycles,15110
 psfp,bench_descriptors_per_kcycle,1000
 psfp,bench_latency_max_cycles,10
-psfp,cell_area_um2,2.40343e+06
-psfp,core_area_um2,5.80646e+06
-psfp,die_area_um2,5.94044e+06
+psfp,cell_area_um2,2.38686e+06
+psfp,core_area_um2,5.81514e+06
+psfp,die_area_um2,5.94928e+06
 psfp,excepted_endpoints,380
 psfp,exceptions,16
-psfp,hold_slack_ns,0.045673
+psfp,hold_slack_ns,0.035902
 psfp,max_delays_ns,6.25
 psfp,period_ns,6.25
-psfp,power_mw,72.9257
-psfp,setup_slack_ns,0.162419
+psfp,power_mw,73.1334
+psfp,setup_slack_ns,0.156972
 psfp,synth_cells,95077
 psfp,timed_endpoints,97891
-psfp,wire_length_um,9.65461e+06
+psfp,wire_length_um,1.00961e+07
 psfp_revb,bench_cycles,15110
 psfp_revb,bench_descriptors_per_kcycle,1000
 psfp_revb,bench_latency_max_cycles,10
