@@ -18,16 +18,16 @@ psfp,wire_length_um,1.00961e+07
 psfp_revb,bench_cycles,15110
 psfp_revb,bench_descriptors_per_kcycle,1000
 psfp_revb,bench_latency_max_cycles,10
-psfp_revb,cell_area_um2,2.38683e+06
+psfp_revb,cell_area_um2,2.38686e+06
 psfp_revb,core_area_um2,5.81514e+06
 psfp_revb,die_area_um2,5.94928e+06
 psfp_revb,excepted_endpoints,380
 psfp_revb,exceptions,16
-psfp_revb,hold_slack_ns,0.035967
+psfp_revb,hold_slack_ns,0.035974
 psfp_revb,max_delays_ns,6.25
 psfp_revb,period_ns,6.25
-psfp_revb,power_mw,73.141
-psfp_revb,setup_slack_ns,-0.114261
+psfp_revb,power_mw,73.1463
+psfp_revb,setup_slack_ns,0.152173
 psfp_revb,synth_cells,95847
 psfp_revb,timed_endpoints,97891
-psfp_revb,wire_length_um,1.01021e+07
+psfp_revb,wire_length_um,1.01023e+07
