@@ -210,11 +210,12 @@ early: $(BUILD)/place/$(DESIGN).def
 # Sign-off of both revisions, both modes and every corner, from a clean build
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-# Every step runs even after one fails, so that one run shows every miss of both revisions.
+# Every step runs even after one fails, so that one run shows every miss of both revisions. The run ends with the
+# record of the layers that revision B changed and the hand-off views of both revisions.
 SIGNOFF_STEPS := signoff-base check-floorplan check-spares check-route check-clocks xcheck gate-proof mutant-proof scan-check \
-	equiv revb-signoff-run revb-check-route revb-eco-size revb-xcheck revb-scan-check revb-equiv
+	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff
 signoff:
-	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb
+	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb build/handoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== sign-off step $$step"; \
