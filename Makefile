@@ -211,9 +211,11 @@ early: $(BUILD)/place/$(DESIGN).def
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
 # Every step runs even after one fails, so that one run shows every miss of both revisions. The run ends with the
-# record of the layers that revision B changed and the hand-off views of both revisions.
+# records of the layers that revision B changed and of its timing through the charge logic, and the hand-off views
+# of both revisions.
 SIGNOFF_STEPS := signoff-base check-floorplan check-spares check-route check-clocks xcheck gate-proof mutant-proof scan-check \
-	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff
+	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff \
+	revb-charge-timing
 signoff:
 	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb build/handoff
 	@failed=""; \
@@ -548,6 +550,23 @@ revb-signoff: revb-signoff-run
 
 revb-signoff-run: $(REVB)/final/$(DESIGN).gds $(REVB)/synth/$(DESIGN).v $(REVB_SRC)/design.json
 	$(SIGNOFF) run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb
+
+# Worst setup and hold through the charge logic, on the parasitics of revision B's sign-off run and the standalone
+# constraints of its hand-off, one corner a session, for the ECO record
+.PHONY: revb-charge-timing
+revb-charge-timing: $(REVB)/final/$(DESIGN).odb flow/charge_timing.tcl
+	@test -f build/handoff/revb/$(DESIGN)_func.sdc || { echo "== no hand-off constraints of revision B: run make handoff-revb"; \
+		exit 1; }
+	@for corner in slow fast; do \
+		spef=$$(ls build/signoff/$(DESIGN)_revb/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+		if [ -z "$$spef" ]; then echo "== no $$corner parasitics of revision B's sign-off: run make revb-signoff-run"; \
+			exit 1; fi; \
+		echo "== charge timing, $$corner corner, on $$spef"; \
+		IN_DB=$(REVB)/final/$(DESIGN).odb SPEF_FILE=$$spef SDC_FILE=build/handoff/revb/$(DESIGN)_func.sdc \
+			CORNER=$$corner $(PNR_RUN) flow/charge_timing.tcl > $(REVB)/charge_$$corner.log 2>&1 || \
+			{ tail -n 20 $(REVB)/charge_$$corner.log; echo "== charge timing failed at the $$corner corner"; exit 1; }; \
+		grep '^charge:' $(REVB)/charge_$$corner.log || { echo "== no charge figure in $(REVB)/charge_$$corner.log"; exit 1; }; \
+	done
 
 # Tool check
 check-tools:
