@@ -69,6 +69,8 @@ removed
 Nets routed again                  160
 Charge paths, flow extraction      setup +0.14 ns (slow), hold +0.27 ns (fast), with the capacitance
                                    of each corner as sign-off takes it
+Charge paths, sign-off parasitics  setup +0.152 ns (slow), hold +0.271 ns (fast), run r18
+                                   (``make revb-charge-timing``)
 ================================== ======================================================================
 
 ``make revb-layers`` compares the two GDS files. The library cells (244,659 instances, fill included) are the same
@@ -98,4 +100,5 @@ scan shift (``make revb-scan-check``)  all 8 chains shift on revision B's final 
 equivalence (``make revb-equiv``)      equivalent to the patched RTL
 ====================================== =====================================================================
 
-The whole sign-off of revision B, with the frozen base layers, is in ``runs/r16_revb_signoff.rst``.
+The whole sign-off of revision B, with the frozen base layers, is in ``runs/r16_revb_signoff.rst`` (a miss on a
+base path, since repaired) and ``runs/r18_revb_signoff.rst`` (SIGNOFF PASS).
