@@ -100,9 +100,9 @@ View                Made by                          Contents
 =================== ================================ ===================================================
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
-views. The views of release 1.0 come from the layouts of run r10 (base) and run r11 (revision B), signed off in runs r10
-and r12 and again from a clean checkout in the release run r13 (see ``runs/``). With the spare cells, ``make handoff``
-builds them from the base of run r17 and revision B of run r15 (commit 984e041).
+views. The views of release 1.1 are written by the last steps of its release run r19 (commit 0633d2b, see ``runs/``),
+from a clean checkout whose layouts are those signed off in runs r17 (base with spares) and r18 (revision B on the
+spares). The views of release 1.0 come from the layouts of runs r10 and r11, signed off in the release run r13.
 
 Abstract
 ~~~~~~~~
