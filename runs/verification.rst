@@ -84,6 +84,11 @@ unchanged. The count is not part of the meter state word that a table read retur
 not read it. Every cycle therefore keeps the RTL's count at 3 where the mutant's is 2 or 3, with all other registers
 and outputs equal.
 
+This argument is not a proof. A miter of two full meters (the memories shared and their inputs compared, mission mode,
+from a start of zeros) was tried with property-directed reachability after signal correspondence. It proved the age
+relation above on the whole meter, and it failed, as it must, on a copy that writes the age as 1. The comparison of the
+outputs was still undecided after 20 minutes, so the miter is not part of the project and mutant 32 stays argued.
+
 Mutant 102 is equivalent in mission mode, which every bench run uses. Without its reset, ``setup_first`` of gate 9
 becomes a plain flop with the same next state. The core reset synchronizer holds the reset for at least two ``clk``
 edges, and at the first of them every other flop of the gate is in reset, so the next state of ``setup_first`` is 0. A
