@@ -18,6 +18,13 @@ The lock check had nothing to compare in the clone. The record checks compared b
 ``runs/signoff.csv``, 18 of 18 within bounds each. The base took 7 minutes to the GDS and 57 minutes of sign-off,
 and revision B 2 minutes of ECO, 1 minute of GDS merge and 60 minutes of sign-off.
 
+Both sign-offs were then run again on the same build with the release bars (``signoff run ... --release``, in 50 and
+49 minutes), which allow no open item. Both passed, with the same figures and the frozen check of revision B at 8 of
+8::
+
+    SIGNOFF PASS psfp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS psfp_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
 The synthesized netlist and the final DEFs of both revisions are byte for byte those of the working build that runs
 r17 and r18 signed off, so the figures of runs r14, r15, r17 and r18 hold for the release. The GDS files differ from
 the working build's only in their time stamps.
