@@ -20,4 +20,4 @@ r15b,984e041,ECO,20,125855,20983,3.593,5.949,,0.140,0,0.060,,0,revision B on 89 
 r16,febf80d,sign-off,20,125855,20983,3.593,5.949,,-0.114,-0.114,0.036,,0,revision B on spares: SIGNOFF FAIL on one base path into a filter memory enable; frozen base layers pass
 r17,984e041,sign-off,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,base with spares after the repair on corner parasitics: SIGNOFF PASS; cells exclude the 1805 spares
 r18,984e041,sign-off,20,125855,20983,3.593,5.949,,0.152,0,0.036,,0,revision B metal-only on 89 spares: SIGNOFF PASS with base layers frozen; worst path through the charge
-r19,0633d2b,release,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,clean checkout make signoff: SIGNOFF PASS for the base and for revision B on spares (revision B setup +0.152 ns); every own check passes; cells exclude the 1805 spares
+r19,0633d2b,release,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,clean checkout make signoff: SIGNOFF PASS for the base and for revision B on spares (revision B setup +0.152 ns); every own check passes; both also pass with --release; cells exclude the 1805 spares
