@@ -64,4 +64,7 @@ The sign-off counts 161 nets routed again where the ECO's own log counts 160. A 
 161 nets that differ (89 new and 72 changed, the tie nets whose spare inputs were cut among them). Which of them the
 ECO's count leaves out was not traced.
 
+A read of the final netlist found one repair buffer (``rebuffer21``, ``sg13g2_buf_2``) on a tie-low net whose output
+drives nothing. It costs one cell and no function, and it is left in place.
+
 Release 1.1 is commit 0633d2b, tagged ``v1.1``. The commits after it change records, documents and pictures only.
