@@ -121,7 +121,8 @@ $(BUILD)/scan/chains.txt: $(BUILD)/stitch/$(DESIGN).odb
 
 # Clock tree
 $(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION) $(CTS_TOOL_OPTIONS))
+	$(call hash_inputs,$< flow/cts.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) \
+		tools/tools.mk,$(PNR_VERSION) $(CTS_TOOL_OPTIONS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call run_stage,clock tree,$(@D)/log.txt,IN_DB=$(BUILD)/stitch/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" $(PNR_RUN) flow/cts.tcl)
@@ -152,7 +153,8 @@ $(BUILD)/final/clock.rpt: $(BUILD)/final/$(DESIGN).odb flow/clock_report.tcl $(S
 
 # Global route
 $(BUILD)/groute/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/global_route.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+	$(call hash_inputs,$< flow/global_route.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_rc.tcl $(SETTINGS) \
+		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/cts/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/global_route.tcl)
@@ -162,7 +164,8 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
 
 # Detailed route
 $(BUILD)/route/inputs.sha256: $(BUILD)/groute/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< $(BUILD)/groute/$(DESIGN).guide flow/detail_route.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+	$(call hash_inputs,$< $(BUILD)/groute/$(DESIGN).guide flow/detail_route.tcl flow/read_design.tcl flow/route_steps.tcl \
+		$(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,detailed route,$(@D)/log.txt,IN_DB=$(BUILD)/groute/$(DESIGN).odb GUIDE_FILE=$(BUILD)/groute/$(DESIGN).guide SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/detail_route.tcl)
@@ -170,7 +173,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 
 # Repair after detailed route
 $(BUILD)/repair/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/route_repair.tcl flow/corner_spef.tcl flow/corner_rc.tcl scripts/scale_spef.py $(SETTINGS) \
+	$(call hash_inputs,$< flow/route_repair.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_spef.tcl flow/corner_rc.tcl \
+		scripts/scale_spef.py $(SETTINGS) \
 		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
@@ -180,7 +184,8 @@ $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
 
 # Fill and final database
 $(BUILD)/final/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/corner_spef.tcl scripts/scale_spef.py \
+	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_spef.tcl \
+		scripts/scale_spef.py \
 		flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
@@ -471,7 +476,8 @@ $(REVB)/eco/psfp_eco_charge.v: $(REVB)/eco/inputs.sha256
 # ECO on the routed base database
 $(REVB)/final/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(REVB)/eco/psfp_eco_charge.v FORCE
 	$(call hash_inputs,$(BUILD)/final/$(DESIGN).odb $(BUILD)/scan/chains.txt $(REVB)/eco/psfp_eco_charge.v \
-		$(REVB_ECO_SCRIPT) flow/scan_trace.tcl flow/corner_rc.tcl flow/corner_spef.tcl scripts/scale_spef.py $(SETTINGS) \
+		$(REVB_ECO_SCRIPT) flow/read_design.tcl flow/route_steps.tcl flow/eco_steps.tcl flow/scan_trace.tcl flow/corner_rc.tcl \
+		flow/corner_spef.tcl scripts/scale_spef.py $(SETTINGS) \
 		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(REVB)/final/$(DESIGN).odb: $(REVB)/final/inputs.sha256

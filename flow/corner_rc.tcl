@@ -27,3 +27,4 @@ proc set_corner_rc {file corner scale} {
 source $rc_setup
 set_corner_rc $rc_setup slow $slow_rc_scale
 set_corner_rc $rc_setup fast $fast_rc_scale
+set_routing_layers -signal $min_routing_layer-$max_routing_layer

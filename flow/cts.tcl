@@ -1,22 +1,9 @@
 # PSFP clock tree
 
-source $::env(FLOW_DIR)/settings.tcl
-set_thread_count $::env(THREADS)
-
-# Read both corners, macros included
-define_corners slow fast
-read_liberty -corner slow $slow_cell_lib
-foreach lib $slow_macro_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $fast_cell_lib
-foreach lib $fast_macro_libs {
-    read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-read_sdc $::env(SDC_FILE)
+set clock_tree_built 0
+source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source $::env(FLOW_DIR)/route_steps.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -176,9 +163,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair against both corners
 set_max_transition $repair_max_slew [current_design]
 set_max_fanout $repair_max_fanout [current_design]
+set held_nets [hold_tie_and_spare_nets]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_nets $held_nets
 detailed_placement
 check_placement
 

@@ -1,78 +1,21 @@
 # PSFP revision B ECO on spare cells
 
-source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/corner_spef.tcl
-set_thread_count $::env(THREADS)
-
-# Read both corners, macros included
-define_corners slow fast
-read_liberty -corner slow $slow_cell_lib
-foreach lib $slow_macro_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $fast_cell_lib
-foreach lib $fast_macro_libs {
-    read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_DIR)/corner_spef.tcl
+source $::env(FLOW_DIR)/route_steps.tcl
+derate_route_layers
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: no net $name in the base database"
-    }
-    return $net
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
 
 proc center_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# Return 1 when every sink behind this pin is a scan data input, 0 when none is, and stop on a mix
-proc scan_only {iterm} {
-    set inst [$iterm getInst]
-    if {![is_buffer $inst]} {
-        return [expr {[[$iterm getMTerm] getName] eq $::scan_data_pin}]
-    }
-    set net [[output_iterm $inst] getNet]
-    set kinds {}
-    foreach sink [$net getITerms] {
-        if {[$sink isInputSignal]} {
-            lappend kinds [scan_only $sink]
-        }
-    }
-    set kinds [lsort -unique $kinds]
-    if {[llength $kinds] != 1} {
-        error "eco: [$inst getName] drives scan and function sinks together"
-    }
-    return [lindex $kinds 0]
-}
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 # Collect the free spare gates, buffers and diodes by master
 # A spare is free while its output is open and each of its inputs is on a tie net of its own group. The spare flops
@@ -130,7 +73,6 @@ set used_spares {}
 
 # Cut a spare's inputs from their ties
 # Spares and their tie nets are dont_touch, so that no repair in the base takes them, and are opened for the edit.
-set touched_nets {}
 proc release_spare {inst} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -143,55 +85,20 @@ proc release_spare {inst} {
     }
 }
 
-# Read the logic netlist
-# It is one flat module of library cells, written by synthesis from the ECO's logic onto the spare masters.
-set stream [open $::env(ECO_NETLIST)]
-set netlist_text [read $stream]
-close $stream
-regsub -all {/\*.*?\*/} $netlist_text {} netlist_text
-set cells {}
-foreach {match master name pins} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $netlist_text] {
-    set connections {}
-    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $pins] {
-        lappend connections $pin $net
-    }
-    lappend cells [list $master $name $connections]
-}
-puts "eco: [llength $cells] cells in the logic netlist"
-
-# Map the logic's ports to the meter's stage 6 registers
-set port_nets [dict create desc u_meter.s6_desc on_wire0 {u_meter.s6_config0[62]} on_wire1 {u_meter.s6_config1[62]} \
-    bank u_meter.s6_config_bank]
-for {set bit 0} {$bit < 16} {incr bit} {
-    dict set port_nets "length\[$bit\]" "u_meter.s6_length\[$bit\]"
-}
-
-# Give every function load of the length register to the charge
-# Scan data inputs, and buffers that only serve them, stay on the register, so the chains are unchanged.
-set moved_loads 0
+# Anchor the charge at the mean of its loads and the length at its register
 set anchors [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
-    set length_net [find_net "u_meter.s6_length\[$bit\]"]
-    set charge_net [odb::dbNet_create $block "u_meter.charge\[$bit\]"]
-    dict set port_nets "charge\[$bit\]" [$charge_net getName]
+    set loads [dict get $charge_loads $bit]
     set load_x 0.0
     set load_y 0.0
-    set count 0
-    foreach iterm [$length_net getITerms] {
-        if {![$iterm isInputSignal] || [scan_only $iterm]} continue
-        $iterm disconnect
-        $iterm connect $charge_net
-        incr moved_loads
-        lassign [center_of [$iterm getInst]] x y
+    foreach inst $loads {
+        lassign [center_of $inst] x y
         set load_x [expr {$load_x + $x}]
         set load_y [expr {$load_y + $y}]
-        incr count
     }
-    dict set anchors "charge\[$bit\]" [list [expr {$load_x / $count}] [expr {$load_y / $count}]]
-    dict set anchors "length\[$bit\]" [center_of [[$length_net getFirstOutput] getInst]]
-    lappend touched_nets $length_net $charge_net
+    dict set anchors "charge\[$bit\]" [list [expr {$load_x / [llength $loads]}] [expr {$load_y / [llength $loads]}]]
+    dict set anchors "length\[$bit\]" [center_of [[[find_net "u_meter.s6_length\[$bit\]"] getFirstOutput] getInst]]
 }
-puts "eco: $moved_loads loads moved from the length register to the charge"
 
 # Drive the far registers' select wires through a spare strong buffer beside each register
 # The configuration captures of bit 62 sit at the two configuration memories and the descriptor flag further west,
@@ -377,36 +284,6 @@ if {[llength $mask_pins]} {
 }
 
 # Route the changed nets only
-proc route_changed {nets} {
-    set nets [lsort -unique [lmap net $nets { expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]} }]]
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $::detail_bottom_layer \
-        -top_routing_layer $::max_routing_layer -verbose 1
-    return [llength $nets]
-}
-
-proc worst_slack {corner delay} {
-    set worst 1e9
-    foreach path_end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path_end slack])}]
-    }
-    return $worst
-}
-
-proc time_extracted {label} {
-    read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
-    foreach corner {slow fast} {
-        puts [format "%s: %s corner, setup %.3f ns, hold %.3f ns" $label $corner [worst_slack $corner max] \
-            [worst_slack $corner min]]
-    }
-}
-
 file mkdir $::env(OUT_DIR)
 set routed_nets [route_changed $touched_nets]
 time_extracted eco
@@ -443,18 +320,10 @@ for {set round 1} {$antenna_count && $round <= 3} {incr round} {
     incr routed_nets [route_changed $diode_nets]
     set antenna_count [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
 }
-set marker_count 0
-if {[file exists $::env(OUT_DIR)/drc.rpt]} {
-    set marker_count [regexp -all -line {violation type} [read [open $::env(OUT_DIR)/drc.rpt]]]
-}
-puts "route: $marker_count router violations, $antenna_count antenna violations"
+puts "route: [router_violations] router violations, $antenna_count antenna violations"
 
 # Trace the scan chains, which the ECO must leave as they are
-source $::env(FLOW_DIR)/scan_trace.tcl
-set errors [check_scan_chains $::env(CHAINS_FILE)]
-if {$errors} {
-    error "eco: $errors scan chains do not trace"
-}
+check_chains_kept
 
 # Record the spares that the ECO used
 set used_by_master [dict create]
@@ -472,20 +341,10 @@ close $stream
 dict for {master count} $used_by_master {
     puts "eco: spares used, $master $count"
 }
-puts "eco: [llength $used_spares] spares used, 0 cells added, moved, resized or removed, $routed_nets nets routed again"
+puts "eco: [llength $used_spares] spares used, 0 cells added, moved, resized or removed"
+puts "eco: $routed_nets nets torn up and routed again"
+report_changed_nets $base_states
 
 # Time the extracted wires at both corners
 time_extracted final
-report_checks -corner slow -path_delay max -through [get_nets {u_meter.charge*}] -group_path_count 5 \
-    -endpoint_path_count 1 -format end
-report_checks -corner slow -path_delay max -through [get_nets {u_meter.charge*}] -format full_clock_expanded
-report_checks -corner fast -path_delay min -through [get_nets {u_meter.charge*}] -group_path_count 5 \
-    -endpoint_path_count 1 -format end
-report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-puts "final: [check_antennas] antenna violations"
-
-# Save
-write_db $::env(OUT_DIR)/$::env(DESIGN).odb
-write_def $::env(OUT_DIR)/$::env(DESIGN).def
-write_verilog $::env(OUT_DIR)/$::env(DESIGN).v
+report_and_save

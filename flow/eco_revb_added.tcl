@@ -1,122 +1,15 @@
 # PSFP revision B ECO
 
-source $::env(FLOW_DIR)/settings.tcl
-set_thread_count $::env(THREADS)
-
-# Read both corners, macros included
-define_corners slow fast
-read_liberty -corner slow $slow_cell_lib
-foreach lib $slow_macro_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $fast_cell_lib
-foreach lib $fast_macro_libs {
-    read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/corner_rc.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_DIR)/route_steps.tcl
+derate_route_layers
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: no net $name in the base database"
-    }
-    return $net
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
-
-# Return 1 when every sink behind this pin is a scan data input, 0 when none is, and stop on a mix
-proc scan_only {iterm} {
-    set inst [$iterm getInst]
-    if {![is_buffer $inst]} {
-        return [expr {[[$iterm getMTerm] getName] eq $::scan_data_pin}]
-    }
-    set net [[output_iterm $inst] getNet]
-    set kinds {}
-    foreach sink [$net getITerms] {
-        if {[$sink isInputSignal]} {
-            lappend kinds [scan_only $sink]
-        }
-    }
-    set kinds [lsort -unique $kinds]
-    if {[llength $kinds] != 1} {
-        error "eco: [$inst getName] drives scan and function sinks together"
-    }
-    return [lindex $kinds 0]
-}
-
-proc signal_nets {inst} {
-    lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]} }
-}
-
-# Read the logic netlist
-# It is one flat module of library cells, written by synthesis from the ECO's logic.
-set stream [open $::env(ECO_NETLIST)]
-set netlist_text [read $stream]
-close $stream
-regsub -all {/\*.*?\*/} $netlist_text {} netlist_text
-set cells {}
-foreach {match master name pins} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $netlist_text] {
-    set connections {}
-    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $pins] {
-        lappend connections $pin $net
-    }
-    lappend cells [list $master $name $connections]
-}
-puts "eco: [llength $cells] cells in the logic netlist"
-
-# Map the logic's ports to the meter's stage 6 registers
-set port_nets [dict create desc u_meter.s6_desc on_wire0 {u_meter.s6_config0[62]} on_wire1 {u_meter.s6_config1[62]} \
-    bank u_meter.s6_config_bank]
-for {set bit 0} {$bit < 16} {incr bit} {
-    dict set port_nets "length\[$bit\]" "u_meter.s6_length\[$bit\]"
-}
-
-# Give every function load of the length register to the charge
-# Scan data inputs, and buffers that only serve them, stay on the register, so the chains are unchanged.
-set touched_nets {}
-set moved_loads 0
-set load_x 0
-set load_y 0
-for {set bit 0} {$bit < 16} {incr bit} {
-    set length_net [find_net "u_meter.s6_length\[$bit\]"]
-    set charge_net [odb::dbNet_create $block "u_meter.charge\[$bit\]"]
-    dict set port_nets "charge\[$bit\]" [$charge_net getName]
-    foreach iterm [$length_net getITerms] {
-        if {![$iterm isInputSignal] || [scan_only $iterm]} continue
-        $iterm disconnect
-        $iterm connect $charge_net
-        incr moved_loads
-        lassign [[$iterm getInst] getLocation] x y
-        incr load_x $x
-        incr load_y $y
-    }
-    lappend touched_nets $length_net $charge_net
-}
-puts "eco: $moved_loads loads moved from the length register to the charge"
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 # Create the logic's cells and nets beside the meter registers they join
 set new_insts {}
@@ -177,6 +70,13 @@ puts "eco: [$mask_inst getName] ([[$mask_inst getMaster] getName]) reads a const
 # feeds. Only the new cells are legalized.
 remove_fillers
 global_connect
+set load_x 0
+set load_y 0
+foreach inst [concat {*}[dict values $charge_loads]] {
+    lassign [$inst getLocation] x y
+    incr load_x $x
+    incr load_y $y
+}
 set load_center [list [expr {$load_x / $moved_loads}] [expr {$load_y / $moved_loads}]]
 set start_locations [dict create]
 foreach inst $new_insts {
@@ -221,20 +121,6 @@ foreach {port buffer_name} {on_wire0 eco_on_wire0_buffer on_wire1 eco_on_wire1_b
     lappend touched_nets {*}[signal_nets $buffer_inst]
 }
 
-# Legalize only the cells in this list, holding every other cell where it stands
-proc legalize_only {movable} {
-    set held {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $movable $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-}
 set movable [dict create]
 foreach inst $new_insts {
     dict set movable $inst 1
@@ -250,43 +136,18 @@ foreach inst $new_insts {
 }
 puts [format "eco: new cells legalized within %.1f um of their start" $worst_move]
 
-# Route the changed nets, which are those of every moved, new or resized cell
-proc route_changed {nets} {
-    set nets [lsort -unique [lmap net $nets { expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]} }]]
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $::detail_bottom_layer \
-        -top_routing_layer $::max_routing_layer -verbose 1
-    return [llength $nets]
-}
-
-proc worst_slack {corner delay} {
-    set worst 1e9
-    foreach path_end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path_end slack])}]
-    }
-    return $worst
-}
-
-proc time_extracted {label} {
+# Time the extracted wires, nominal at both corners
+proc time_nominal_extraction {label} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::env(OUT_DIR)/$::env(DESIGN).spef
     read_spef -corner slow $::env(OUT_DIR)/$::env(DESIGN).spef
     read_spef -corner fast $::env(OUT_DIR)/$::env(DESIGN).spef
-    foreach corner {slow fast} {
-        puts [format "%s: %s corner, setup %.3f ns, hold %.3f ns" $label $corner [worst_slack $corner max] \
-            [worst_slack $corner min]]
-    }
+    report_slack $label
 }
 
 file mkdir $::env(OUT_DIR)
 set routed_nets [route_changed $touched_nets]
-time_extracted eco
+time_nominal_extraction eco
 
 # Size the new logic for its wires
 # Synthesis sized the logic without wires. The repair runs on the extracted wires, where only paths through the
@@ -328,7 +189,7 @@ for {set round 1} {$round <= 3 && [worst_slack slow max] < $eco_setup_margin} {i
     remove_fillers
     legalize_only $movable
     incr routed_nets [route_changed $repair_nets]
-    time_extracted eco
+    time_nominal_extraction eco
 }
 set resized [dict size $resized_insts]
 
@@ -352,11 +213,7 @@ if {$antenna_count} {
     incr routed_nets [route_changed $diode_nets]
     set antenna_count [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
 }
-set marker_count 0
-if {[file exists $::env(OUT_DIR)/drc.rpt]} {
-    set marker_count [regexp -all -line {violation type} [read [open $::env(OUT_DIR)/drc.rpt]]]
-}
-puts "route: $marker_count router violations, $antenna_count antenna violations"
+puts "route: [router_violations] router violations, $antenna_count antenna violations"
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -364,25 +221,11 @@ global_connect
 check_placement
 
 # Trace the scan chains, which the ECO must leave as they are
-source $::env(FLOW_DIR)/scan_trace.tcl
-set errors [check_scan_chains $::env(CHAINS_FILE)]
-if {$errors} {
-    error "eco: $errors scan chains do not trace"
-}
+check_chains_kept
 
 # Time the extracted wires at both corners
-puts "eco: [llength $new_insts] cells added, $resized resized, $routed_nets nets routed again"
-time_extracted final
-report_checks -corner slow -path_delay max -through [get_nets {u_meter.charge*}] -group_path_count 5 \
-    -endpoint_path_count 1 -format end
-report_checks -corner slow -path_delay max -through [get_nets {u_meter.charge*}] -format full_clock_expanded
-report_checks -corner fast -path_delay min -through [get_nets {u_meter.charge*}] -group_path_count 5 \
-    -endpoint_path_count 1 -format end
-report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-puts "final: [check_antennas] antenna violations"
-
-# Save
-write_db $::env(OUT_DIR)/$::env(DESIGN).odb
-write_def $::env(OUT_DIR)/$::env(DESIGN).def
-write_verilog $::env(OUT_DIR)/$::env(DESIGN).v
+puts "eco: [llength $new_insts] cells added, $resized resized"
+puts "eco: $routed_nets nets torn up and routed again"
+report_changed_nets $base_states
+time_nominal_extraction final
+report_and_save

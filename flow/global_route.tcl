@@ -1,29 +1,13 @@
 # PSFP global route
 
-source $::env(FLOW_DIR)/settings.tcl
-set_thread_count $::env(THREADS)
-
-# Read both corners, macros included
-define_corners slow fast
-read_liberty -corner slow $slow_cell_lib
-foreach lib $slow_macro_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $fast_cell_lib
-foreach lib $fast_macro_libs {
-    read_liberty -corner fast $lib
-}
-read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/route_steps.tcl
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Give the scan inputs the shift mode's least input delay, so that hold repair sees them
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]
 
 source $::env(FLOW_DIR)/corner_rc.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -32,9 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Derate the layers
 # The adjustments are set here and never before placement, because the placer reads them too and would inflate the
 # cells to make room.
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+derate_route_layers
 
 # Derate Metal2 only where cells stand
 # The Metal2 derate reserves room for pin access in the rows of cells. The gaps and halos in the macro rows hold no
@@ -98,11 +80,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set_max_transition $repair_max_slew [current_design]
 set_max_fanout $repair_max_fanout [current_design]
+set held_nets [hold_tie_and_spare_nets]
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $groute_hold_margin
 detailed_placement
 global_route -end_incremental {*}$congestion_options
+release_nets $held_nets
 
 # Protect long wires with diodes
 repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
