@@ -264,7 +264,8 @@ test-check-spares:
 		echo "$$output"; echo "== the spare check passed a bad layout"; exit 1; \
 	fi; \
 	echo "$$output"; \
-	for fault in 'from g001' 'not a spare tie' 'tied high' 'A is open' 'drives u_meter'; do \
+	for fault in 'from g001' 'not a spare tie' 'tied high' 'A is open' 'drives u_meter' 'which drives nothing' \
+		'takes the spare tie'; do \
 		echo "$$output" | grep -q "$$fault" || { echo "== the spare check missed the fault '$$fault'"; exit 1; }; \
 	done
 	@echo "== the spare check rejected each fault of the bad layout, as it must"

@@ -477,6 +477,7 @@ def main():
 
     # Check every pin of every spare
     wrong_inputs, wrong_outputs, wrong_ties = [], [], []
+    tie_nets = {}
     pin_count = 0
     flop = settings["spare_flop_cell"]
     for inst, (group, kind, master, location) in sorted(spares.items()):
@@ -493,10 +494,7 @@ def main():
                 if len(netlist.loads(net)) > settings["spare_tie_fanout"]:
                     wrong_ties.append(f"{net} of {inst} has {len(netlist.loads(net))} loads, above "
                                       f"{settings['spare_tie_fanout']}")
-                strangers = [f"{load} {load_pin}" for load, load_pin in netlist.loads(net)
-                             if spares.get(load, ("",))[0] != group and netlist.master(load) not in diode_masters]
-                if strangers:
-                    wrong_ties.append(f"{net} of {inst} also reaches {', '.join(strangers[:3])}")
+                tie_nets[net] = inst
                 continue
             if direction == "OUTPUT":
                 if role == flop and pin == "Q":
@@ -536,7 +534,39 @@ def main():
     print(f"spares: {pin_count} pins checked")
     check.expect(wrong_inputs, "every spare input is tied to its rail or on its clock or scan net")
     check.expect(wrong_outputs, "no spare output drives a function net, and each spare flop feeds its chain")
-    check.expect(wrong_ties, "every spare tie net feeds its own group's spares alone, within the tie fanout")
+    check.expect(wrong_ties, "every spare tie cell drives a net within the tie fanout")
+
+    # Follow each spare tie net to everything on it
+    # A diode passes, because the antenna repair of the router may put one on a tie net and it loads no logic.
+    stray_loads, function_inputs = [], []
+    for net, tie in sorted(tie_nets.items()):
+        group = spares[tie][0]
+        for inst, pin in layout.nets[net]:
+            if inst == tie:
+                continue
+            if inst == "PIN":
+                stray_loads.append(f"{net} of {tie} reaches port {pin}")
+                continue
+            master = netlist.master(inst)
+            direction = netlist.direction(inst, pin)
+            spare = spares.get(inst)
+            if master in diode_masters:
+                continue
+            if direction == "INPUT" and spare and spare[0] == group and spare[1] not in TIE_KINDS:
+                continue
+            if direction == "INPUT" and not spare:
+                function_inputs.append(f"{inst} {pin} takes the spare tie {net}")
+            cell = f"{inst} {pin} ({master or 'no component'})"
+            output, _ = netlist.pass_output(inst)
+            if direction != "INPUT":
+                stray_loads.append(f"{net} of {tie} is also driven by {cell}")
+            elif master and PASS_THROUGH.match(master) and not (output and netlist.loads(output)):
+                stray_loads.append(f"{net} of {tie} reaches {cell}, which drives nothing")
+            else:
+                stray_loads.append(f"{net} of {tie} reaches {cell}")
+    print(f"spares: {len(tie_nets)} spare tie nets followed")
+    check.expect(stray_loads, "every spare tie net reaches its own group's spare inputs alone")
+    check.expect(function_inputs, "every function cell input is off the spare tie nets")
 
     if check.failures:
         print(f"spare check failed: {check.failures} checks failed")

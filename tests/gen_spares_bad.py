@@ -137,6 +137,12 @@ if not args.clean:
     move("u_meter.sum", "A", "u_meter.spare_driven")
     move("spare_g000_buf_8_0", "X", "u_meter.spare_driven")
 
+    # Hang a repair buffer that drives nothing on the last tie-low net of g001
+    spare_low = max((net for net in nets if net.startswith("spare_g001_low_")), key=lambda net: int(net.split("_")[-1]))
+    place("rebuffer7", "sg13g2_buf_2", 910, 300)
+    connect(spare_low, "rebuffer7", "A")
+    connect("net7", "rebuffer7", "X")
+
     # Plan group g001 200 um west of where it stands
     groups[-1] = groups[-1].replace("900.00", "700.00")
 
@@ -144,8 +150,9 @@ if not args.clean:
 folder = Path(args.out)
 folder.mkdir(parents=True, exist_ok=True)
 pins = {"clk": "INPUT", "scan_en": "INPUT", "scan_in[0]": "INPUT", "scan_out[0]": "OUTPUT"}
-lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN psfp ;", "UNITS DISTANCE MICRONS 1000 ;",
-         "DIEAREA ( 0 0 ) ( 1200000 600000 ) ;", f"COMPONENTS {len(components)} ;"]
+lines = ["# Written by tests/gen_spares_bad.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
+         "DESIGN psfp ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1200000 600000 ) ;",
+         f"COMPONENTS {len(components)} ;"]
 lines += [f"    {line}" for line in components]
 lines += ["END COMPONENTS", f"PINS {len(pins)} ;"]
 lines += [f"    - {pin} + NET {pin} + DIRECTION {direction} + USE SIGNAL ;" for pin, direction in pins.items()]
@@ -154,6 +161,7 @@ for net, connections in nets.items():
     lines.append(f"    - {net} " + " ".join(f"( {inst} {pin} )" for inst, pin in connections) + " + USE SIGNAL ;")
 lines += ["END NETS", "END DESIGN"]
 (folder / "psfp.def").write_text("\n".join(lines) + "\n")
-(folder / "spare_groups.txt").write_text("# group x_um y_um cells\n" + "\n".join(groups) + "\n")
+(folder / "spare_groups.txt").write_text("# Written by tests/gen_spares_bad.py\n# group x_um y_um cells\n"
+                                         + "\n".join(groups) + "\n")
 print(f"gen_spares_bad: {folder} with {len(components)} components, {len(nets)} nets and {len(groups)} groups"
       + (", clean" if args.clean else ""))

@@ -1,10 +1,11 @@
+# Written by tests/gen_spares_bad.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN psfp ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1200000 600000 ) ;
-COMPONENTS 290 ;
+COMPONENTS 291 ;
     - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 40000 100000 ) N ;
     - u_meter.first_reg sg13g2_sdfrbpq_1 + PLACED ( 60000 100000 ) N ;
     - u_meter.last_reg sg13g2_sdfrbpq_1 + PLACED ( 80000 100000 ) N ;
@@ -295,6 +296,7 @@ COMPONENTS 290 ;
     - spare_g001_antennanp_0 sg13g2_antennanp + PLACED ( 900000 303780 ) N ;
     - spare_g001_antennanp_1 sg13g2_antennanp + PLACED ( 905000 303780 ) N ;
     - spare_g000_tie_high_0 sg13g2_tiehi + PLACED ( 600000 300000 ) N ;
+    - rebuffer7 sg13g2_buf_2 + PLACED ( 910000 300000 ) N ;
 END COMPONENTS
 PINS 4 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
@@ -302,7 +304,7 @@ PINS 4 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 86 ;
+NETS 87 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE SIGNAL ;
     - clknet_0_clk ( clkbuf_0_clk X ) ( u_meter.first_reg CLK ) ( u_meter.last_reg CLK ) ( spare_g000_sdfrbpq_1_0 CLK ) ( spare_g000_sdfrbpq_1_1 CLK ) ( spare_g001_sdfrbpq_1_0 CLK ) ( spare_g001_sdfrbpq_1_1 CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( scan_en_buffer A ) + USE SIGNAL ;
@@ -384,10 +386,11 @@ NETS 86 ;
     - spare_g001_low_1 ( spare_g001_tie_low_1 L_LO ) ( spare_g001_nor2_2_0 A ) ( spare_g001_nor2_2_0 B ) ( spare_g001_nor2_2_1 A ) ( spare_g001_nor2_2_1 B ) ( spare_g001_a21oi_1_0 A1 ) ( spare_g001_a21oi_1_0 A2 ) + USE SIGNAL ;
     - spare_g001_low_2 ( spare_g001_tie_low_2 L_LO ) ( spare_g001_a21oi_1_0 B1 ) ( spare_g001_o21ai_1_0 B1 ) ( spare_g001_o21ai_1_0 A1 ) ( spare_g001_o21ai_1_0 A2 ) ( spare_g001_xnor2_1_0 A ) ( spare_g001_xnor2_1_0 B ) + USE SIGNAL ;
     - spare_g001_low_3 ( spare_g001_tie_low_3 L_LO ) ( spare_g001_mux2_2_0 A0 ) ( spare_g001_mux2_2_0 A1 ) ( spare_g001_mux2_2_0 S ) ( spare_g001_mux2_2_1 A0 ) ( spare_g001_mux2_2_1 A1 ) ( spare_g001_mux2_2_1 S ) + USE SIGNAL ;
-    - spare_g001_low_4 ( spare_g001_tie_low_4 L_LO ) ( spare_g001_buf_8_0 A ) ( spare_g001_dlygate4sd1_1_0 A ) ( spare_g001_dlygate4sd3_1_0 A ) ( spare_g001_sdfrbpq_1_0 D ) ( spare_g001_sdfrbpq_1_1 D ) + USE SIGNAL ;
+    - spare_g001_low_4 ( spare_g001_tie_low_4 L_LO ) ( spare_g001_buf_8_0 A ) ( spare_g001_dlygate4sd1_1_0 A ) ( spare_g001_dlygate4sd3_1_0 A ) ( spare_g001_sdfrbpq_1_0 D ) ( spare_g001_sdfrbpq_1_1 D ) ( rebuffer7 A ) + USE SIGNAL ;
     - spare_g001_sdfrbpq_1_0_Q ( spare_g001_sdfrbpq_1_0 Q ) ( spare_g001_sdfrbpq_1_1 SCD ) + USE SIGNAL ;
     - spare_g001_chain ( spare_g001_sdfrbpq_1_1 Q ) ( u_meter.last_reg SCD ) + USE SIGNAL ;
     - spare_g000_high_0 ( spare_g000_tie_high_0 L_HI ) ( spare_g000_nor2_2_1 A ) ( spare_g000_sdfrbpq_1_0 RESET_B ) + USE SIGNAL ;
     - u_meter.spare_driven ( u_meter.sum A ) ( spare_g000_buf_8_0 X ) + USE SIGNAL ;
+    - net7 ( rebuffer7 X ) + USE SIGNAL ;
 END NETS
 END DESIGN
