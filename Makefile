@@ -353,6 +353,31 @@ cell-breakdown: $(BUILD)/final/$(DESIGN).odb
 	python3 scripts/cell_breakdown.py $(addprefix $(BUILD)/cells/,$(addsuffix .cells,synth $(CELL_STAGES))) \
 		--nets $(BUILD)/cells/final.nets --rst $(BUILD)/cells/breakdown.rst --csv $(BUILD)/cells/breakdown.csv
 
+# Workload power by class, unit, register and memory, from a sign-off run's power files
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_OUT := $(BUILD)/power
+
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --rst $(POWER_OUT)/breakdown.rst --csv $(POWER_OUT)/breakdown.csv
+
+# The breakdown must reject tests/cases/power_bad, which tests/gen_power_bad.py writes, for each of its faults.
+test-power-breakdown:
+	@echo "== power breakdown on tests/cases/power_bad, which must fail"
+	@rm -rf $(POWER_OUT)/bad
+	@output=$$(python3 scripts/power_breakdown.py --run tests/cases/power_bad --rst $(POWER_OUT)/bad/breakdown.rst \
+		--csv $(POWER_OUT)/bad/breakdown.csv 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "== the power breakdown passed a bad run"; exit 1; fi; \
+	if echo "$$output" | grep -q Traceback; then \
+		echo "== the power breakdown crashed instead of rejecting the run"; exit 1; \
+	fi; \
+	for fault in 'cannot parse line' 'FAIL power_mw is'; do \
+		echo "$$output" | grep -q "$$fault" || { echo "== the power breakdown missed the fault '$$fault'"; exit 1; }; \
+	done; \
+	if [ -e $(POWER_OUT)/bad/breakdown.rst ]; then echo "== the power breakdown wrote a report of a bad run"; exit 1; fi
+	@echo "== the power breakdown rejected each fault of the bad run, as it must"
+
 # Proof of the gate timer's change-time properties
 # One property covers the far change time flag, which no bench run can reach in its time budget.
 PROVER := sby
@@ -587,7 +612,7 @@ CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof mutant-pro
 	early test-check-floorplan \
 	check-floorplan test-check-spares check-spares gds check-route test-check-route check-clocks test-check-clocks \
 	equiv test-equiv scan-check test-scan-check picture routed-picture check-front-revb revb revb-check-route \
-	revb-eco-size test-revb-eco-size revb-xcheck revb-scan-check revb-equiv
+	revb-eco-size test-revb-eco-size revb-xcheck revb-scan-check revb-equiv test-power-breakdown
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
