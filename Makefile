@@ -304,6 +304,51 @@ test-check-clocks:
 		echo "== the clock check rejected the bad clock tree, as it must"; \
 	fi
 
+# Static IR drop with the supplies where the chip's TopMetal2 straps cross the trunks, on sign-off's power of each
+# cell. IR_SOURCES = pins feeds every pin shape instead, and IR_SOURCE_DIR takes other sources (VDD.vsrc, VSS.vsrc).
+IR_DB ?= $(BUILD)/final/$(DESIGN).odb
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_OUT ?= $(BUILD)/ir_straps
+IR_SOURCES ?=
+IR_SOURCE_DIR ?=
+
+# $(1) is the output folder and $(2) the source folder.
+define ir_straps_run
+	@test -r $(IR_DB) || { echo "== cannot read $(IR_DB)"; exit 1; }
+	@test -r $(IR_POWER) || { echo "== cannot read $(IR_POWER), which make signoff-base writes"; exit 1; }
+	@mkdir -p $(1)
+	@echo "== IR drop started on $(IR_DB)"
+	@start=$$(date +%s); \
+	IN_DB=$(IR_DB) POWER_FILE=$(IR_POWER) OUT_DIR=$(1) SOURCES=$(IR_SOURCES) SOURCE_DIR=$(2) \
+		$(PNR_RUN) flow/ir_straps.tcl > $(1)/log.txt 2>&1; status=$$?; \
+	grep -E '^ir-straps: (.* fed at |[0-9]+ cells|V.. worst drop|both rails)' $(1)/log.txt; \
+	if [ $$status -ne 0 ]; then \
+		grep -E '^Error' $(1)/log.txt; echo "== IR drop check failed, see $(1)/log.txt"; exit 1; \
+	fi; \
+	if [ $$(grep -c -E '^ir-straps: V(DD|SS) worst drop' $(1)/log.txt) -ne 2 ]; then \
+		echo "== no drop figure of both rails in $(1)/log.txt"; exit 1; \
+	fi; \
+	echo "== IR drop check passed in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: ir-straps test-ir-straps
+ir-straps:
+	$(call ir_straps_run,$(IR_OUT),$(IR_SOURCE_DIR))
+
+# The check must fail with each rail fed at one point on the west edge, and with empty source files.
+test-ir-straps:
+	@echo "== IR drop check fed at the west edge only, which must fail"
+	@if $(MAKE) --no-print-directory ir-straps IR_SOURCES= IR_SOURCE_DIR=tests/cases/ir_west IR_OUT=$(IR_OUT)/test_west; then \
+		echo "== the IR drop check passed a block fed at one point"; exit 1; \
+	fi
+	@grep -q 'drop over' $(IR_OUT)/test_west/log.txt || { echo "== the check failed, but not on the drop"; exit 1; }
+	@echo "== IR drop check with empty source files, which must fail"
+	@if $(MAKE) --no-print-directory ir-straps IR_SOURCES= IR_SOURCE_DIR=tests/cases/ir_empty IR_OUT=$(IR_OUT)/test_empty; then \
+		echo "== the IR drop check passed without sources"; exit 1; \
+	fi
+	@grep -q 'holds no source' $(IR_OUT)/test_empty/log.txt || { echo "== the check failed, but not on the sources"; exit 1; }
+	@echo "== the IR drop check rejected both bad inputs, as it must"
+
 # Four-state check that no control output is unknown after either reset
 xcheck:
 	$(XCHECK_RUN)

@@ -62,6 +62,27 @@ Power
 The block's supply pins are TopMetal1 straps. Feed them from the chip's TopMetal2 straps where those cross. The static
 IR drop inside the block must stay within 3% of the supply on each rail, and the chip's own drop adds to it.
 
+The block's own drop was analyzed with your top grid assumed to be that of the flow platform for IHP SG13G2: TopMetal2
+straps 2.2 um wide that run east-west across the block, each supply every 75.6 um and the two alternating. A strap
+feeds the block only through TopVia2 where it crosses a trunk of its own net, which gives about 16 feeds on each
+trunk. Your straps must be at least this wide and this dense, or you must report your grid back so that the drop can
+be analyzed again with your pitch and width in the flow settings (``make ir-straps``). The resistance of your TopVia2
+arrays and straps belongs to the chip's drop.
+
+The analysis runs at the typical corner (1.2 V), as sign-off's power and IR checks do, with sign-off's power of every
+cell for the workload test (73.1 mW). On the final layout of release 1.1 it gives:
+
+====== ======== ================== =======
+Rail   Sources  Worst drop         Limit
+====== ======== ================== =======
+VDD    778      1.10 mV (0.092%)   3%
+VSS    776      1.05 mV (0.087%)   3%
+====== ======== ================== =======
+
+The drop is set by the block's rails rather than by the straps. With a strap of each supply every 302.4 um it rises
+only to 0.105% on VDD, and with a feed on every pin shape it falls to 0.091%. Sign-off, which also feeds every pin
+shape, reads 0.080% with its own solver.
+
 Test
 ----
 

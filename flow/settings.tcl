@@ -196,6 +196,17 @@ set layer_map $platform_dir/sg13g2.map
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set macro_gds [lmap master $macro_masters { file join $sram_dir gds $master.gds }]
 
+# Static IR drop
+# The chip's TopMetal2 straps are taken to run east-west over the trunks, each supply at this pitch and the two
+# alternating, as in the flow platform's own top grid.
+set ir_strap_pitch 75.6
+set ir_strap_width 2.2
+# Centre of the lowest VDD strap above the block's south edge, with VSS half a pitch higher
+set ir_strap_offset 13.6
+# Typical corner of sign-off's power and IR checks
+set ir_supply_voltage 1.2
+set ir_drop_limit 3.0
+
 # Reports
 set picture_width 1000
 set picture_density_bin 30
