@@ -381,6 +381,7 @@ module psfp #(
     psfp_counters u_counters (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .vd_valid     (vd_valid),
         .vd_reason    (vd_reason),
         .vd_filter    (vd_filter),

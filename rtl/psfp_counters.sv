@@ -3,6 +3,7 @@
 module psfp_counters (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         init_active,
     input  logic [7:0]   init_addr,
@@ -29,15 +30,21 @@ module psfp_counters (
     logic         hold_write;
     logic [8:0]   hold_index;
     logic [127:0] hold_wdata;
+    logic         hold_clk;
 
     assign slot_op = s4_cfg_valid && s4_cfg_table == TABLE_COUNTERS;
 
-    always_ff @(posedge clk) begin
-        if (slot_op) begin
-            hold_write <= s4_cfg_write;
-            hold_index <= s4_cfg_index;
-            hold_wdata <= s4_cfg_wdata;
-        end
+    psfp_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (slot_op),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_write <= s4_cfg_write;
+        hold_index <= s4_cfg_index;
+        hold_wdata <= s4_cfg_wdata;
     end
 
     // Carry the slot to stage 10, where it meets the verdicts in order
@@ -288,6 +295,9 @@ module psfp_counters (
     end
 
     // Return the operation's result
+    logic result_load;
+    logic result_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_done <= 1'b0;
@@ -296,10 +306,19 @@ module psfp_counters (
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign result_load = c13_read || c13_write;
+
+    psfp_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (c13_read) begin
             cfg_rdata <= {base[3], base[2], base[1], base[0]};
-        end else if (c13_write) begin
+        end else begin
             cfg_rdata <= 128'd0;
         end
     end

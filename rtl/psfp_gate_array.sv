@@ -237,6 +237,7 @@ module psfp_gate_array #(
     ) u_refill (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .init_active        (init_active),
         .init_addr          (init_addr),
         .gate_request       (refill_request),

@@ -5,6 +5,7 @@ module psfp_gate_refill #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
     input  logic                   init_active,
     input  logic [7:0]             init_addr,
 
@@ -134,20 +135,34 @@ module psfp_gate_refill #(
     logic [8:0]  list_index_held;
     logic [47:0] list_wdata_held;
     logic        list_go;
+    logic        list_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            list_pending    <= 1'b0;
+            list_pending <= 1'b0;
+        end else if (list_request) begin
+            list_pending <= 1'b1;
+        end else if (list_go) begin
+            list_pending <= 1'b0;
+        end
+    end
+
+    psfp_clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (list_request),
+        .test_enable (scan_en),
+        .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
             list_write_held <= 1'b0;
             list_index_held <= 9'd0;
             list_wdata_held <= 48'd0;
-        end else if (list_request) begin
-            list_pending    <= 1'b1;
+        end else begin
             list_write_held <= list_write;
             list_index_held <= list_index;
             list_wdata_held <= list_wdata;
-        end else if (list_go) begin
-            list_pending    <= 1'b0;
         end
     end
 
@@ -357,22 +372,12 @@ module psfp_gate_refill #(
             settle      <= 3'd0;
             kind_pend   <= 1'b0;
             job_gate    <= 7'd0;
-            base        <= 64'd0;
-            cycle       <= 32'd0;
-            sample_lead <= 64'd0;
-            dividend    <= 64'd0;
             borrow      <= 1'b0;
-            remainder   <= 32'd0;
             bit_count   <= 6'd0;
-            next_start  <= 32'd0;
             take_valid  <= 1'b0;
             take_pend   <= 1'b0;
             take_gate   <= 7'd0;
             done_valid  <= 1'b0;
-            done_pend   <= 1'b0;
-            done_gate   <= 7'd0;
-            done_time   <= 32'd0;
-            done_far    <= 1'b0;
         end else begin
             take_valid <= 1'b0;
             done_valid <= 1'b0;
@@ -403,63 +408,163 @@ module psfp_gate_refill #(
                     end
                     WAIT: begin
                         if (read_valid) begin
-                            base        <= read_schedule[63:0];
-                            cycle       <= read_schedule[95:64];
-                            sample_lead <= time_full + LEAD_NS;
-                            state       <= DIFF_LOW;
+                            state <= DIFF_LOW;
                         end
                     end
                     DIFF_LOW: begin
-                        dividend[31:0] <= add_sum[31:0];
-                        borrow         <= !add_sum[32];
-                        state          <= DIFF_HIGH;
+                        borrow <= !add_sum[32];
+                        state  <= DIFF_HIGH;
                     end
                     DIFF_HIGH: begin
-                        dividend[63:32] <= add_sum[31:0];
-                        borrow          <= !add_sum[32];
-                        state           <= DECIDE;
+                        borrow <= !add_sum[32];
+                        state  <= DECIDE;
                     end
                     DECIDE: begin
-                        next_start <= add_sum[31:0];
-                        remainder  <= 32'd0;
-                        bit_count  <= 6'd63;
+                        bit_count <= 6'd63;
                         if (base_ahead) begin
                             done_valid <= 1'b1;
-                            done_pend  <= kind_pend;
-                            done_gate  <= job_gate;
-                            done_time  <= base_far ? {sample_lead[31:30] + 2'd1, sample_lead[29:0]} : base[31:0];
-                            done_far   <= base_far;
                             state      <= IDLE;
                         end else begin
                             state      <= DIVIDE;
                         end
                     end
                     DIVIDE: begin
-                        remainder <= divide_sum;
-                        dividend  <= {dividend[62:0], 1'b0};
                         bit_count <= bit_count - 6'd1;
                         if (bit_count == 6'd0) begin
                             state <= CORRECT;
                         end
                     end
                     CORRECT: begin
-                        if (remainder[31]) begin
-                            remainder <= add_sum[31:0];
-                        end
                         state <= FINISH;
                     end
                     FINISH: begin
                         done_valid <= 1'b1;
-                        done_pend  <= kind_pend;
-                        done_gate  <= job_gate;
-                        done_time  <= remainder == 32'd0 ? sample_lead[31:0] : add_sum[31:0];
-                        done_far   <= 1'b0;
                         state      <= IDLE;
                     end
                     default: begin
                         state <= IDLE;
                     end
                 endcase
+            end
+        end
+    end
+
+    // Gate the clocks of the wide operands and results, which load a few times a job
+    logic job_load;
+    logic dividend_load;
+    logic remainder_load;
+    logic start_load;
+    logic done_load;
+    logic job_clk;
+    logic dividend_clk;
+    logic remainder_clk;
+    logic start_clk;
+    logic done_clk;
+
+    assign job_load       = !step_early && state == WAIT && read_valid;
+    assign dividend_load  = !step_early && (state == DIFF_LOW || state == DIFF_HIGH || state == DIVIDE);
+    assign remainder_load = !step_early && (state == DECIDE || state == DIVIDE || (state == CORRECT && remainder[31]));
+    assign start_load     = !step_early && state == DECIDE;
+    assign done_load      = !step_early && ((state == DECIDE && base_ahead) || state == FINISH);
+
+    psfp_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (job_load),
+        .test_enable (scan_en),
+        .gated_clk   (job_clk)
+    );
+
+    psfp_clock_gate u_dividend_gate (
+        .clk         (clk),
+        .enable      (dividend_load),
+        .test_enable (scan_en),
+        .gated_clk   (dividend_clk)
+    );
+
+    psfp_clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (remainder_load),
+        .test_enable (scan_en),
+        .gated_clk   (remainder_clk)
+    );
+
+    psfp_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    psfp_clock_gate u_done_gate (
+        .clk         (clk),
+        .enable      (done_load),
+        .test_enable (scan_en),
+        .gated_clk   (done_clk)
+    );
+
+    // Take the schedule and the sampled time
+    always_ff @(posedge job_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base        <= 64'd0;
+            cycle       <= 32'd0;
+            sample_lead <= 64'd0;
+        end else begin
+            base        <= read_schedule[63:0];
+            cycle       <= read_schedule[95:64];
+            sample_lead <= time_full + LEAD_NS;
+        end
+    end
+
+    // Difference, low half then high half, then shifted out by the divider
+    always_ff @(posedge dividend_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dividend <= 64'd0;
+        end else if (state == DIFF_LOW) begin
+            dividend <= {dividend[63:32], add_sum[31:0]};
+        end else if (state == DIFF_HIGH) begin
+            dividend <= {add_sum[31:0], dividend[31:0]};
+        end else begin
+            dividend <= {dividend[62:0], 1'b0};
+        end
+    end
+
+    // Remainder, cleared, divided, then corrected when negative
+    always_ff @(posedge remainder_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remainder <= 32'd0;
+        end else if (state == DECIDE) begin
+            remainder <= 32'd0;
+        end else if (state == DIVIDE) begin
+            remainder <= divide_sum;
+        end else begin
+            remainder <= add_sum[31:0];
+        end
+    end
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_start <= 32'd0;
+        end else begin
+            next_start <= add_sum[31:0];
+        end
+    end
+
+    // Result of the job
+    always_ff @(posedge done_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_pend <= 1'b0;
+            done_gate <= 7'd0;
+            done_time <= 32'd0;
+            done_far  <= 1'b0;
+        end else begin
+            done_pend <= kind_pend;
+            done_gate <= job_gate;
+            if (state == DECIDE) begin
+                done_time <= base_far ? {sample_lead[31:30] + 2'd1, sample_lead[29:0]} : base[31:0];
+                done_far  <= base_far;
+            end else begin
+                done_time <= remainder == 32'd0 ? sample_lead[31:0] : add_sum[31:0];
+                done_far  <= 1'b0;
             end
         end
     end

@@ -288,10 +288,17 @@ module psfp_meter (
     end
 
     // Hold the state write operand; one operation is in flight at a time
-    always_ff @(posedge clk) begin
-        if (slot_state_write) begin
-            state_hold <= s4_cfg_wdata[48:0];
-        end
+    logic state_hold_clk;
+
+    psfp_clock_gate u_state_hold_gate (
+        .clk         (clk),
+        .enable      (slot_state_write),
+        .test_enable (scan_en),
+        .gated_clk   (state_hold_clk)
+    );
+
+    always_ff @(posedge state_hold_clk) begin
+        state_hold <= s4_cfg_wdata[48:0];
     end
 
     // Unit copies and ages, one clock gate for each group of meters
@@ -764,10 +771,22 @@ module psfp_meter (
     end
 
     // The raw word is returned, bit 62 included, straight from its capture flop
-    always_ff @(posedge clk) begin
+    logic result_load;
+    logic result_clk;
+
+    assign result_load = s6_config || s9_state;
+
+    psfp_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
         if (s6_config) begin
             cfg_rdata <= {64'd0, s6_write ? 64'd0 : config_word};
-        end else if (s9_state) begin
+        end else begin
             cfg_rdata <= {64'd0, s9_read ? s9_word : 64'd0};
         end
     end
