@@ -93,7 +93,7 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 
 # Placement
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/place.tcl flow/spares.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+	$(call hash_inputs,$< flow/place.tcl flow/spares.tcl flow/static_nets.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call run_stage,placement,$(@D)/log.txt,IN_DB=$(BUILD)/pdn/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/place.tcl)

@@ -113,14 +113,20 @@ foreach port $test_control_ports {
 set_max_transition $repair_max_slew [current_design]
 set_max_fanout $repair_max_fanout [current_design]
 
+# Plan the static nets after placement, and keep them out of it
+source $::env(FLOW_DIR)/static_nets.tcl
+
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density
 foreach inst [concat $capture_flops $port_buffers] {
     $inst setPlacementStatus PLACED
 }
 
+release_static_nets
+
 # Add the spare cells
 source $::env(FLOW_DIR)/spares.tcl
+plan_static_nets
 
 # Buffer the other ports and repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
@@ -139,6 +145,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 improve_placement
+
+# Take out the placement's buffers that have time to spare
+# Timing-driven placement buffers long wires while the cells are still spread, and keeps most of those buffers
+# once the wires are short. A buffer with this much setup slack at its output is taken out, and the design repair
+# buffers its net again where slew, load or fanout need it.
+estimate_parasitics -placement
+set spare_time {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ni $placement_buffers} continue
+    if {[get_property [get_pins [get_name $inst]/X] slack_max] >= $buffer_removal_slack} {
+        lappend spare_time [get_name $inst]
+    }
+}
+puts "place: [llength $spare_time] placement buffers with $buffer_removal_slack ns or more of setup slack removed"
+if {[llength $spare_time]} {
+    remove_buffers {*}$spare_time
+}
+repair_design
+detailed_placement
 
 # Repair setup on the placed wires
 estimate_parasitics -placement

@@ -10,11 +10,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 file mkdir $::env(OUT_DIR)
 
+# Leave the scan enable free, so that the shift paths get their hold repair too
+unset_case_analysis [get_ports $scan_enable_port]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]
+
 # Time the extracted wires as sign-off does
 time_extracted repair
 
-# Repair setup on the extracted wires
-# The repair changes a few cells at a time on the paths below the margin. Registers, the clock tree and the spares
+# Repair setup and hold on the extracted wires
+# The repair changes a few cells at a time on the paths below the margins. Registers, the clock tree and the spares
 # keep their cells, and the tie and spare nets their wires, so the tree and the spare plan stay as built.
 set held_registers {}
 foreach inst [$block getInsts] {
@@ -27,13 +31,23 @@ set held_nets [hold_tie_and_spare_nets]
 puts "repair: [llength $held_nets] tie and spare nets held"
 set changed_cells 0
 set routed_nets 0
-for {set round 1} {$round <= $route_repair_rounds && [worst_slack slow max] < $route_setup_margin} {incr round} {
+proc worst_hold {} {
+    expr {min([worst_slack slow min], [worst_slack fast min])}
+}
+
+for {set round 1} {$round <= $route_repair_rounds && ([worst_slack slow max] < $route_setup_margin ||
+        [worst_hold] < $route_hold_margin)} {incr round} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters $inst [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp \
-        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    if {[worst_slack slow max] < $route_setup_margin} {
+        repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp \
+            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    }
+    if {[worst_hold] < $route_hold_margin} {
+        repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -skip_placing_again
+    }
     set movable [dict create]
     set repair_nets {}
     foreach inst [$block getInsts] {

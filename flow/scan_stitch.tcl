@@ -104,12 +104,15 @@ foreach inst $flops {
     if {[dict exists $second_stage_of $name]} {
         lappend members [dict get $second_stage_of $name]
     }
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_port $clock_net]
     if {$clock ni $scan_clock_order} {
         error "scan stitch: $name is clocked from '$clock'"
     }
+    set gate [driver_of $clock_net]
+    set gate [expr {$gate eq "" ? $clock : [plain_name [$gate getInst]]}]
     lassign [$inst getLocation] x y
-    dict lappend units_by_clock $clock [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members]
+    dict lappend units_by_clock $clock [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members $gate]
 }
 set main_clock [lindex $scan_clock_order 0]
 set main_units [dict get $units_by_clock $main_clock]
@@ -196,9 +199,36 @@ proc serpentine {units row_height} {
         set first [expr {$row * [llength $units] / $rows}]
         set last [expr {($row + 1) * [llength $units] / $rows - 1}]
         set direction [expr {$row % 2 ? "-increasing" : "-decreasing"}]
-        lappend order {*}[lsort -real -index 0 $direction [lrange $units $first $last]]
+        lappend order {*}[order_by_gate [lsort -real -index 0 $direction [lrange $units $first $last]]]
     }
     return $order
+}
+
+# Keep the flops of one clock gate together within each stretch of a row
+# Neighbours in a chain behind different clock gates see the skew between the gates' branches on their shift path,
+# which took over a thousand hold buffers. Within each stretch the flops follow one another gate by gate, and the
+# stretches keep the row's direction.
+proc order_by_gate {units} {
+    set order {}
+    set stretch {}
+    set start [lindex $units 0 0]
+    foreach unit $units {
+        if {abs([lindex $unit 0] - $start) > $::scan_gate_stretch} {
+            lappend order {*}[gather_gates $stretch]
+            set stretch {}
+            set start [lindex $unit 0]
+        }
+        lappend stretch $unit
+    }
+    lappend order {*}[gather_gates $stretch]
+}
+
+proc gather_gates {units} {
+    set groups [dict create]
+    foreach unit $units {
+        dict lappend groups [lindex $unit 3] $unit
+    }
+    concat {*}[dict values $groups]
 }
 
 set chains {}

@@ -86,6 +86,8 @@ set tie_high_cell sg13g2_tiehi
 set tie_high_pin L_HI
 # Rows of about this height make up the serpentine within each chain's band.
 set scan_row_height 40.0
+# Within each stretch of this length along a row, the chain takes the flops of one clock gate after another.
+set scan_gate_stretch 150.0
 # Name fragments of each synchronizer's first stage and of its second stage
 set synchronizer_stages {sync.meta[ sync.q[ reset_sync.stages[0] reset_sync.stages[1]}
 
@@ -104,8 +106,16 @@ set port_buffer_cell sg13g2_buf_4
 # A denser target keeps the pipeline in the central band, so that fewer cells spill into the outer channels and
 # route back through the gaps.
 set place_density 0.80
-set repair_max_slew 0.75
+# At 0.75 ns the repair strung buffers on 8,000 nets of eight loads or fewer that had over 1 ns of slack. The
+# library's limit is 2.5 ns, and the final stage counts violations of it on the extracted wires.
+set repair_max_slew 1.5
 set repair_max_fanout 8
+# Each leaf of the scan enable and the core reset drives a cluster of up to eight neighbouring pins.
+set static_leaf_buffer sg13g2_buf_2
+set static_leaf_span 150.0
+# Buffers that timing-driven placement put in and that keep this much setup slack are taken out after it.
+set placement_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_removal_slack 1.0
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
@@ -147,8 +157,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The library allows a fanout of 8, and the tree is held to it like every other net.
 set cts_cluster_size 8
-# At 60 um most leaf clusters held two to four registers. Twice that cuts the tree by a third and its skew too.
-set cts_cluster_diameter 120
+# At 60 um most leaf clusters held two to four registers, and at 120 um still 4.8 on average. At 200 um, with the
+# leaf slew aim of the tree builder's options in the tool settings, the tree needs a sixth fewer cells.
+set cts_cluster_diameter 200
 # Each SRAM's clock arrives this much ahead of its earliest capture flop, within the tolerance. A buffer of its own
 # taps a tree net within reach of its clock pins.
 set sram_clock_advance 0.35
@@ -172,13 +183,16 @@ set route_layer_adjustments {Metal2 0.1 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set cell_metal2_adjustment 0.4
 set groute_setup_margin 0.3
 # Hold slack fell by 0.025 ns from the global routes to the extracted wires at the fast corner, and sign-off read
-# 0.012 ns less than the flow's extraction, so 0.05 ns covers both.
-set groute_hold_margin 0.05
+# up to 0.024 ns less than the flow's extraction. The repair after routing mends what this margin leaves short.
+set groute_hold_margin 0.08
 
 # Repair after detailed route
 # Paths below this setup slack on the extracted wires are repaired a few cells at a time, and only their nets are
 # routed again.
 set route_setup_margin 0.1
+# Sign-off read hold 0.024 ns below the flow's extracted figure at release 1.1, on a shift path between two gated
+# branches, so hold is repaired to this margin on the extracted wires too.
+set route_hold_margin 0.08
 set route_repair_rounds 3
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
