@@ -186,10 +186,11 @@ $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
 $(BUILD)/final/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
 	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_spef.tcl \
 		scripts/scale_spef.py \
-		flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+		flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/repair/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
+	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/repair/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
+		RESERVE_SDC=$(RESERVE_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
 	@sed -n '/^final:/p' $(@D)/log.txt
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
@@ -274,22 +275,26 @@ test-check-spares:
 check-front:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/front
 
-# Router violations, antennas and the flow's extracted slack, against the open items
+# Router violations, antennas, the flow's extracted slack and the charge paths' reserve, against the open items
 check-route: $(BUILD)/final/$(DESIGN).odb
 	python3 scripts/check_route.py --route-log $(BUILD)/route/log.txt --final-log $(BUILD)/final/log.txt \
-		--pending signoff/pending
+		--pending signoff/pending --reserve
 	python3 scripts/check_route.py --route-log $(BUILD)/repair/log.txt --final-log $(BUILD)/final/log.txt \
-		--pending signoff/pending
+		--pending signoff/pending --reserve
 
-# The route check must reject a log with router violations and negative slack.
+# The route check must reject a log with router violations, negative slack, slew or load violations and a charge
+# path over its reserve.
 test-check-route:
 	@echo "== route check on tests/cases/route_bad, which must fail"
-	@if python3 scripts/check_route.py --route-log tests/cases/route_bad/route.log \
-		--final-log tests/cases/route_bad/final.log --pending signoff/pending; then \
-		echo "== the route check passed a bad layout"; exit 1; \
-	else \
-		echo "== the route check rejected the bad layout, as it must"; \
-	fi
+	@if output=$$(python3 scripts/check_route.py --route-log tests/cases/route_bad/route.log \
+		--final-log tests/cases/route_bad/final.log --pending signoff/pending --reserve); then \
+		echo "$$output"; echo "== the route check passed a bad layout"; exit 1; \
+	fi; \
+	echo "$$output"; \
+	for fault in router_violations flow_setup_slack_slow charge_reserve_slack electrical_violations; do \
+		echo "$$output" | grep -q "FAIL  $$fault" || { echo "== the route check missed the fault $$fault"; exit 1; }; \
+	done
+	@echo "== the route check rejected each fault of the bad layout, as it must"
 
 # Insertion delay and skew, and each memory's clock lead over every capture flop, on the routed tree
 check-clocks: $(BUILD)/final/clock.rpt

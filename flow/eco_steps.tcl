@@ -61,6 +61,8 @@ proc report_and_save {} {
     report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
     report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
     puts "final: [check_antennas] antenna violations"
+    puts [format "final: %d slew, %d capacitance and %d fanout violations" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
     write_db $::env(OUT_DIR)/$::env(DESIGN).odb
     write_def $::env(OUT_DIR)/$::env(DESIGN).def

@@ -33,5 +33,20 @@ foreach corner {slow fast} {
 }
 report_tns -digits 3
 report_tns -min -digits 3
+
+# Count the slew, load and fanout violations against the libraries' limits on the extracted wires
+puts [format "final: %d slew, %d capacitance and %d fanout violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
+# Time the paths that revision B's charge lengthens against their reserve
+# Revision B adds its charge logic on spares between the stage-6 length registers and the stage-7 registers, and
+# closes only if the base keeps these paths within the reserve of synthesis.
+source $::env(RESERVE_SDC)
+set reserve_paths [find_timing_paths -corner slow -path_delay max -from [get_cells {u_meter.s6_length*}] \
+    -to [get_cells {u_meter.s7_*}] -group_path_count 1]
+if {![llength $reserve_paths]} {
+    error "final: no path from the stage-6 length registers to stage 7"
+}
+puts [format "final: charge reserve, slack %.3f ns at the slow corner" [get_property [lindex $reserve_paths 0] slack]]
 report_design_area
 puts "final: [check_antennas] antenna violations"

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--final-log", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--reserve", action="store_true",
+                        help="also judge the slack of revision B's charge paths against their reserve")
     args = parser.parse_args()
     pending = read_pending(args.pending)
     failures = 0
@@ -42,12 +44,24 @@ def main():
     if set(corners) != {"slow", "fast"} or len(final_antennas) != 1:
         print(f"FAIL  {args.final_log} lacks the slack of both corners or the antenna count")
         return 2
+    electrical = re.findall(r"^final: (\d+) slew, (\d+) capacitance and (\d+) fanout violations$", text, re.M)
+    if len(electrical) != 1:
+        print(f"FAIL  {args.final_log} has {len(electrical)} lines of slew, capacitance and fanout counts, expected 1")
+        return 2
+    reserve = re.findall(r"^final: charge reserve, slack (-?[\d.]+) ns at the slow corner$", text, re.M)
+    if args.reserve and len(reserve) != 1:
+        print(f"FAIL  {args.final_log} has {len(reserve)} charge reserve lines, expected 1")
+        return 2
 
     # Judge each figure against the open items
     checks = [
         ("router_violations", markers, markers == 0),
         ("antenna_violations", antennas + int(final_antennas[0]), antennas + int(final_antennas[0]) == 0),
     ]
+    violations = sum(int(count) for count in electrical[0])
+    checks.append(("electrical_violations", violations, violations == 0))
+    if args.reserve:
+        checks.append(("charge_reserve_slack", float(reserve[0]), float(reserve[0]) >= 0))
     for corner, (setup, hold) in sorted(corners.items()):
         checks.append((f"flow_setup_slack_{corner}", setup, setup >= 0))
         checks.append((f"flow_hold_slack_{corner}", hold, hold >= 0))
