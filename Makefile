@@ -216,10 +216,11 @@ early: $(BUILD)/place/$(DESIGN).def
 # Sign-off of both revisions, both modes and every corner, from a clean build
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS ?=
-# Every step runs even after one fails, so that one run shows every miss of both revisions. The run ends with the
-# records of the layers that revision B changed and of its timing through the charge logic, and the hand-off views
-# of both revisions.
-SIGNOFF_STEPS := signoff-base check-floorplan check-spares check-route check-clocks xcheck gate-proof mutant-proof scan-check \
+# Every step runs even after one fails, so that one run shows every miss of both revisions. The power breakdown and
+# the IR drop at the chip's strap pitch read the base's sign-off power. The run ends with the records of the layers
+# that revision B changed and of its timing through the charge logic, and the hand-off views of both revisions.
+SIGNOFF_STEPS := signoff-base power-breakdown ir-straps test-ir-straps check-floorplan check-spares check-route check-clocks \
+	xcheck gate-proof mutant-proof scan-check \
 	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff \
 	revb-charge-timing
 signoff:
@@ -234,6 +235,13 @@ signoff:
 
 signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/cts/clock.rpt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+
+# The kit's extra DRC rules, which a release of this size leaves out, on each revision's GDS, each in its own folder
+.PHONY: extra-drc revb-extra-drc
+EXTRA_DRC_CONFIG := signoff/psfp_extra_drc.toml
+
+extra-drc: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D revision=base -D layout=$(BUILD)/final --out build/signoff/extra_drc_base
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
@@ -567,6 +575,9 @@ $(REVB)/final/$(DESIGN).def $(REVB)/final/$(DESIGN).v: $(REVB)/final/$(DESIGN).o
 $(REVB)/final/$(DESIGN).gds: $(REVB)/final/$(DESIGN).odb scripts/def2gds.py $(SETTINGS)
 	$(call run_stage,revision B GDS merge,$(@D)/gds.log,DEF=$(REVB)/final/$(DESIGN).def GDS=$@ SETTINGS=$(SETTINGS) \
 		$(GDS_RUN) scripts/def2gds.py)
+
+revb-extra-drc: $(REVB)/final/$(DESIGN).gds
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D revision=revb -D layout=$(REVB)/final --out build/signoff/extra_drc_revb
 
 # Sign-off of revision B's design files and testbench
 check-front-revb: $(REVB_SRC)/design.json
