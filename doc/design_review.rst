@@ -267,3 +267,69 @@ estimates from the Liberty tables and the placed base, except where a run is nam
      - The specification gave the chains as 2,623 flops, which the spare flops change.
      - The Test section gives the chain lengths of the base with spares.
      - scan shift check of run r14, which reads the lengths from the chains file
+
+DR-32 to DR-37 come from the review of the area and power recovery of release 1.2, read with the requirements, the
+specification and the cell and power breakdowns of run r20 by someone with no part in the plan. The failing cases
+use release 1.1's figures and the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - major
+     - The plan's estimates missed its own target: 125,855 - 900 - 2,800 - 3,000 - 1,000 - 200 + 400 = 118,355 cells
+       against 115,000. Each estimate came from a trial of one measure alone, the slew trial's saving overlapped the
+       static nets' (their 6,600 untimed buffers), and hold cells were not counted, since the trials ended at
+       placement.
+     - Measures are judged together, from one trial with all of them taken to global route and then to the final
+       layout, and measures were added (the placement's buffers with 1 ns of slack are taken out, and the tree's
+       clusters span 200 um).
+     - trials of run r21 (every measure together at global route), cell breakdown of run r22's final layout
+   * - DR-33
+     - major
+     - The flow settings held a design repair slew limit of 1.5 ns while the plan argued for 1.2 ns. Nothing repairs
+       slew after routing, and sign-off's capacitance at the slow corner is the extraction's times 1.12, so a net
+       repaired to 1.5 ns on estimated wires that route 22% longer reaches the library's 2.5 ns.
+     - The limit is chosen from trials of 1.0, 1.2 and 1.5 ns taken to global route, and the final stage counts
+       slew, capacitance and fanout violations against the libraries' limits on the extracted wires at both
+       corners; ``make check-route`` fails on any.
+     - trials of run r21, ``make check-route`` and its failing case, sign-off ``electrical`` check of run r22
+   * - DR-34
+     - major
+     - The new hold margin of 0.08 ns at global route left release 1.1's worst path at about +0.031 ns at sign-off
+       (0.08 - 0.025 to extraction - 0.024 to sign-off), below +0.05 ns. The repair after routing did not see the
+       path at all, because it timed with the scan enable held at 0 and the path is a shift path.
+     - The global route repair keeps 0.10 ns of hold, and the repair after routing frees the scan enable as the tree
+       and global route stages do and repairs hold below 0.08 ns on the extracted wires, scaled by corner as sign-off
+       does.
+     - sign-off hold at the fast corner, both modes, in runs r22 and r23
+   * - DR-35
+     - major
+     - The static-net leaves were split by count alone. Twelve reset pins in the band under ``u_mst1`` and four in the
+       channel above it, 197 um apart across the row, made a group of 4 + 4 whose leaf stood inside the macro row, and
+       the leaf nets were held from every repair.
+     - A group is also split while its pins span more than 150 um in x or y, less than a macro row with its halos
+       (157 um), and only the tie nets are held from repair. The placement log gives the widest group of each net.
+     - placement log of run r22 (widest group of each static net)
+   * - DR-36
+     - minor
+     - The plan quoted about 0.08 ns of clock-pin slew at the typical corner for a leaf aim of 0.18 ns at the slow
+       corner, while release 1.1's tree reached 0.71 of its aim at typical, which gives up to 0.128 ns before routing.
+       Its power saving of 3.7 mW from 200 fewer cells was 18.5 uW a cell, 4.7 times the tree's average.
+     - The aim is an option of the tree builder in the tool settings, and its effect is judged on sign-off's routed
+       clock-pin slew at typical (at most 150 ps) and on sign-off's power, not on the cell count.
+     - sign-off ``clocks`` and ``power`` checks of run r22
+   * - DR-37
+     - minor
+     - Revision B's charge reserve (4.25 ns from the stage-6 length registers to stage 7) existed only in synthesis.
+       Those paths have 2 ns of slack at the clock, which is where a relaxed slew limit and the removal of buffers
+       with 1 ns of slack act, and the only check ran on revision B, when the base can no longer change.
+     - The final stage times those paths against their reserve on the extracted wires, and ``make check-route``
+       fails when the reserve is not met.
+     - ``make check-route`` of run r22 and its failing case ``tests/cases/route_bad``

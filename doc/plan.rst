@@ -290,7 +290,8 @@ The block is full scan with eight chains of equal length. In ``shift`` mode both
 ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test input and every reset is held off. The
 97 APB-domain flops sit inside one chain, with a lockup latch on each side, so that every chain starts and ends on
 ``clk`` flops. No chain ends on a synchronizer's first stage. The chains are stitched by location after placement,
-2,640 flops each (one chain has 2,639), which includes the 136 spare flops.
+clock gate by clock gate within each 150 um stretch of a row, 2,640 flops each (one chain has 2,639), which includes
+the 136 spare flops.
 
 Floorplan
 ---------
@@ -455,6 +456,103 @@ resized cell. Sign-off does not read that reserve.
 In all the spares are 68 groups of 23 cells, a cluster of 232 cells and three select buffers with their diodes and
 ties, 1,805 cells or about 1.4% of the layout's cells. Their area is given with the run that places them. The spare
 flops lengthen the chains by 136 flops in all.
+
+Area and power recovery
+-----------------------
+
+Release 1.1 placed 125,855 function cells, spares apart, for 95,077 synthesized, and drew 73.1 mW on the workload
+(run r19). Release 1.2 takes the cells and the power that the layout added without need, on the outline fixed at
+freeze, and keeps the timing margins: setup at least +0.10 ns at sign-off in both revisions, and hold at least
++0.05 ns at every corner. Its targets are at most 115,000 placed function cells, less cell area than release 1.1,
+and at most 69.4 mW on the workload.
+
+Where the cells and the power go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cell-breakdown`` and ``make power-breakdown`` on the layout of run r19 give this picture (run r20 records
+both):
+
+- Of the 30,778 cells that the layout adds, 22,549 are buffers of the timing-driven placement and 2,840 of the design
+  repair. Buffer trees behind the block's drivers hold 33,439 buffers where the fanout limit of 8 needs 11,145, and
+  15,994 of them sit on nets with eight loads or fewer. They are there for the design repair's slew limit of
+  0.75 ns, which the flow set below the library's 2.5 ns, and over 80% of them have 1 ns or more of setup slack.
+- Three static nets take 8,722 of them: the scan enable (21,340 pins, 4,558 buffers), the core reset (10,821 pins,
+  2,122) and the tie-high of the registers without reset (10,282 reset pins, 2,042), where trees of clusters of eight
+  need 3,050, 1,548 and 1,286 tie cells.
+- Hold repair added 1,865 cells. 1,116 of the 1,182 on scan data inputs serve a shift path between two flops behind
+  different clock gates, whose branches of the tree differ in delay.
+- The clock tree has 5,831 cells and draws 23.6 mW (32%). Its leaves drive 4.8 registers on average, because the
+  tree builder aims at a leaf slew of 84 ps, while sign-off's limit at the register clock pins is 150 ps at the typical
+  corner and the tree reached 60 ps.
+- The registers draw 40.8 mW (56%). 5,855 of them are clocked every cycle and draw 40.1 mW, about 6.8 uW each.
+  1,267 of those have an enable in the RTL and load a few thousand times a second at most.
+
+Measures
+~~~~~~~~
+
+==================================================== ================ ================= =========================
+Measure                                              Cells            Power             Where
+==================================================== ================ ================= =========================
+Clock gates on 830 bits of wide enabled registers    -900 (synthesis) -5.3 mW           RTL (``runs/freeze.rst``)
+Planned leaves for the scan enable and the core      -2,800           small             placement
+reset, a tie cell per cluster of unreset registers
+Placement buffers with 1 ns or more of setup slack   -2,500           small             placement
+taken out, and the design repair's slew limit
+raised from 0.75 to 1.5 ns
+Scan chains taken clock gate by clock gate within    -500             none              scan stitching
+150 um stretches of each row
+Clock tree leaves aim at 0.25 ns of slew at the      -1,000           -3.7 mW           clock tree
+slow corner, and clusters span up to 200 um
+Hold repaired on the extracted wires after routing   +200 to +400     none              global route, repair
+to 0.08 ns, with the scan enable free                                                   after route
+==================================================== ================ ================= =========================
+
+The figures come from trials that added the measures up and took them to global route (run r21), with the flow's
+power estimate on the workload's activity. Together they reached 117,383 to 119,264 cells at global route and
+64.2 mW by that estimate, so the cell target of 115,000 is not expected to be met. What limits it is given in run
+r21: the synthesized netlist alone holds about 88,000 cells, and the fanout limit of 8, the clock tree and the
+static nets need about 18,000 more.
+
+Clock gates. A register on a gated clock loads exactly when its old enable was true, so every output keeps its
+value cycle by cycle, and the netlist of the new RTL is proved equivalent to that of release 1.1. The gate's test
+input is ``scan_en``, so each register shifts in its chain as before. Each gate adds an enable path that ends at the
+gate's latch, which is timed like any other (clock gating check), and the tree balances the gated branches against
+the rest.
+
+Static nets. The scan enable is constant in both modes of sign-off, and in shift it has 30 ns beyond its port
+budget. The core reset is timed for recovery and removal from the reset synchronizer, and removal at the fast
+corner is judged by sign-off on the built leaves. A group's pins span at most 150 um in x and in y, less than a macro
+row with its halos (157 um), so no leaf reaches across a row. The trunk above the leaves and the leaves themselves
+stay with the design repair, which sizes them for slew and load. Each tie cell drives at most eight reset pins, the
+library's fanout limit, and its net is held from every repair.
+
+Buffers and slew. The library's limit of 2.5 ns and the SRAMs' tighter pin limits still bind the repair, and the
+final stage counts violations of them on the corner-scaled extracted wires. A slower edge lengthens a path by some
+tens of picoseconds, which the timing repair takes back where the path needs it. The paths of revision B's charge
+keep their reserve of synthesis, which the final stage now times on the extracted wires.
+
+Scan order. The chains keep their bands and their serpentine rows, so their length and the shift paths' wires change
+little. Within each stretch of 150 um the flops follow one another gate by gate, so that far fewer shift paths
+cross from one gated branch to another. The shift mode has 40 ns, and its hold is repaired like the mission mode's.
+
+Clock tree. In the trials the tree's leaves stayed at 0.073 ns at the typical corner at the worst register, against
+sign-off's 150 ps, which sign-off judges again on the routed tree. The power saving is the estimate's change in clock
+power, not a count of cells. The skew bound of 0.15 ns and the memories' clock lead, which the clock check holds to
+0.20 to 0.75 ns, stay as they are.
+
+Hold. Sign-off read 0.024 ns less hold than the flow at release 1.1, on a shift path between two gated branches. The
+global route repair keeps a margin of 0.08 ns, and the repair after routing frees the scan enable as the earlier
+stages do and repairs hold below 0.08 ns on the extracted wires, scaled by corner as sign-off does.
+
+Revision B's charge reserve stays a constraint of synthesis. The spare plan is unchanged: the spares are placed after
+global placement as before, their tie nets are held out of every repair, and ``make check-spares`` fails if a spare
+tie net reaches anything but its own group's spare inputs. The charge logic's worst setup and hold are measured again
+on revision B's sign-off parasitics (``make revb-charge-timing``).
+
+Three ideas were tried and dropped (run r21). The setup repair's power recovery, which gives slack to area, took
+itself back at the tree stage because it saved nothing within the setup margin. Placement that keeps none of its own
+buffers left 587 gcells over capacity and -0.209 ns at global route. Letting the setup repair spend slack on area
+changed the placed cells by 54.
 
 Revision B
 ----------
