@@ -16,7 +16,7 @@ PNR_RUN = TMPDIR=/tmp $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
 
 # The tree builder spends skew on timing unless this bounds it.
-CTS_TOOL_OPTIONS := -max_skew 0.15 -max_slew 0.25
+CTS_TOOL_OPTIONS := -max_skew 0.15 -max_slew 0.15
 
 # Pictures
 # The router draws no picture, so the open OpenROAD build renders the DEF without a display.
