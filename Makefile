@@ -93,10 +93,11 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256
 
 # Placement
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/place.tcl flow/spares.tcl flow/static_nets.tcl $(SETTINGS) $(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+	$(call hash_inputs,$< flow/place.tcl flow/spares.tcl flow/static_nets.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
-	$(call run_stage,placement,$(@D)/log.txt,IN_DB=$(BUILD)/pdn/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/place.tcl)
+	$(call run_stage,placement,$(@D)/log.txt,IN_DB=$(BUILD)/pdn/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D) \
+		$(PNR_RUN) flow/place.tcl)
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
 
@@ -121,11 +122,11 @@ $(BUILD)/scan/chains.txt: $(BUILD)/stitch/$(DESIGN).odb
 
 # Clock tree
 $(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(DESIGN).odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) \
+	$(call hash_inputs,$< flow/cts.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_rc.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) \
 		tools/tools.mk,$(PNR_VERSION) $(CTS_TOOL_OPTIONS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
-	$(call run_stage,clock tree,$(@D)/log.txt,IN_DB=$(BUILD)/stitch/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" $(PNR_RUN) flow/cts.tcl)
+	$(call run_stage,clock tree,$(@D)/log.txt,IN_DB=$(BUILD)/stitch/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D) CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" $(PNR_RUN) flow/cts.tcl)
 	@sed -n '/^worst slack/p;/^tns/p' $(@D)/log.txt
 
 # Clock arrivals at both corners
@@ -154,10 +155,11 @@ $(BUILD)/final/clock.rpt: $(BUILD)/final/$(DESIGN).odb flow/clock_report.tcl $(S
 # Global route
 $(BUILD)/groute/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call hash_inputs,$< flow/global_route.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_rc.tcl $(SETTINGS) \
-		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+		$(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha256
-	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/cts/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) $(PNR_RUN) flow/global_route.tcl)
+	$(call run_stage,global route,$(@D)/log.txt,IN_DB=$(BUILD)/cts/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D) \
+		$(PNR_RUN) flow/global_route.tcl)
 	@sed -n '/Final congestion report/,/^Total/p;/^worst slack/p;/^tns/p;/^antenna/p' $(@D)/log.txt
 	@python3 scripts/congestion_map.py --settings $(SETTINGS) --def $(BUILD)/floorplan/$(DESIGN).def \
 		--report $(@D)/congestion.rpt --out $(@D)/congestion.png
@@ -175,10 +177,10 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 $(BUILD)/repair/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call hash_inputs,$< flow/route_repair.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_spef.tcl flow/corner_rc.tcl \
 		scripts/scale_spef.py $(SETTINGS) \
-		$(FUNC_SDC) tools/tools.mk,$(PNR_VERSION))
+		$(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
-	$(call run_stage,repair after route,$(@D)/log.txt,IN_DB=$(BUILD)/route/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) OUT_DIR=$(@D) \
+	$(call run_stage,repair after route,$(@D)/log.txt,IN_DB=$(BUILD)/route/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D) \
 		$(PNR_RUN) flow/route_repair.tcl)
 	@sed -n '/^repair:/p;/^route:/p' $(@D)/log.txt
 

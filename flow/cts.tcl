@@ -144,6 +144,7 @@ detailed_placement
 # The port budgets count from the mean arrival at the registers, which the constraints find once the tree is there.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
 # Leave the scan enable free, so that the shift paths between neighbouring flops get their hold repair too

@@ -138,13 +138,46 @@ for {set bit 0} {$bit < 16} {incr bit} {
     dict set port_nets "length\[$bit\]" "u_meter.s6_length\[$bit\]"
 }
 
+proc inverts {inst} {
+    regexp {^sg13g2_inv} [[$inst getMaster] getName]
+}
+
+# Move the scan data inputs behind this net back onto the register's own net, and return how many moved
+proc lift_scan_inputs {net odd register_net} {
+    set lifted 0
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[is_buffer $inst]} {
+            incr lifted [lift_scan_inputs [[output_iterm $inst] getNet] [expr {$odd ^ [inverts $inst]}] $register_net]
+        } elseif {[[$sink getMTerm] getName] eq $::scan_data_pin} {
+            if {$odd} {
+                error "eco: [$inst getName] takes the register inverted on its scan input"
+            }
+            $sink disconnect
+            $sink connect $register_net
+            lappend ::touched_nets $net
+            incr lifted
+        }
+    }
+    return $lifted
+}
+
 # Give every function load of the length register to the charge
-# Scan data inputs, and buffers that only serve them, stay on the register, so the chains are unchanged.
+# Scan data inputs, and buffers that only serve them, stay on the register, so the chains are unchanged. A repair
+# can leave the next flop's scan input behind buffers or inverter pairs that also drive function loads. Such an
+# input is moved back onto the register's net, which carries the same value, so that the tree moves whole.
 set touched_nets {}
 set moved_loads 0
+set lifted_inputs 0
 set charge_loads [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
     set length_net [find_net "u_meter.s6_length\[$bit\]"]
+    foreach iterm [$length_net getITerms] {
+        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]] || ![catch {scan_only $iterm}]} continue
+        set inst [$iterm getInst]
+        incr lifted_inputs [lift_scan_inputs [[output_iterm $inst] getNet] [inverts $inst] $length_net]
+    }
     set charge_net [odb::dbNet_create $block "u_meter.charge\[$bit\]"]
     dict set port_nets "charge\[$bit\]" [$charge_net getName]
     foreach iterm [$length_net getITerms] {
@@ -156,4 +189,5 @@ for {set bit 0} {$bit < 16} {incr bit} {
     }
     lappend touched_nets $length_net $charge_net
 }
+puts "eco: $lifted_inputs scan inputs moved back onto the length registers"
 puts "eco: $moved_loads loads moved from the length register to the charge"

@@ -24,7 +24,8 @@ write_db $::env(OUT_DIR)/$::env(DESIGN).odb
 write_def $::env(OUT_DIR)/$::env(DESIGN).def
 write_verilog $::env(OUT_DIR)/$::env(DESIGN).v
 
-# Time the extracted wires at both corners
+# Time the extracted wires at both corners, the shift paths included
+unset_case_analysis [get_ports $scan_enable_port]
 read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
 foreach corner {slow fast} {
     puts [format "final: %s corner, setup %.3f ns, hold %.3f ns" $corner [worst_slack $corner max] [worst_slack $corner min]]

@@ -9,6 +9,7 @@ foreach lib $slow_macro_libs {
 }
 read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(REPAIR_SDC)
 source $rc_setup
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells

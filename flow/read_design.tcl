@@ -22,6 +22,10 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+# The repairs also keep revision B's charge paths within their reserve of synthesis.
+if {[info exists ::env(REPAIR_SDC)]} {
+    read_sdc $::env(REPAIR_SDC)
+}
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

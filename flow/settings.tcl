@@ -157,20 +157,25 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The library allows a fanout of 8, and the tree is held to it like every other net.
 set cts_cluster_size 8
-# At 60 um most leaf clusters held two to four registers, and at 120 um still 4.8 on average. At 200 um, with the
-# leaf slew aim of the tree builder's options in the tool settings, the tree needs a sixth fewer cells.
-set cts_cluster_diameter 200
+# At 60 um most leaf clusters held two to four registers. Twice that cuts the tree by a third and its skew too.
+# Clusters of 200 um with a leaf slew aim of 0.25 ns saved a sixth of the tree, but spread the memories' capture
+# flops so that a memory's clock could lead its earliest one by only 0.186 ns, below the clock check's 0.20 ns.
+set cts_cluster_diameter 120
 # Each SRAM's clock arrives this much ahead of its earliest capture flop, within the tolerance. A buffer of its own
 # taps a tree net within reach of its clock pins.
 set sram_clock_advance 0.35
 set sram_clock_tolerance 0.05
-# The latest capture flop's lead is held to this at the tree stage. The check's upper bound of 0.75 ns leaves 0.2 ns
-# for the tap's tolerance and for routing, which made the latest flop of a counter memory up to 0.08 ns later.
-set sram_clock_max_lead 0.55
+# The latest capture flop's lead is held to this at the tree stage. A counter memory's 32 capture flops spread over
+# 0.31 ns, and with 0.62 ns its earliest flop's lead of 0.309 ns at the tree stage fell to 0.197 ns after routing,
+# below the check's lower bound of 0.20 ns, because the long tap wire delays the memory's clock more once routed.
+# The same fall keeps the latest flop's lead well inside the upper bound of 0.75 ns (0.52 ns at most in that build).
+set sram_clock_max_lead 0.70
 set sram_clock_buffer sg13g2_buf_4
 set sram_stage_delay 0.12
 set sram_wire_delay 0.0003
-set sram_tap_reach 500.0
+# Leaves that drive eight registers leave few tree nets with room for a tap. Within 500 um a counter memory's clock
+# could lead its earliest capture flop by only 0.164 ns; within 900 um every memory found a tap for 0.267 ns or more.
+set sram_tap_reach 900.0
 set sram_tap_attempts 12
 set cts_setup_margin 0.2
 # Hold into the SRAMs needs margin beyond the clock uncertainty
@@ -188,11 +193,12 @@ set groute_hold_margin 0.08
 
 # Repair after detailed route
 # Paths below this setup slack on the extracted wires are repaired a few cells at a time, and only their nets are
-# routed again.
-set route_setup_margin 0.1
-# Sign-off read hold 0.024 ns below the flow's extracted figure at release 1.1, on a shift path between two gated
-# branches, so hold is repaired to this margin on the extracted wires too.
-set route_hold_margin 0.08
+# routed again. It keeps 0.05 ns above the target of +0.10 ns at sign-off.
+set route_setup_margin 0.15
+# Sign-off read hold 0.024 ns below the flow's final figure at release 1.1 on a shift path, which the flow then timed
+# only with the scan enable held at 0. The repair now sees the shift paths on the extracted wires, and keeps a little
+# above the target of +0.05 ns.
+set route_hold_margin 0.06
 set route_repair_rounds 3
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
