@@ -162,14 +162,14 @@ set cts_cluster_size 8
 # flops so that a memory's clock could lead its earliest one by only 0.186 ns, below the clock check's 0.20 ns.
 set cts_cluster_diameter 120
 # Each SRAM's clock arrives this much ahead of its earliest capture flop, within the tolerance. A buffer of its own
-# taps a tree net within reach of its clock pins.
-set sram_clock_advance 0.35
+# taps a tree net within reach of its clock pins. Routing moved a memory's lead by -0.13 to +0.15 ns from the tree
+# stage's estimate, so the aim keeps the earliest flop's lead above the check's 0.20 ns after a fall of 0.15 ns.
+set sram_clock_advance 0.40
 set sram_clock_tolerance 0.05
 # The latest capture flop's lead is held to this at the tree stage. A counter memory's 32 capture flops spread over
-# 0.31 ns, and with 0.62 ns its earliest flop's lead of 0.309 ns at the tree stage fell to 0.197 ns after routing,
-# below the check's lower bound of 0.20 ns, because the long tap wire delays the memory's clock more once routed.
-# The same fall keeps the latest flop's lead well inside the upper bound of 0.75 ns (0.52 ns at most in that build).
-set sram_clock_max_lead 0.70
+# 0.31 ns, so a lower bound would hold its earliest flop's lead under the aim: with 0.62 ns that lead was 0.309 ns at
+# the tree stage and fell to 0.197 ns after routing, below the check's lower bound of 0.20 ns.
+set sram_clock_max_lead 0.72
 set sram_clock_buffer sg13g2_buf_4
 set sram_stage_delay 0.12
 set sram_wire_delay 0.0003
@@ -195,10 +195,10 @@ set groute_hold_margin 0.08
 # Paths below this setup slack on the extracted wires are repaired a few cells at a time, and only their nets are
 # routed again. It keeps 0.05 ns above the target of +0.10 ns at sign-off.
 set route_setup_margin 0.15
-# Sign-off read hold 0.024 ns below the flow's final figure at release 1.1 on a shift path, which the flow then timed
-# only with the scan enable held at 0. The repair now sees the shift paths on the extracted wires, and keeps a little
-# above the target of +0.05 ns.
-set route_hold_margin 0.06
+# Sign-off reads hold on shift paths about 0.022 ns below the flow's extracted figure (0.036 against 0.060 ns at
+# release 1.1, and 0.039 against 0.060 ns on a build with a margin of 0.06 ns), so the margin keeps the target of
+# +0.05 ns at sign-off.
+set route_hold_margin 0.075
 set route_repair_rounds 3
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
