@@ -305,9 +305,10 @@ use release 1.1's figures and the plan's estimates.
      - The new hold margin of 0.08 ns at global route left release 1.1's worst path at about +0.031 ns at sign-off
        (0.08 - 0.025 to extraction - 0.024 to sign-off), below +0.05 ns. The repair after routing did not see the
        path at all, because it timed with the scan enable held at 0 and the path is a shift path.
-     - The global route repair keeps 0.10 ns of hold, and the repair after routing frees the scan enable as the tree
-       and global route stages do and repairs hold below 0.08 ns on the extracted wires, scaled by corner as sign-off
-       does.
+     - The repair after routing frees the scan enable as the tree and global route stages do, and repairs hold below
+       0.075 ns on the extracted wires, scaled by corner as sign-off does, which keeps the 0.022 ns by which sign-off
+       read shift paths below the flow (a build at 0.06 ns gave +0.039 ns at sign-off). The final stage times the
+       shift paths too.
      - sign-off hold at the fast corner, both modes, in runs r22 and r23
    * - DR-35
      - major
