@@ -379,8 +379,8 @@ memories' input hold times of 0.85 to 1.03 ns at the slow corner. Their address 
 nanoseconds to spare.
 
 The memory clock pins are taken off the tree while it is built and then hung on the tap that gives each memory its
-lead, each through its own buffer. The tap aims 0.35 ns ahead of the memory's earliest capture flop, and where the
-capture flops spread wide, no more than 0.70 ns ahead of its latest. On the routed, extracted tree every capture
+lead, each through its own buffer. The tap aims 0.40 ns ahead of the memory's earliest capture flop, and where the
+capture flops spread wide, no more than 0.72 ns ahead of its latest. On the routed, extracted tree every capture
 flop must lead by 0.20 to 0.75 ns at the slow corner and 0.05 to 0.75 ns at the fast corner. The lower bounds keep
 the read path's time after the derates. A longer lead comes off the setup of the memory's own inputs, of which the
 tightest kept 0.385 ns at a lead of 0.6 ns, so the upper bound keeps about 0.2 ns of it. The tree builder's skew bound is 0.15 ns. The insertion delay and skew that the
