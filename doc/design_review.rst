@@ -309,7 +309,7 @@ use release 1.1's figures and the plan's estimates.
        0.075 ns on the extracted wires, scaled by corner as sign-off does, which keeps the 0.022 ns by which sign-off
        read shift paths below the flow (a build at 0.06 ns gave +0.039 ns at sign-off). The final stage times the
        shift paths too.
-     - sign-off hold at the fast corner, both modes, in runs r22 and r23
+     - sign-off hold at the fast corner, both modes and both revisions, in run r22
    * - DR-35
      - major
      - The static-net leaves were split by count alone. Twelve reset pins in the band under ``u_mst1`` and four in the

@@ -70,18 +70,18 @@ be analyzed again with your pitch and width in the flow settings (``make ir-stra
 arrays and straps belongs to the chip's drop.
 
 The analysis runs at the typical corner (1.2 V), as sign-off's power and IR checks do, with sign-off's power of every
-cell for the workload test (73.1 mW). On the final layout of release 1.1 it gives:
+cell for the workload test. It gives:
 
-====== ======== ================== =======
-Rail   Sources  Worst drop         Limit
-====== ======== ================== =======
-VDD    778      1.10 mV (0.092%)   3%
-VSS    776      1.05 mV (0.087%)   3%
-====== ======== ================== =======
+========= ======== ========= ================== ================== =======
+Layout    Power    Sources   VDD worst drop     VSS worst drop     Limit
+========= ======== ========= ================== ================== =======
+1.2, r22  62.7 mW  778, 776  1.02 mV (0.085%)   1.16 mV (0.097%)   3%
+1.1, r19  73.1 mW  778, 776  1.10 mV (0.092%)   1.05 mV (0.087%)   3%
+========= ======== ========= ================== ================== =======
 
-The drop is set by the block's rails rather than by the straps. With a strap of each supply every 302.4 um it rises
-only to 0.105% on VDD, and with a feed on every pin shape it falls to 0.091%. Sign-off, which also feeds every pin
-shape, reads 0.080% with its own solver.
+The drop is set by the block's rails rather than by the straps. On release 1.1's layout, with a strap of each supply
+every 302.4 um it rose only to 0.105% on VDD, and with a feed on every pin shape it fell to 0.091%. Sign-off, which
+also feeds every pin shape, reads 0.080% (release 1.1) and 0.089% (release 1.2) with its own solver.
 
 Test
 ----
@@ -121,9 +121,9 @@ View                Made by                          Contents
 =================== ================================ ===================================================
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
-views. The views of release 1.1 are written by the last steps of its release run r19 (commit 0633d2b, see ``runs/``),
-from a clean checkout whose layouts are those signed off in runs r17 (base with spares) and r18 (revision B on the
-spares). The views of release 1.0 come from the layouts of runs r10 and r11, signed off in the release run r13.
+views. The views of release 1.2 are written by the last steps of its release run r22 (commit 116412a, see ``runs/``),
+from a clean checkout whose layouts that run signed off. Those of release 1.1 come from its release run r19 (commit
+0633d2b), and those of release 1.0 from the layouts of runs r10 and r11, signed off in the release run r13.
 
 Abstract
 ~~~~~~~~

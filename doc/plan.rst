@@ -302,11 +302,12 @@ With ``NUM_GATES`` = 20, synthesis gives 1.737 mm2 of cells, so the core is (1.7
 4,822.56 x 1,205.82 um on the site grid. With a 10 um margin the die is 4,842.72 x 1,228.50 um (5.95 mm2), under the
 limit of 7 mm2. This outline is fixed at RTL freeze.
 
-The plan's 100,000 placed cells do not hold. The layout has about 127,000 (run r09). Synthesis alone gives 95,283
-cells at ``NUM_GATES`` = 20. The layout adds about 9,600 buffers for the fanout-8 trees of three static nets (the scan
-enable, the tie-high of the registers without reset and the core reset), about 11,500 more placement and repair
-buffers on wide enables and selects, about 6,000 clock tree cells and about 1,100 hold buffers, and placement removes
-about 7,100 of the synthesized buffers.
+The plan's 100,000 placed cells do not hold. Release 1.2's layout has 122,568 function cells besides its 1,805 spare
+cells and ties (run r22), after the recovery below. Synthesis alone gives 94,177 cells at ``NUM_GATES`` = 20, 20,983
+of them registers. The layout adds the leaves and ties of three static nets (the scan enable, the reset pins of the
+registers without reset and the core reset), the buffer trees that the fanout limit of 8 needs on wide enables and
+selects, about 5,800 clock tree cells and the hold buffers that keep +0.05 ns at sign-off, and placement removes
+some 5,000 of the synthesized buffers.
 
 The macros stand in four rows, two against each long edge, all with their pins on the edge that faces the middle. The
 north rows are placed R0 and the south rows MX. Every macro has a 10 um halo.
@@ -508,8 +509,9 @@ to 0.08 ns, with the scan enable free                                           
 ==================================================== ================ ================= =========================
 
 The figures come from trials that added the measures up and took them to global route (run r21), with the flow's
-power estimate on the workload's activity. Together they reached 117,383 to 119,264 cells at global route and
-64.2 mW by that estimate, so the cell target of 115,000 is not expected to be met. What limits it is given in run
+power estimate on the workload's activity. Together they reached 117,383 to 120,764 cells at global route and
+64.2 mW by that estimate, so the cell target of 115,000 was not expected to be met. The release layout has 122,568
+cells, 2,589 of them hold cells added after routing for the hold target, and draws 62.7 mW (run r22). What limits it is given in run
 r21: the synthesized netlist alone holds about 88,000 cells, and the fanout limit of 8, the clock tree and the
 static nets need about 18,000 more.
 

@@ -28,18 +28,20 @@ The outline did not change after freeze. Runs r08 and r09 changed the routing la
 release 1.0 added its ECO on the layout of r10, and run r14 added the spare cells, whose revision B (run r15) uses 89
 of them and adds no cell:
 
-======================================= ============== ============== ============== ==============
-Figure                                  r07            r10            r14            r15 (rev. B)
-======================================= ============== ============== ============== ==============
-Function cells (fill, macros and        137,658        127,322        125,855        125,855
+======================================= ============== ============== ============== ============== ==============
+Figure                                  r07            r10            r14            r15 (rev. B)   r22
+======================================= ============== ============== ============== ============== ==============
+Function cells (fill, macros and        137,658        127,322        125,855        125,855        122,568
 spares excluded)
-Spare cells and their ties              0              0              1,805          1,805
-Standard cells in the routed layout,    2.445 mm2      2.363 mm2      2.360 mm2      2.360 mm2
+Spare cells and their ties              0              0              1,805          1,805          1,805
+Standard cells in the routed layout,    2.445 mm2      2.363 mm2      2.360 mm2      2.360 mm2      2.304 mm2
 spares excluded
-Spare cells and ties                    0              0              0.027 mm2      0.027 mm2
-======================================= ============== ============== ============== ==============
+Spare cells and ties                    0              0              0.027 mm2      0.027 mm2      0.027 mm2
+======================================= ============== ============== ============== ============== ==============
 
-Revision B of release 1.0 added 60 cells and resized 23 (run r11), 733 um2 of cell area in all. Revision B on the
+Run r22 is release 1.2, whose RTL gains the clock gates below and whose layout recovers cells and area on the same
+outline (the specification's section Area and power recovery). Revision B of release 1.0 added 60 cells and resized 23
+(run r11), 733 um2 of cell area in all. Revision B on the
 spares changes only metal and vias. The core was sized from the synthesized area at freeze and is fixed at that size
 in the flow's settings, so a later synthesis, such as the one with the charge reserve of run r14, cannot move it.
 

@@ -63,7 +63,9 @@ v17    v16 with slew 1.2 ns                         place   113,211   0.18
                                                     groute  120,764   0.296    0.066   55 gcells over
 =====  ===========================================  ======  ========  =======  ======  ===================
 
-The committed flow is v16 with a hold margin of 0.08 ns at global route and the hold repair after routing. The slew
+The committed flow is v16 with a hold margin of 0.08 ns at global route and the hold repair after routing, and with
+the charge reserve, the memories' clock taps and the tree aim of 0.15 ns that the working builds then called for (see
+the commits after 704253e). It reached 119,951 cells at global route and 122,568 in the final layout of run r22. The slew
 limit of 1.5 ns keeps 1,500 cells that 1.2 ns would add and gave the better congestion, and the final stage counts
 slew violations on the extracted wires against the library's limit. The cap on a leaf group's span (150 um, below a
 macro row's 157 um) costs about 300 cells against v12, and the hold margin of 0.10 ns at global route about 500

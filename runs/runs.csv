@@ -21,3 +21,7 @@ r16,febf80d,sign-off,20,125855,20983,3.593,5.949,,-0.114,-0.114,0.036,,0,revisio
 r17,984e041,sign-off,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,base with spares after the repair on corner parasitics: SIGNOFF PASS; cells exclude the 1805 spares
 r18,984e041,sign-off,20,125855,20983,3.593,5.949,,0.152,0,0.036,,0,revision B metal-only on 89 spares: SIGNOFF PASS with base layers frozen; worst path through the charge
 r19,0633d2b,release,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,clean checkout make signoff: SIGNOFF PASS for the base and for revision B on spares (revision B setup +0.152 ns); every own check passes; both also pass with --release; cells exclude the 1805 spares
+r20,709f047,measure,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,release 1.1's layout measured: cell breakdown against r09 and workload power breakdown (73.1 mW); no layout change
+r21v12,e2d5223+,global route,20,117383,20983,3.584,5.949,,0.021,0,0.060,31,,trial: static-net leaves; slew 1.5 ns; chains by clock gate; tree aim 0.18 ns; RTL clock gates; placement buffers with 1 ns of slack removed; 4 threads
+r21v16,e2d5223+,global route,20,119264,20983,3.584,5.949,,0.167,0,0.096,43,,trial: v12 with leaf span 150 um; tree clusters 200 um at aim 0.25 ns; hold margin 0.10 ns; 4 threads
+r22,116412a,release,20,122568,20983,3.584,5.949,,0.184,0,0.075,31,0,clean checkout make signoff with --record: SIGNOFF PASS for the base; cells exclude the 1805 spares; 62.7 mW

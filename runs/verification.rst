@@ -122,3 +122,22 @@ and failed on ``tests/cases/eco_metal_bad``, a moved fill cell and one used spar
 (``make check-clocks``) reads the routed, extracted tree, and failed, as it must, on ``tests/cases/clock_bad``, a
 routed report from ``tests/gen_clock_bad.py`` with one memory's clock 0.25 ns late. The scan shift simulation and the
 equivalence check passed on the base with its 136 spare flops in the chains (run r14).
+
+Release 1.2
+-----------
+
+The clock gates of release 1.2 (``runs/freeze.rst``) change the RTL, so the sign-off draws its mutants anew. A mutation
+run on the new RTL (``make check-front``) caught 28 of 30 and 19 of 20, as before, and coverage was 99.46% of lines
+and 98.94% of branches. The three survivors are the same three mutants under new numbers: 30 is gate 12's far change
+flag (the gate timer proof), 31 is meter 236's age written as 2 instead of 3 (argued above as mutant 32), and 103 is
+gate 9's ``setup_first`` without its reset (``make mutant-proof``, above as mutant 102). One new mutant, 93, holds the
+dividend's clock gate open in the difference states, and the time step test catches it, so a gate stuck open shows at
+the outputs.
+
+The synthesized netlist of the new RTL was proved equal to release 1.1's RTL (``tools/equiv.sh`` with a design
+description of the old sources, eqcheck exit 0 after 181 s), with ``scan_en`` and ``test_mode`` at 0. The spare check
+gained a rule on spare tie nets, and ``make test-check-spares`` shows it reject a buffer on such a net that drives
+nothing. The route check gained the count of slew, capacitance and fanout violations on the extracted wires and the
+slack of revision B's charge paths against their reserve, and ``make test-check-route`` shows it reject each. The
+power breakdown and the IR drop at the chip's strap pitch each reject a bad input (``make test-power-breakdown``,
+``make test-ir-straps``).
