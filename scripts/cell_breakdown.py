@@ -20,14 +20,15 @@ SETUP_BUFFERS = "setup repair buffers"
 SETUP_LOGIC = "setup repair, rebuilt logic"
 CLOCK_TREE = "clock tree"
 HOLD = "hold buffers"
+STATIC_LEAVES = "static-net leaf buffers"
 LOCKUP = "lockup latches"
 ANTENNA = "antenna diodes"
 MACROS = "SRAM macros"
 FILL = "fill and tap"
 SPARES = "spare cells and their ties"
 
-ORIGIN_ORDER = [SYNTH_LOGIC, SYNTH_BUFFERS, REGISTERS, TIES, PORT_BUFFERS, DESIGN_REPAIR, PLACEMENT_BUFFERS,
-                SETUP_BUFFERS, SETUP_LOGIC, CLOCK_TREE, HOLD, LOCKUP, ANTENNA]
+ORIGIN_ORDER = [SYNTH_LOGIC, SYNTH_BUFFERS, REGISTERS, TIES, PORT_BUFFERS, STATIC_LEAVES, DESIGN_REPAIR,
+                PLACEMENT_BUFFERS, SETUP_BUFFERS, SETUP_LOGIC, CLOCK_TREE, HOLD, LOCKUP, ANTENNA]
 # Spares are a reserve for later metal-only changes and take no part in the function, so they are counted apart.
 EXCLUDED = [SPARES, MACROS, FILL]
 
@@ -36,6 +37,7 @@ UNIT_COLUMNS = [
     ("synthesized", {SYNTH_LOGIC, SYNTH_BUFFERS, REGISTERS}),
     ("ties", {TIES}),
     ("ports", {PORT_BUFFERS}),
+    ("static", {STATIC_LEAVES}),
     ("design", {DESIGN_REPAIR}),
     ("placement", {PLACEMENT_BUFFERS}),
     ("setup", {SETUP_BUFFERS, SETUP_LOGIC}),
@@ -111,6 +113,8 @@ def classify(name, master, synth_master, first_stage, limits):
         return TIES
     if re.match(r"^(input|output)\d+$", name) or re.search(r"_port_buffer\d*$", name):
         return PORT_BUFFERS
+    if re.match(r"^static_(reset|scan_enable)_\d+$", name):
+        return STATIC_LEAVES
     match = re.match(r"^(fanout|load_slew|split|max_cap|max_length|wire)(\d+)$", name)
     if match:
         if setup_start is not None and int(match.group(2)) > setup_start:
