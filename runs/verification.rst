@@ -135,7 +135,7 @@ dividend's clock gate open in the difference states, and the time step test catc
 the outputs.
 
 The synthesized netlist of the new RTL was proved equal to release 1.1's RTL (``tools/equiv.sh`` with a design
-description of the old sources, eqcheck exit 0 after 181 s), with ``scan_en`` and ``test_mode`` at 0. The spare check
+description of the old sources, which passed after 181 s), with ``scan_en`` and ``test_mode`` at 0. The spare check
 gained a rule on spare tie nets, and ``make test-check-spares`` shows it reject a buffer on such a net that drives
 nothing. The route check gained the count of slew, capacitance and fanout violations on the extracted wires and the
 slack of revision B's charge paths against their reserve, and ``make test-check-route`` shows it reject each. The
