@@ -86,9 +86,9 @@ proc macro_size {inst} {
 }
 
 # Work out each row's band from the tallest macro in it
+# Rows stack inward from the north and south core edges, one channel apart.
 set core_top [expr {$core_bottom + $core_height}]
-set band_top(N1) [expr {$core_top - $macro_halo}]
-set band_bottom(S1) [expr {$core_bottom + $macro_halo}]
+set row_names {}
 foreach {row orient west east} $macro_rows {
     set tallest 0.0
     foreach name [concat $west $east] {
@@ -96,13 +96,25 @@ foreach {row orient west east} $macro_rows {
         set tallest [expr {max($tallest, $height)}]
     }
     set row_tallest($row) $tallest
+    lappend row_names $row
 }
-set band_bottom(N1) [expr {$band_top(N1) - $row_tallest(N1)}]
-set band_top(N2) [expr {$band_bottom(N1) - 2 * $macro_halo - $macro_channel}]
-set band_bottom(N2) [expr {$band_top(N2) - $row_tallest(N2)}]
-set band_top(S1) [expr {$band_bottom(S1) + $row_tallest(S1)}]
-set band_bottom(S2) [expr {$band_top(S1) + 2 * $macro_halo + $macro_channel}]
-set band_top(S2) [expr {$band_bottom(S2) + $row_tallest(S2)}]
+set north_rows [lsort -dictionary [lsearch -all -inline -glob $row_names N*]]
+set south_rows [lsort -dictionary [lsearch -all -inline -glob $row_names S*]]
+set edge [expr {$core_top - $macro_halo}]
+foreach row $north_rows {
+    set band_top($row) $edge
+    set band_bottom($row) [expr {$edge - $row_tallest($row)}]
+    set edge [expr {$band_bottom($row) - 2 * $macro_halo - $macro_channel}]
+}
+set edge [expr {$core_bottom + $macro_halo}]
+foreach row $south_rows {
+    set band_bottom($row) $edge
+    set band_top($row) [expr {$edge + $row_tallest($row)}]
+    set edge [expr {$band_top($row) + 2 * $macro_halo + $macro_channel}]
+}
+set central_bottom [expr {$band_top([lindex $south_rows end]) + $macro_halo}]
+set central_top [expr {$band_bottom([lindex $north_rows end]) - $macro_halo}]
+puts [format "floorplan: central band from %.2f to %.2f um" $central_bottom $central_top]
 
 # Start the spine after the longest western group
 set spine_left 0.0
@@ -135,11 +147,14 @@ foreach {row orient west east} $macro_rows {
         set inst [find_macro $name]
         lassign [macro_size $inst] width height
         # Outer rows sit against the core edge, inner rows line their pin edges up on the channel to the middle.
-        switch $row {
-            N1 { set y [expr {$band_top(N1) - $height}] }
-            S1 { set y $band_bottom(S1) }
-            N2 { set y $band_bottom(N2) }
-            S2 { set y [expr {$band_top(S2) - $height}] }
+        if {$row eq [lindex $north_rows 0]} {
+            set y [expr {$band_top($row) - $height}]
+        } elseif {$row eq [lindex $south_rows 0]} {
+            set y $band_bottom($row)
+        } elseif {$orient eq "R0"} {
+            set y $band_bottom($row)
+        } else {
+            set y [expr {$band_top($row) - $height}]
         }
         set x [expr {ceil($x / $site_width) * $site_width}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -156,13 +171,13 @@ foreach {row orient west east} $macro_rows {
 # so the legalizer can still put repair buffers there. The channels and the spine between the rows stay open, because
 # blocking them as well gave more overflow, not less.
 set gap_count 0
-foreach row {N1 N2 S2 S1} {
+foreach row $row_names {
     set row_bottom [expr {$band_bottom($row) - $macro_halo}]
     set row_top [expr {$band_top($row) + $macro_halo}]
     foreach left [lrange $row_boxes($row) 0 end-1] right [lrange $row_boxes($row) 1 end] {
         set gap_left [expr {[lindex $left 2] + $macro_halo}]
         set gap_right [expr {[lindex $right 0] - $macro_halo}]
-        if {$gap_right - $gap_left < $site_width} continue
+        if {$gap_right - $gap_left < $site_width || $gap_right - $gap_left > $macro_gap_block_width} continue
         create_blockage -region [list $gap_left $row_bottom $gap_right $row_top] -soft
         incr gap_count
     }
@@ -186,10 +201,20 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -pin_names [port_names $pins_north_east] -region [format "top:%.2f-%.2f" $rows_east_end [expr {$die_width - $core_left}]]
-set_io_pin_constraint -pin_names [port_names $pins_north_spine] -region [format "top:%.2f-%.2f" $spine_left $spine_right]
-set_io_pin_constraint -pin_names [port_names $pins_south_spine] -region [format "bottom:%.2f-%.2f" $spine_left $spine_right]
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set core_right [expr {$core_left + $core_width}]
+set marks [dict create spine_left $spine_left spine_right $spine_right rows_east_end $rows_east_end \
+    core_left $core_left core_right $core_right core_bottom $core_bottom core_top $core_top \
+    band_bottom $central_bottom band_top $central_top]
+foreach {side stretch patterns} $pin_edges {
+    if {[llength $stretch]} {
+        lassign [lmap mark $stretch {dict get $marks $mark}] low high
+        set region [format "%s:%.2f-%.2f" $side $low $high]
+    } else {
+        set region $side:*
+    }
+    set_io_pin_constraint -pin_names [port_names $patterns] -region $region
+    puts "floorplan: pins $patterns on $region"
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_left
 
 # Save

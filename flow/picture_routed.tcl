@@ -82,10 +82,14 @@ gui::show {
             gui::highlight_net [$net getName] 3
         }
     }
-    label_pins $pins_north_east desc "top center" 0 -40
-    label_pins $pins_north_spine "clk rst_n" "top left" 40 -40
-    label_pins $pins_south_spine vd "bottom center" 0 40
-    label_pins $pins_east "apb time scan" "right center" -40 0
+    # Name each pin group inside its edge by its patterns
+    set label_places {
+        top {"top center" 0 -40} bottom {"bottom center" 0 40} left {"left center" 40 0} right {"right center" -40 0}
+    }
+    foreach {side stretch patterns} $pin_edges {
+        set text [join [lmap pattern $patterns {string trimright $pattern {_*}}] " "]
+        label_pins $patterns $text {*}[dict get $label_places $side]
+    }
 
     save_image -width $picture_width $::env(OUT_PNG)
 } false

@@ -41,6 +41,8 @@ set spine_width 150.0
 set macro_channel 80.0
 # Macros block Metal1 to Metal4, so every north-south route passes a gap between two macros of a row.
 set macro_gap 50.0
+# Gaps up to this width between two macros of a row are kept free of logic. A wider one is room for logic.
+set macro_gap_block_width 400.0
 # Extra room west of these macros, in the gaps that carry the most north-south routes. The gate refill by u_glist0
 # and u_glist1 reads the gate timers in the band through the gaps west of the ways, and the meter logic crosses west
 # of the meter configurations.
@@ -51,15 +53,22 @@ set macro_rows {
     S2 MX {u_mst2 u_mst3 u_mcfg1} {u_filt1 u_way1_w64 u_way1_w16}
     S1 MX {u_cnt4 u_cnt5 u_cnt6} {u_cnt7 u_glist1}
 }
+# Rows stack from the north and south edges in the order of their number, and the central band lies between the
+# last of each.
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set pins_north_east {desc_*}
-set pins_north_spine {clk rst_n}
-set pins_south_spine {vd_*}
-set pins_east {apb_* time_ns* scan_* test_mode}
+# Pins by edge and stretch, in the order of placement
+# A stretch runs between two of the floorplan's marks: the spine's sides, the east end of the macro rows, the core's
+# sides and the central band's bottom and top. An empty stretch takes the whole edge.
+set pin_edges {
+    top {rows_east_end core_right} {desc_*}
+    top {spine_left spine_right} {clk rst_n}
+    bottom {spine_left spine_right} {vd_*}
+    right {} {apb_* time_ns* scan_* test_mode}
+}
 
 # Scan swap
 set scan_flops {
@@ -230,3 +239,9 @@ set ir_drop_limit 3.0
 # Reports
 set picture_width 1000
 set picture_density_bin 30
+
+# Derivative shapes
+# FLOW_SHAPE names a file flow/shape_NAME.tcl whose settings replace the base's for another outline.
+if {[info exists ::env(FLOW_SHAPE)] && $::env(FLOW_SHAPE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] shape_$::env(FLOW_SHAPE).tcl]
+}

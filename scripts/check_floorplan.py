@@ -13,7 +13,7 @@ ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 SETTING_NAMES = [
     "tech_lef", "cell_lef", "macro_lefs", "core_utilization", "core_aspect", "macro_halo", "macro_gap", "spine_width",
     "macro_rows", "signal_layers", "track_pitch_x", "track_pitch_y", "pin_layer_horizontal", "pin_layer_vertical",
-    "pins_north_east", "pins_north_spine", "pins_south_spine", "pins_east", "grid_strap_layer", "grid_trunk_layer",
+    "pin_edges", "grid_strap_layer", "grid_trunk_layer",
     "max_routing_layer", "core_size",
 ]
 
@@ -280,38 +280,67 @@ def sizes_row_height(sizes):
     return sizes.get("sg13g2_inv_1", (0.0, 3.78))[1]
 
 
+def floorplan_marks(settings, core, boxes):
+    """The named positions that pin stretches run between, from the placed macros."""
+    halo = settings["macro_halo"]
+    marks = {"core_left": core[0], "core_right": core[2], "core_bottom": core[1], "core_top": core[3],
+             "rows_east_end": max((box[2] + halo for box in boxes.values()), default=core[0])}
+    spines = [(boxes[flatten(west)[-1]][2] + halo, boxes[flatten(east)[0]][0] - halo)
+              for _, _, west, east in settings["macro_rows"] if flatten(west)[-1] in boxes and flatten(east)[0] in boxes]
+    if spines:
+        marks["spine_left"] = max(s[0] for s in spines)
+        marks["spine_right"] = min(s[1] for s in spines)
+    north = [boxes[name][1] for row, _, west, east in settings["macro_rows"] if row.startswith("N")
+             for name in flatten(west) + flatten(east) if name in boxes]
+    south = [boxes[name][3] for row, _, west, east in settings["macro_rows"] if row.startswith("S")
+             for name in flatten(west) + flatten(east) if name in boxes]
+    if north and south:
+        marks["band_top"] = min(north) - halo
+        marks["band_bottom"] = max(south) + halo
+    return marks
+
+
 def check_pins(check, settings, design, core, boxes):
     print("== pins")
     die = design["die"]
-    halo = settings["macro_halo"]
-    rows_east_end = max((box[2] + halo for box in boxes.values()), default=core[0])
-    spines = [(boxes[flatten(west)[-1]][2] + halo, boxes[flatten(east)[0]][0] - halo)
-              for _, _, west, east in settings["macro_rows"] if flatten(west)[-1] in boxes and flatten(east)[0] in boxes]
-    spine = (max(s[0] for s in spines), min(s[1] for s in spines)) if spines else (None, None)
-    rules = [
-        ("north, east of the macro rows", flatten(settings["pins_north_east"]),
-         lambda x, y: abs(y - die[3]) < 1.0 and x >= rows_east_end, settings["pin_layer_vertical"]),
-        ("north, at the spine", flatten(settings["pins_north_spine"]),
-         lambda x, y: abs(y - die[3]) < 1.0 and spine[0] is not None and spine[0] <= x <= spine[1], settings["pin_layer_vertical"]),
-        ("south, at the spine", flatten(settings["pins_south_spine"]),
-         lambda x, y: abs(y - die[1]) < 1.0 and spine[0] is not None and spine[0] <= x <= spine[1], settings["pin_layer_vertical"]),
-        ("east", flatten(settings["pins_east"]),
-         lambda x, y: abs(x - die[2]) < 1.0, settings["pin_layer_horizontal"]),
-    ]
+    marks = floorplan_marks(settings, core, boxes)
+    edges = {
+        "top": (lambda x, y: abs(y - die[3]) < 1.0, lambda x, y: x, settings["pin_layer_vertical"]),
+        "bottom": (lambda x, y: abs(y - die[1]) < 1.0, lambda x, y: x, settings["pin_layer_vertical"]),
+        "left": (lambda x, y: abs(x - die[0]) < 1.0, lambda x, y: y, settings["pin_layer_horizontal"]),
+        "right": (lambda x, y: abs(x - die[2]) < 1.0, lambda x, y: y, settings["pin_layer_horizontal"]),
+    }
+    entries = settings["pin_edges"]
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     claimed = set()
-    for side, patterns, rule, layer in rules:
+    for index in range(0, len(entries), 3):
+        side, stretch, patterns = entries[index], flatten(entries[index + 1]), flatten(entries[index + 2])
+        on_edge, along, layer = edges[side]
+        if stretch:
+            missing = [mark for mark in stretch if mark not in marks]
+            if missing:
+                check.expect(False, f"pins {' '.join(patterns)} on {side}: the floorplan has no {', '.join(missing)}")
+                continue
+            low, high = (marks[mark] for mark in stretch)
+            where = f"{side} from {low:.2f} to {high:.2f} um ({' to '.join(stretch)})"
+        else:
+            low, high = float("-inf"), float("inf")
+            where = f"{side}"
         names = [name for name in signal_pins if matches(name, patterns) and name not in claimed]
         claimed.update(names)
-        wrong = [name for name in names if "x" not in signal_pins[name] or not rule(signal_pins[name]["x"], signal_pins[name]["y"])]
+        wrong = [name for name in names if "x" not in signal_pins[name]
+                 or not on_edge(signal_pins[name]["x"], signal_pins[name]["y"])
+                 or not low <= along(signal_pins[name]["x"], signal_pins[name]["y"]) <= high]
         detail = ", ".join(wrong[:5]) if wrong else ("all in place" if names else "none found")
-        check.expect(names and not wrong, f"{len(names)} pins {side} ({detail})")
+        check.expect(names and not wrong, f"{len(names)} pins {' '.join(patterns)} on {where} ({detail})")
         layers = set().union(*(signal_pins[name]["layers"] for name in names)) if names else set()
-        check.expect(layers == {layer}, f"pins {side} on {layer} ({', '.join(sorted(layers)) or 'no layer'})")
+        check.expect(layers == {layer}, f"pins {' '.join(patterns)} on {layer} ({', '.join(sorted(layers)) or 'no layer'})")
     stray = sorted(set(signal_pins) - claimed)
     check.expect(not stray, f"every pin has a side ({', '.join(stray[:5]) or 'none left over'})")
-    west = [name for name, pin in signal_pins.items() if "x" in pin and abs(pin["x"] - die[0]) < 1.0]
-    check.expect(not west, f"no pin on the west edge ({', '.join(west[:5]) or 'none'})")
+    named = {entries[index] for index in range(0, len(entries), 3)}
+    for side in sorted(set(edges) - named):
+        found = [name for name, pin in signal_pins.items() if "x" in pin and edges[side][0](pin["x"], pin["y"])]
+        check.expect(not found, f"no pin on the {side} edge ({', '.join(found[:5]) or 'none'})")
 
 
 def check_layers(check, settings, limits, design, boxes):
