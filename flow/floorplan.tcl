@@ -98,19 +98,25 @@ foreach {row orient west east} $macro_rows {
     set row_tallest($row) $tallest
     lappend row_names $row
 }
+proc row_channel {row} {
+    if {[dict exists $::macro_row_channels $row]} {
+        return [dict get $::macro_row_channels $row]
+    }
+    return $::macro_channel
+}
 set north_rows [lsort -dictionary [lsearch -all -inline -glob $row_names N*]]
 set south_rows [lsort -dictionary [lsearch -all -inline -glob $row_names S*]]
 set edge [expr {$core_top - $macro_halo}]
 foreach row $north_rows {
     set band_top($row) $edge
     set band_bottom($row) [expr {$edge - $row_tallest($row)}]
-    set edge [expr {$band_bottom($row) - 2 * $macro_halo - $macro_channel}]
+    set edge [expr {$band_bottom($row) - 2 * $macro_halo - [row_channel $row]}]
 }
 set edge [expr {$core_bottom + $macro_halo}]
 foreach row $south_rows {
     set band_bottom($row) $edge
     set band_top($row) [expr {$edge + $row_tallest($row)}]
-    set edge [expr {$band_top($row) + 2 * $macro_halo + $macro_channel}]
+    set edge [expr {$band_top($row) + 2 * $macro_halo + [row_channel $row]}]
 }
 set central_bottom [expr {$band_top([lindex $south_rows end]) + $macro_halo}]
 set central_top [expr {$band_bottom([lindex $north_rows end]) - $macro_halo}]

@@ -11,12 +11,16 @@ HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-base handoff-revb handoff-views
+.PHONY: handoff handoff-base handoff-revb handoff-2to1 handoff-views
 
 handoff: handoff-base handoff-revb
 
 handoff-base handoff-revb: handoff-%:
 	$(MAKE) --no-print-directory handoff-views REVISION=$*
+
+# The derivative's views come from its own build, with its settings.
+handoff-2to1:
+	$(MAKE) --no-print-directory handoff-views REVISION=2to1 FLOW_SHAPE=2to1
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "== hand-off views of $(REVISION) in $(HANDOFF_DIR)"
@@ -32,9 +36,9 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_FROM)/final/$(DESIGN).v
 	cp $< $@
 
 # Spare cell list
-# A revision built on the spares marks the ones its ECO used, and the layout's connections must agree with the
+# Revision B, built on the spares, marks the ones its ECO used, and the layout's connections must agree with the
 # ECO's own record of them.
-SPARES_USED := $(if $(filter base,$(REVISION))$(filter added,$(REVB_ECO)),,$(HANDOFF_FROM)/final/spares_used.txt)
+SPARES_USED := $(if $(filter revb,$(REVISION)),$(if $(filter added,$(REVB_ECO)),,$(HANDOFF_FROM)/final/spares_used.txt))
 
 $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(HANDOFF_FROM)/final/$(DESIGN).def scripts/spare_list.py scripts/check_spares.py \
 		$(SETTINGS)
@@ -69,7 +73,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/handoff_abstract.tcl $(SETTINGS
 $(HANDOFF_DIR)/$(DESIGN)_pg.v: $(HANDOFF_DIR)/$(DESIGN).lef
 
 # Parasitics at each corner
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl $(SETTINGS)
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) flow/handoff_spef.tcl flow/corner_spef.tcl $(SETTINGS)
 	@mkdir -p $(HANDOFF_WORK)
 	$(call run_stage,$* corner parasitics,$(HANDOFF_WORK)/spef_$*.log,IN_DB=$(HANDOFF_DB) CORNER=$* OUT_SPEF=$@ $(PNR_RUN) flow/handoff_spef.tcl)
 

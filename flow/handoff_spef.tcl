@@ -3,9 +3,15 @@
 source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $::env(THREADS)
 
+source $::env(FLOW_DIR)/corner_spef.tcl
 read_db $::env(IN_DB)
 
-# Extract with the rules of the final timing
+# Extract with the rules and cut resistances of the final timing
+if {$extraction_cut_resistance eq "kit"} {
+    dict for {layer_name ohms} [kit_cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
+    }
+}
 extract_parasitics -ext_model_file $extraction_rules
 set spef $::env(OUT_SPEF)
 set raw $spef.raw

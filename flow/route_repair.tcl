@@ -10,6 +10,57 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 file mkdir $::env(OUT_DIR)
 
+# Buffer the ports that the earlier repairs left bare
+# The setup repairs take a port's buffer out where its logic stands right at the pin, and sign-off wants a buffer
+# between every port and the logic. The clock ports feed the tree and are left as they are.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_name $source]
+    }
+}
+set bare_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getName] eq $antenna_diode_cell} continue
+        set isolated 0
+        foreach pattern $port_isolation_cells {
+            if {[string match $pattern [$master getName]]} {
+                set isolated 1
+            }
+        }
+        if {!$isolated} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set core_box [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - 4 * $row_height) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - $row_height) / double($dbu)}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -location [list $x $y] \
+        -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered]
+    set_dont_touch $buffer
+    lappend bare_buffers [$block findInst [get_name $buffer]]
+}
+puts "repair: [llength $bare_buffers] bare ports buffered"
+if {[llength $bare_buffers]} {
+    set movable [dict create]
+    set bare_nets {}
+    foreach buffer $bare_buffers {
+        dict set movable $buffer 1
+        lappend bare_nets {*}[signal_nets $buffer]
+    }
+    legalize_only $movable
+    route_changed $bare_nets
+}
+
 # Leave the scan enable free, so that the shift paths get their hold repair too
 unset_case_analysis [get_ports $scan_enable_port]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]

@@ -39,6 +39,8 @@ set macro_halo 10.0
 set spine_width 150.0
 # Rows that face each other across a channel need room for the outer row's pins to escape sideways.
 set macro_channel 80.0
+# Channels that differ, by the row on whose inner side they lie
+set macro_row_channels {}
 # Macros block Metal1 to Metal4, so every north-south route passes a gap between two macros of a row.
 set macro_gap 50.0
 # Gaps up to this width between two macros of a row are kept free of logic. A wider one is room for logic.
@@ -112,6 +114,8 @@ set grid_trunk_pitch 100.0
 # Placement
 set test_control_ports {scan_en test_mode}
 set port_buffer_cell sg13g2_buf_4
+# A port needs one of these between it and the logic. The repair after routing buffers any port that has none.
+set port_isolation_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 # A denser target keeps the pipeline in the central band, so that fewer cells spill into the outer channels and
 # route back through the gaps.
 set place_density 0.80
@@ -155,6 +159,8 @@ set spare_diode_cell sg13g2_antennanp
 # Spare tie cells take six inputs, below the fanout limit of 8, so that a fix finds a free constant in every group.
 set spare_tie_fanout 6
 set spare_group_pitch 300.0
+# Pitch of the two lines in a band that is tall enough for two
+set spare_band_group_pitch 300.0
 set spare_group_width 30.0
 set spare_min_band 40.0
 set spare_double_line_band 200.0
@@ -180,6 +186,12 @@ set sram_clock_tolerance 0.05
 # the tree stage and fell to 0.197 ns after routing, below the check's lower bound of 0.20 ns.
 set sram_clock_max_lead 0.72
 set sram_clock_buffer sg13g2_buf_4
+# After routing, a memory whose lead leaves these bounds at a corner is tried on other taps until its slow-corner
+# leads lie within the accepted range, which leaves room for the fast corner's smaller leads.
+set sram_lead_bounds {slow {0.20 0.75} fast {0.05 0.75}}
+set sram_lead_accept {0.28 0.70}
+set sram_lead_attempts 5
+set sram_lead_rounds 2
 set sram_stage_delay 0.12
 set sram_wire_delay 0.0003
 # Leaves that drive eight registers leave few tree nets with room for a tap. Within 500 um a counter memory's clock
@@ -218,6 +230,10 @@ set antenna_ratio_margin 10
 set detail_bottom_layer Metal2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules $platform_dir/rcx_patterns.rules
+# Cut resistances of the extraction: the platform's, as the base's release was built, or the kit's, as sign-off
+# extracts. With the platform's, the flow read hold at the fast corner up to 0.078 ns above sign-off on paths between
+# gated branches of the tree, because the tree's many vias came out ten times too light.
+set extraction_cut_resistance platform
 # Sign-off reads the extraction rules as nominal and times the slow corner with their capacitance times 1.12 and the
 # fast corner with 0.88, which adds about 0.25 ns to a path of long wires at the slow corner.
 set extracted_cap_scale {slow 1.12 fast 0.88}

@@ -49,24 +49,26 @@ set group_lines {}
 foreach band $free_bands {
     lassign $band bottom top
     if {$top - $bottom < $spare_double_line_band} {
-        lappend group_lines [list [expr {($bottom + $top) / 2}] $spare_core_left $spare_core_right]
+        lappend group_lines [list [expr {($bottom + $top) / 2}] $spare_core_left $spare_core_right $spare_group_pitch]
     } else {
-        lappend group_lines [list [expr {$bottom + ($top - $bottom) / 4}] $spare_core_left $spare_core_right]
-        lappend group_lines [list [expr {$top - ($top - $bottom) / 4}] $spare_core_left $spare_core_right]
+        lappend group_lines [list [expr {$bottom + ($top - $bottom) / 4}] $spare_core_left $spare_core_right \
+            $spare_band_group_pitch]
+        lappend group_lines [list [expr {$top - ($top - $bottom) / 4}] $spare_core_left $spare_core_right \
+            $spare_band_group_pitch]
     }
 }
 foreach span $merged {
     lassign $span bottom top
     if {$spare_core_right - $macros_east_end >= $spare_min_band} {
-        lappend group_lines [list [expr {($bottom + $top) / 2}] $macros_east_end $spare_core_right]
+        lappend group_lines [list [expr {($bottom + $top) / 2}] $macros_east_end $spare_core_right $spare_group_pitch]
     }
 }
 
 # Place the group points at the pitch along each line
 set group_points {}
 foreach line $group_lines {
-    lassign $line y left right
-    set count [expr {max(1, int(floor(($right - $left) / $spare_group_pitch)))}]
+    lassign $line y left right pitch
+    set count [expr {max(1, int(floor(($right - $left) / $pitch)))}]
     set step [expr {($right - $left) / $count}]
     for {set index 0} {$index < $count} {incr index} {
         lappend group_points [list [expr {$left + ($index + 0.5) * $step}] $y]
