@@ -6,9 +6,16 @@ DESIGN := psfp
 # Leave NUM_GATES empty to build the RTL's own default
 NUM_GATES ?=
 SOURCE_ROOT ?= .
-BUILD ?= build/$(DESIGN)
-SIGNOFF_CONFIG := signoff/psfp.toml
-EARLY_OUT := build/signoff/early
+# FLOW_SHAPE = 2to1 builds the derivative level psfp_2to1: the base's netlist on the outline of flow/shape_2to1.tcl.
+FLOW_SHAPE ?=
+export FLOW_SHAPE
+LEVEL := $(DESIGN)$(if $(FLOW_SHAPE),_$(FLOW_SHAPE))
+SHAPE_FILES := $(if $(FLOW_SHAPE),flow/shape_$(FLOW_SHAPE).tcl)
+BASE_BUILD := build/$(DESIGN)
+BUILD ?= build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LIMITS := signoff/$(LEVEL).limits.toml
+EARLY_OUT := build/signoff/early$(if $(FLOW_SHAPE),_$(FLOW_SHAPE))
 FUNC_SDC := constraints/func.sdc
 # Synthesis also keeps a timing reserve on the paths that revision B's charge logic lengthens.
 RESERVE_SDC := constraints/charge_reserve.sdc
@@ -19,8 +26,8 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell python3 -c 'import json, sys; p
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN THREADS
 
-.PHONY: gate-proof test-gate-proof mutant-proof test-mutant-proof cell-breakdown
-.PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route final gds picture routed-picture early \
+.PHONY: gate-proof test-gate-proof mutant-proof test-mutant-proof cell-breakdown ci-2to1 test-check-floorplan-2to1
+.PHONY: all synth floorplan scan pdn place report stitch cts clock-report groute route repair leads final gds picture routed-picture early \
 	signoff \
 	check-tools check-front check-floorplan test-check-floorplan check-spares test-check-spares check-route test-check-route \
 	xcheck scan-check test-scan-check equiv test-equiv check-clocks test-check-clocks ci clean FORCE
@@ -39,6 +46,8 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 clock-report: $(BUILD)/cts/clock.rpt
 groute: $(BUILD)/groute/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+repair: $(BUILD)/repair/$(DESIGN).odb
+leads: $(BUILD)/leads/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def
 gds: $(BUILD)/final/$(DESIGN).gds
 picture: $(BUILD)/place/$(DESIGN).png
@@ -47,8 +56,8 @@ picture: $(BUILD)/place/$(DESIGN).png
 # so a stage reruns when its inputs change, not when a file is merely touched or rebuilt alike.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs of $(@D) changed"; fi
+	@{ sha256sum $(1) $(SHAPE_FILES); echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "== inputs of $(@D) changed"; fi
 endef
 
 define run_stage
@@ -63,12 +72,20 @@ define run_stage
 endef
 
 # Synthesis
+ifeq ($(FLOW_SHAPE),)
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(SOURCE_ROOT)/design.json $(FUNC_SDC) $(RESERVE_SDC) $(SYNTH_SCRIPT) $(SETTINGS) tools/tools.mk,NUM_GATES=$(NUM_GATES) $(SYNTH_VERSION))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	$(call run_stage,synthesis,$(@D)/log.txt,SYNTH_DIR=$(@D) NUM_GATES=$(NUM_GATES) SDC_FILE=$(FUNC_SDC) RESERVE_SDC=$(RESERVE_SDC) \
 		RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+else
+# A derivative takes the base's netlist as it is, and copies it only when its content changes.
+$(BUILD)/synth/$(DESIGN).v: FORCE
+	@$(MAKE) --no-print-directory FLOW_SHAPE= BUILD=$(BASE_BUILD) synth
+	@mkdir -p $(@D)
+	@cmp -s $(BASE_BUILD)/synth/$(DESIGN).v $@ || cp $(BASE_BUILD)/synth/$(DESIGN).v $@
+endif
 
 # Floorplan
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
@@ -184,14 +201,46 @@ $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
 		$(PNR_RUN) flow/route_repair.tcl)
 	@sed -n '/^repair:/p;/^route:/p' $(@D)/log.txt
 
+# Memory clock leads on the routed tree
+# Each round reports the leads at both corners, one corner a session, and steps the clock buffer of each memory that
+# is out of bounds by one size. A round that changes nothing ends the stage.
+$(BUILD)/leads/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
+	$(call hash_inputs,$< $(BUILD)/repair/$(DESIGN).spef flow/clock_leads.tcl flow/clock_report.tcl flow/read_design.tcl \
+		flow/route_steps.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(BUILD)/leads/$(DESIGN).odb: $(BUILD)/leads/inputs.sha256
+	@echo "== memory clock leads started"
+	@mkdir -p $(@D)
+	@start=$$(date +%s); db=$(BUILD)/repair/$(DESIGN).odb; spef=$(BUILD)/repair/$(DESIGN).spef; \
+	rounds=$$(echo 'source $(SETTINGS); puts $$sram_lead_rounds' | FLOW_SHAPE=$(FLOW_SHAPE) tclsh); \
+	for round in $$(seq 1 $$rounds); do \
+		reports=""; \
+		for corner in slow fast; do \
+			report=$(@D)/clock_$${round}_$$corner.log; \
+			CORNER=$$corner IN_DB=$$db SPEF_FILE=$$spef SDC_FILE=$(FUNC_SDC) $(PNR_RUN) flow/clock_report.tcl \
+				> $$report 2>&1 || { tail -n 30 $$report; echo "== memory clock leads failed"; exit 1; }; \
+			reports="$$reports $$report"; \
+		done; \
+		IN_DB=$$db LEAD_REPORTS="$$reports" SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D).round \
+			$(PNR_RUN) flow/clock_leads.tcl > $(@D)/log_$$round.txt 2>&1 || \
+			{ tail -n 30 $(@D)/log_$$round.txt; echo "== memory clock leads failed"; exit 1; }; \
+		rm -rf $(@D)/round_$$round; mv $(@D).round $(@D)/round_$$round; \
+		grep '^leads:' $(@D)/log_$$round.txt; \
+		db=$(@D)/round_$$round/$(DESIGN).odb; spef=$(@D)/round_$$round/$(DESIGN).spef; \
+		grep -q '^leads: 0 memory clock buffers moved' $(@D)/log_$$round.txt && break; \
+	done; \
+	grep -h '^route:' $(@D)/log_$$round.txt; \
+	cp $$db $@; \
+	echo "== memory clock leads finished in $$(( $$(date +%s) - start )) s"
+
 # Fill and final database
-$(BUILD)/final/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/leads/$(DESIGN).odb FORCE
 	$(call hash_inputs,$< $(BUILD)/scan/chains.txt flow/final.tcl flow/read_design.tcl flow/route_steps.tcl flow/corner_spef.tcl \
 		scripts/scale_spef.py \
 		flow/scan_trace.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/repair/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
+	$(call run_stage,fill and final timing,$(@D)/log.txt,IN_DB=$(BUILD)/leads/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) \
 		RESERVE_SDC=$(RESERVE_SDC) CHAINS_FILE=$(BUILD)/scan/chains.txt OUT_DIR=$(@D) $(PNR_RUN) flow/final.tcl)
 	@sed -n '/^final:/p' $(@D)/log.txt
 
@@ -221,22 +270,47 @@ SIGNOFF_FLAGS ?=
 # Every step runs even after one fails, so that one run shows every miss of both revisions. The power breakdown and
 # the IR drop at the chip's strap pitch read the base's sign-off power. The run ends with the records of the layers
 # that revision B changed and of its timing through the charge logic, and the hand-off views of both revisions.
+# The derivative's steps follow, on its own build, sign-off run and hand-off views.
 SIGNOFF_STEPS := signoff-base power-breakdown ir-straps test-ir-straps check-floorplan check-spares check-route check-clocks \
 	xcheck gate-proof mutant-proof scan-check \
 	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff \
-	revb-charge-timing
+	revb-charge-timing \
+	2to1-signoff-base 2to1-power-breakdown 2to1-ir-straps 2to1-check-floorplan test-check-floorplan-2to1 \
+	2to1-check-spares 2to1-check-route 2to1-check-clocks 2to1-scan-check 2to1-equiv handoff-2to1
 signoff:
-	rm -rf $(BUILD) $(REVB) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb build/handoff
+	rm -rf $(BASE_BUILD) $(REVB) build/$(DESIGN)_2to1 build/signoff/$(DESIGN) build/signoff/$(DESIGN)_revb \
+		build/signoff/$(DESIGN)_2to1 build/handoff
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== sign-off step $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "== sign-off failed:$$failed"; exit 1; fi; \
-	echo "== both revisions signed off, and the project's own checks passed"
+	echo "== all three levels signed off, and the project's own checks passed"
+
+# The 2:1 derivative
+# make 2to1-TARGET makes TARGET with the derivative's settings, in its own build folder.
+# Revision B and the hand-off targets name their own folders, so they are not made this way.
+2to1-%: FORCE
+	@case "$*" in revb*|*revb|handoff*) echo "== $* is not built on the derivative"; exit 1;; esac
+	@$(MAKE) --no-print-directory FLOW_SHAPE=2to1 $*
+
+# The derivative's floorplan check must reject the base's floorplan, whose outline and pin edges are not its own.
+test-check-floorplan-2to1: $(BASE_BUILD)/floorplan/$(DESIGN).def $(BASE_BUILD)/place/$(DESIGN).def
+	@echo "== derivative floorplan check on the base's floorplan, which must fail"
+	@if output=$$(FLOW_SHAPE=2to1 python3 scripts/check_floorplan.py --settings $(SETTINGS) \
+		--limits signoff/$(DESIGN)_2to1.limits.toml --floorplan $(BASE_BUILD)/floorplan/$(DESIGN).def \
+		--placed $(BASE_BUILD)/place/$(DESIGN).def 2>&1); then \
+		echo "$$output"; echo "== the derivative's floorplan check passed the base's floorplan"; exit 1; \
+	fi; \
+	echo "$$output" | grep FAIL; \
+	for fault in 'core aspect' 'desc_' 'vd_' 'time_ns'; do \
+		echo "$$output" | grep FAIL | grep -q "$$fault" || { echo "== the check missed the fault '$$fault'"; exit 1; }; \
+	done
+	@echo "== the derivative's floorplan check rejected the base's floorplan, as it must"
 
 signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/cts/clock.rpt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 # The kit's extra DRC rules, which a release of this size leaves out, on each revision's GDS, each in its own folder
 .PHONY: extra-drc revb-extra-drc
@@ -247,13 +321,13 @@ extra-drc: $(BUILD)/final/$(DESIGN).gds
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
-	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits signoff/psfp.limits.toml \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LIMITS) \
 		--floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
 
 # The check must reject a floorplan that breaks its rules.
 test-check-floorplan:
 	@echo "== floorplan check on tests/cases/bad_floorplan.def, which must fail"
-	@if python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits signoff/psfp.limits.toml \
+	@if python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LIMITS) \
 		--floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def; then \
 		echo "== the floorplan check passed a bad floorplan"; exit 1; \
 	else \
@@ -322,7 +396,7 @@ test-check-clocks:
 # Static IR drop with the supplies where the chip's TopMetal2 straps cross the trunks, on sign-off's power of each
 # cell. IR_SOURCES = pins feeds every pin shape instead, and IR_SOURCE_DIR takes other sources (VDD.vsrc, VSS.vsrc).
 IR_DB ?= $(BUILD)/final/$(DESIGN).odb
-IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
 IR_OUT ?= $(BUILD)/ir_straps
 IR_SOURCES ?=
 IR_SOURCE_DIR ?=
@@ -405,7 +479,8 @@ cell-breakdown: $(BUILD)/final/$(DESIGN).odb
 		echo "== cell dump of $$stage"; \
 		extra=""; \
 		if [ $$stage = final ]; then \
-			extra="NETS_FILE=$(BUILD)/cells/final.nets SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(BUILD)/final/$(DESIGN).spef"; \
+			extra="NETS_FILE=$(BUILD)/cells/final.nets SDC_FILE=$(FUNC_SDC) \
+				SLOW_SPEF_FILE=$(BUILD)/final/$(DESIGN)_slow.spef FAST_SPEF_FILE=$(BUILD)/final/$(DESIGN)_fast.spef"; \
 		fi; \
 		env $$extra IN_DB=$(BUILD)/$$stage/$(DESIGN).odb STAGE=$$stage OUT_FILE=$(BUILD)/cells/$$stage.cells \
 			$(PNR_RUN) scripts/cell_breakdown.tcl > $(BUILD)/cells/$$stage.log 2>&1 || { tail -n 20 $(BUILD)/cells/$$stage.log; exit 1; }; \
@@ -413,8 +488,14 @@ cell-breakdown: $(BUILD)/final/$(DESIGN).odb
 	python3 scripts/cell_breakdown.py $(addprefix $(BUILD)/cells/,$(addsuffix .cells,synth $(CELL_STAGES))) \
 		--nets $(BUILD)/cells/final.nets --rst $(BUILD)/cells/breakdown.rst --csv $(BUILD)/cells/breakdown.csv
 
+# The breakdown must place the hold cells of tests/cases/cells_good by mode, and reject the dumps in
+# tests/cases/cells_bad, whose hold cells cannot be placed or whose net dump cannot be read.
+.PHONY: test-cell-breakdown
+test-cell-breakdown:
+	python3 tests/test_cell_breakdown.py --out $(BUILD)/cells/test
+
 # Workload power by class, unit, register and memory, from a sign-off run's power files
-POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_RUN ?= build/signoff/$(LEVEL)
 POWER_OUT := $(BUILD)/power
 
 .PHONY: power-breakdown test-power-breakdown
@@ -673,17 +754,38 @@ check-tools:
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
 CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof mutant-proof test-mutant-proof place report \
 	early test-check-floorplan \
-	check-floorplan test-check-spares check-spares gds check-route test-check-route check-clocks test-check-clocks \
+	check-floorplan test-check-floorplan-2to1 test-check-spares check-spares gds check-route test-check-route check-clocks test-check-clocks \
 	equiv test-equiv scan-check test-scan-check picture routed-picture check-front-revb revb revb-check-route \
-	revb-eco-size test-revb-eco-size revb-xcheck revb-scan-check revb-equiv test-power-breakdown
+	revb-eco-size test-revb-eco-size revb-xcheck revb-scan-check revb-equiv test-power-breakdown test-cell-breakdown
+# The derivative's steps run beside the base's once synthesis is done, on fewer threads, with their own log.
+CI_2TO1_STEPS := 2to1-check-floorplan 2to1-early 2to1-final 2to1-equiv
+CI_2TO1_THREADS := 6
+CI_2TO1_LOG := build/ci_2to1.log
+
 ci:
-	@failed=""; \
+	@echo "== ci step synth"; \
+	failed=""; \
+	$(MAKE) --no-print-directory synth || failed=" synth"; \
+	rm -f $(CI_2TO1_LOG); \
+	$(MAKE) --no-print-directory ci-2to1 THREADS=$(CI_2TO1_THREADS) > $(CI_2TO1_LOG) 2>&1 & derivative=$$!; \
 	for step in $(CI_STEPS); do \
 		echo "== ci step $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "== waiting for the derivative's steps"; \
+	wait $$derivative || failed="$$failed ci-2to1"; \
+	cat $(CI_2TO1_LOG); \
 	if [ -n "$$failed" ]; then echo "== ci failed:$$failed"; exit 1; fi; \
 	echo "== ci passed"
+
+ci-2to1:
+	@failed=""; \
+	for step in $(CI_2TO1_STEPS); do \
+		echo "== ci step $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== derivative ci failed:$$failed"; exit 1; fi; \
+	echo "== derivative ci passed"
 
 # Remove the build
 clean:
