@@ -54,8 +54,24 @@ MACRO_MASTER = re.compile(r"^RM_")
 UNIT_NAME = re.compile(r"^(u_[A-Za-z0-9_]+)\.")
 NUMBERED = re.compile(r"^([A-Za-z_]+?)(\d+)$")
 
+SCAN_FLOP_MASTER = re.compile(r"^sg13g2_s?dfr")
+LOCKUP_MASTER = re.compile(r"^sg13g2_dll")
+CLOCK_GATE_MASTER = re.compile(r"^sg13g2_s?lgcp")
+
+# Modes of a hold cell, from the inputs that its output reaches through logic
+SHIFT_ONLY = "shift only"
+FUNCTIONAL_ONLY = "functional only"
+SHIFT_AND_FUNCTIONAL = "shift and functional"
+SCAN_OUTPUT = "scan output port"
+MODE_ORDER = [SHIFT_ONLY, FUNCTIONAL_ONLY, SHIFT_AND_FUNCTIONAL, SCAN_OUTPUT]
+THROUGH = "through"
+
 SLACK_BINS = [(None, 0.3, "< 0.3"), (0.3, 1.0, "0.3-1"), (1.0, 2.0, "1-2"), (2.0, 4.0, "2-4"), (4.0, None, ">= 4")]
 HOLD_TARGETS = [0.0, 0.03, 0.05, 0.08, 0.10]
+
+
+class DumpError(Exception):
+    pass
 
 
 def read_dumps(paths):
@@ -63,14 +79,15 @@ def read_dumps(paths):
     areas = {}
     for path in paths:
         with open(path) as stream:
-            for line in stream:
+            for number, line in enumerate(stream, 1):
                 fields = line.split()
-                if len(fields) < 3:
-                    continue
-                stage, name, master = fields[:3]
+                try:
+                    stage, name, master = fields[:3] if len(fields) in (3, 4) else []
+                    if len(fields) > 3:
+                        areas[master] = float(fields[3])
+                except ValueError:
+                    raise DumpError(f"cannot parse line {number} of {path}: {line.strip()!r}") from None
                 stages.setdefault(stage, {})[name] = master
-                if len(fields) > 3:
-                    areas[master] = float(fields[3])
     known = [stage for stage in STAGE_ORDER if stage in stages]
     others = [stage for stage in stages if stage not in STAGE_ORDER]
     return collections.OrderedDict((stage, stages[stage]) for stage in known + others), areas
@@ -164,19 +181,22 @@ def stage_limits(stages):
 def read_nets(path):
     nets = []
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) < 6:
-                continue
-            name, driver, setup, hold, arrival, loads = fields[:6]
-            nets.append({
-                "name": name,
-                "driver": driver,
-                "setup": None if setup == "-" else float(setup),
-                "hold": None if hold == "-" else float(hold),
-                "arrival": None if arrival == "-" else float(arrival),
-                "loads": loads.split() if loads else [],
-            })
+            try:
+                name, driver, setup, hold, arrival, loads = fields
+                nets.append({
+                    "name": name,
+                    "driver": driver,
+                    "setup": None if setup == "-" else float(setup),
+                    "hold": None if hold == "-" else float(hold),
+                    "arrival": None if arrival == "-" else float(arrival),
+                    "loads": loads.split() if loads else [],
+                })
+            except ValueError:
+                raise DumpError(f"cannot parse line {number} of {path}: {line.strip()!r}") from None
+    if not nets:
+        raise DumpError(f"no net in {path}")
     return nets
 
 
@@ -190,6 +210,7 @@ def split_pin(pin):
 class Netlist:
     def __init__(self, nets):
         self.output_net = {}
+        self.output_nets = collections.defaultdict(list)
         self.input_nets = collections.defaultdict(list)
         self.nets = nets
         for net in nets:
@@ -197,6 +218,7 @@ class Netlist:
             net["driver_inst"] = inst
             if inst is not None:
                 self.output_net.setdefault(inst, net)
+                self.output_nets[inst].append(net)
             net["load_pins"] = [split_pin(pin) for pin in net["loads"]]
             for load, term in net["load_pins"]:
                 if load is not None:
@@ -298,6 +320,91 @@ def chain_kind(chain, masters, origins):
     return sorted(kinds)[0] if kinds else "no load"
 
 
+class Unplaced(Exception):
+    pass
+
+
+def input_mode(inst, term, masters, origins):
+    """What a hold cell's path meets at one input: a mode, THROUGH for logic to follow, or None for a diode."""
+    if inst is None:
+        return SCAN_OUTPUT if term.startswith("scan_out") else FUNCTIONAL_ONLY
+    master = masters.get(inst)
+    if master is None:
+        raise Unplaced(f"load {inst}/{term} is not among the cells of the last stage")
+    if ANTENNA_MASTER.match(master):
+        return None
+    if MACRO_MASTER.match(master):
+        return FUNCTIONAL_ONLY
+    if SCAN_FLOP_MASTER.match(master):
+        if term == "SCD":
+            return SHIFT_ONLY
+        if term in ("D", "RESET_B"):
+            return FUNCTIONAL_ONLY
+        raise Unplaced(f"load {inst}/{term} is a flop pin of no known mode")
+    if LOCKUP_MASTER.match(master) or origins.get(inst) == LOCKUP:
+        # A lockup latch stands only in a scan chain, between the flops of two clocks.
+        if term == "D":
+            return SHIFT_ONLY
+        raise Unplaced(f"load {inst}/{term} is a lockup latch pin of no known mode")
+    if CLOCK_GATE_MASTER.match(master):
+        if term == "GATE":
+            return FUNCTIONAL_ONLY
+        raise Unplaced(f"load {inst}/{term} is a clock gate pin of no known mode")
+    if REGISTER_MASTER.match(master) and not BUFFER_MASTER.match(master):
+        raise Unplaced(f"load {inst}/{term} is a register of unknown kind ({master})")
+    return THROUGH
+
+
+def hold_modes(netlist, origins, masters):
+    """Mode of every hold cell, and the reasons why any could not be placed in one.
+
+    A hold cell serves the shift only if every input that its output reaches, through buffers and logic, is a scan
+    data input (SCD) or a lockup latch. The scan data path exists only while the scan enable is asserted. A cell
+    that also reaches a functional input serves both modes.
+    """
+    reached = {}
+    active = set()
+
+    def reach(cell):
+        if cell in reached:
+            return reached[cell]
+        if cell in active:
+            raise Unplaced(f"{cell} sits on a loop of logic")
+        active.add(cell)
+        found = set()
+        for net in netlist.output_nets.get(cell, []):
+            for inst, term in net["load_pins"]:
+                mode = input_mode(inst, term, masters, origins)
+                if mode == THROUGH:
+                    found |= reach(inst)
+                elif mode is not None:
+                    found.add(mode)
+        active.discard(cell)
+        reached[cell] = found
+        return found
+
+    modes = {}
+    faults = {}
+    for cell in sorted(name for name, origin in origins.items() if origin == HOLD):
+        try:
+            if cell not in netlist.output_nets:
+                raise Unplaced("drives no net of the net dump")
+            found = reach(cell)
+        except Unplaced as fault:
+            active.clear()
+            faults[cell] = str(fault)
+            continue
+        if not found:
+            faults[cell] = "reaches no register, memory or port"
+        elif FUNCTIONAL_ONLY in found:
+            modes[cell] = SHIFT_AND_FUNCTIONAL if SHIFT_ONLY in found else FUNCTIONAL_ONLY
+        elif found == {SHIFT_ONLY}:
+            modes[cell] = SHIFT_ONLY
+        else:
+            modes[cell] = SCAN_OUTPUT
+    return modes, faults
+
+
 def cell_delay(cell, netlist):
     """Early delay of a cell with its input wire, from the driver arrivals at both ends."""
     net = netlist.output_net.get(cell)
@@ -345,7 +452,12 @@ def main():
     parser.add_argument("--csv", required=True)
     args = parser.parse_args()
 
-    stages, areas = read_dumps(args.dumps)
+    try:
+        stages, areas = read_dumps(args.dumps)
+        nets = read_nets(args.nets) if args.nets else None
+    except (DumpError, OSError) as fault:
+        print(f"FAIL  {fault}")
+        return 1
     if "synth" not in stages:
         print("FAIL  no synth stage among the dumps")
         return 2
@@ -384,21 +496,35 @@ def main():
         return sum(count for origin, count in counts[stage].items() if origin not in EXCLUDED)
 
     # Assign units through the nets of the last stage
-    netlist = Netlist(read_nets(args.nets)) if args.nets else None
+    netlist = Netlist(nets) if nets else None
     last_cells = {name for name, origin in origins.items() if name in stages[last] and origin not in EXCLUDED}
     units = assign_units(last_cells, netlist)
+
+    # Place every hold cell in a mode, and stop on any that cannot be placed
+    modes = {}
+    if netlist:
+        last_origins = {name: origins[name] for name in last_cells}
+        modes, faults = hold_modes(netlist, last_origins, stages[last])
+        for cell, reason in sorted(faults.items())[:20]:
+            print(f"FAIL  hold cell {cell}: {reason}")
+        if faults:
+            print(f"FAIL  {len(faults):,} of {len(modes) + len(faults):,} hold cells could not be placed in a mode, "
+                  "so no report was written")
+            return 1
+        counted = collections.Counter(modes.values())
+        print("cell breakdown: hold cells by mode, " + ", ".join(f"{mode} {counted[mode]:,}" for mode in MODE_ORDER))
 
     # Write the raw table, one row per cell ever seen
     with open(args.csv, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(["name", "origin", "family", "added", "last_stage", "master", "area_um2", "unit",
-                         "setup_slack_ns", "hold_slack_ns"])
+                         "setup_slack_ns", "hold_slack_ns", "hold_mode"])
         for name in first_stage:
             net = netlist.output_net.get(name) if netlist else None
             writer.writerow([name, origins[name], family(name), first_stage[name], last_stage[name],
                              last_master[name], f"{areas.get(last_master[name], 0.0):.3f}", units.get(name, ""),
                              "" if not net or net["setup"] is None else net["setup"],
-                             "" if not net or net["hold"] is None else net["hold"]])
+                             "" if not net or net["hold"] is None else net["hold"], modes.get(name, "")])
     print(f"cell breakdown: wrote {args.csv}")
 
     out = ["Cell breakdown of psfp", "======================", ""]
@@ -467,8 +593,8 @@ def main():
     out.append("")
 
     if netlist:
-        last_origins = {name: origins[name] for name in last_cells}
-        out += timing_tables(netlist, last_origins, stages[last], last_cells, units, origin_rows)
+        out += hold_mode_table(modes, first_stage, netlist)
+        out += timing_tables(netlist, last_origins, stages[last], last_cells, units, origin_rows, modes)
 
     with open(args.rst, "w") as stream:
         stream.write("\n".join(out))
@@ -476,7 +602,30 @@ def main():
     return 0
 
 
-def timing_tables(netlist, origins, masters, last_cells, units, origin_rows):
+def hold_mode_table(modes, first_stage, netlist):
+    """Hold cells by mode and by the stage that added them, with the worst hold slack at their outputs."""
+    added = [stage for stage in STAGE_ORDER if any(first_stage[cell] == stage for cell in modes)]
+    added += sorted({first_stage[cell] for cell in modes} - set(added))
+    rows = []
+    for mode in MODE_ORDER + ["all"]:
+        cells = [cell for cell, cell_mode in modes.items() if mode in ("all", cell_mode)]
+        slacks = [netlist.output_net[cell]["hold"] for cell in cells
+                  if cell in netlist.output_net and netlist.output_net[cell]["hold"] is not None]
+        rows.append([mode] + [number(sum(1 for cell in cells if first_stage[cell] == stage)) for stage in added] +
+                    [number(len(cells)), f"{min(slacks):.3f}" if slacks else "-"])
+    out = [rst_table(["mode"] + [f"added at {stage}" for stage in added] + ["hold cells", "worst hold slack (ns)"],
+                     rows, "Hold cells by mode")]
+    out.append("A hold cell serves the shift only if every input that it reaches through buffers and logic is a scan "
+               "data input (SCD) or a lockup latch, a path that exists only while the scan enable is asserted. One "
+               "that reaches a functional input (D, reset, clock gate enable, SRAM pin or functional port) serves "
+               "the mission mode, and both modes if it also reaches a scan data input. The scan output ports are "
+               "timed in both modes but serve only the test, so they are counted apart. The slack is the worst hold "
+               "slack at a hold cell's output over both corners.")
+    out.append("")
+    return out
+
+
+def timing_tables(netlist, origins, masters, last_cells, units, origin_rows, modes):
     out = []
 
     # Group the hold chains by endpoint
@@ -510,21 +659,17 @@ def timing_tables(netlist, origins, masters, last_cells, units, origin_rows):
         for chain in chains:
             slacks = [netlist.output_net[cell]["hold"] for cell in chain["members"]
                       if cell in netlist.output_net and netlist.output_net[cell]["hold"] is not None]
-            cell_delays = sorted(delays[cell] for cell in chain["members"] if delays[cell] is not None)
-            if not slacks or len(cell_delays) < len(chain["members"]):
+            if not slacks or any(delays[cell] is None for cell in chain["members"]):
                 continue
             spare = min(slacks) - target
-            taken = 0
-            for delay in cell_delays:
+            for delay, cell in sorted((delays[cell], cell) for cell in chain["members"]):
                 if delay > spare:
                     break
                 spare -= delay
-                taken += 1
-            removable[chain_kind(chain, masters, origins)] += taken
+                removable[modes[cell]] += 1
         rows.append([f"{target:.2f}", number(sum(removable.values()))] +
-                     [number(removable[kind]) for kind in ("flop scan data (SCD)", "flop data (D)")] +
-                     [number(sum(value for kind, value in removable.items() if kind.startswith("SRAM")))])
-    out.append(rst_table(["hold slack kept (ns)", "removable cells", "on SCD", "on D", "on SRAM pins"], rows,
+                    [number(removable[mode]) for mode in MODE_ORDER])
+    out.append(rst_table(["hold slack kept (ns)", "removable cells"] + MODE_ORDER, rows,
                          "Hold cells beyond the measured need"))
     out.append("Each chain gives up its cells of least delay while its worst hold slack stays at or above the value "
                "kept. The delay of a cell is the rise of the early arrival from its driver to its output, so it "

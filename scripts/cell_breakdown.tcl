@@ -59,7 +59,8 @@ if {![info exists ::env(NETS_FILE)]} {
 
 # Time the stage as the repairs saw it
 # The scan enable is left free as in the clock tree and global route repairs, so that the shift paths are timed
-# for hold too. Without a SPEF file the wires are estimated from the placement.
+# for hold too. SLOW_SPEF_FILE and FAST_SPEF_FILE give each corner its own scaled wires, SPEF_FILE gives one file to
+# both, and without either the wires are estimated from the placement.
 if {$timed} {
     set tree_built [expr {$stage in {cts groute route final}}]
     if {$tree_built} {
@@ -70,10 +71,21 @@ if {$timed} {
         set_propagated_clock [all_clocks]
     }
     unset_case_analysis [get_ports $scan_enable_port]
-    if {[info exists ::env(SPEF_FILE)]} {
+    if {[info exists ::env(SLOW_SPEF_FILE)] || [info exists ::env(FAST_SPEF_FILE)]} {
+        source $rc_setup
+        foreach corner {slow fast} {
+            set variable [string toupper $corner]_SPEF_FILE
+            if {![info exists ::env($variable)]} {
+                error "cell breakdown: $variable is not set, and each corner needs its own SPEF"
+            }
+            read_spef -corner $corner $::env($variable)
+            puts "cell breakdown: $corner corner timed on $::env($variable)"
+        }
+    } elseif {[info exists ::env(SPEF_FILE)]} {
         source $rc_setup
         read_spef -corner slow $::env(SPEF_FILE)
         read_spef -corner fast $::env(SPEF_FILE)
+        puts "cell breakdown: both corners timed on $::env(SPEF_FILE)"
     } else {
         source $::env(FLOW_DIR)/corner_rc.tcl
         estimate_parasitics -placement
