@@ -334,3 +334,88 @@ use release 1.1's figures and the plan's estimates.
      - The final stage times those paths against their reserve on the extracted wires, and ``make check-route``
        fails when the reserve is not met.
      - ``make check-route`` of run r22 and its failing case ``tests/cases/route_bad``
+
+DR-38 to DR-45 come from the review of the derivative's plan (specification, section Derivative psfp_2to1), read
+with the requirements, the derivative's first floorplan and run r22's figures by someone with no part in the plan.
+The figures of the failing cases come from release 1.2's layout and the derivative's floorplan. DR-46 comes from
+the comparison of the flow's and sign-off's hold on release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - major
+     - The central band of the 2:1 core has 1.49 mm2 of rows against the base's 1.99 mm2. Release 1.2's band held
+       1.66 mm2 of cells, which would fill the derivative's to 111%, so about a quarter of that logic, most of it gate
+       timers, is placed behind the inner rows. The plan sized the band by its height alone.
+     - The plan states the spill and places the inner rows' crossings where its routes go. Channels of 70 and 60 um,
+       which gave the band 100 um more, were tried and rejected on their global route (overflow 605 against 680
+       tracks, setup -0.138 against +0.172 ns).
+     - global route trials of run r23, sign-off setup of the derivative
+   * - DR-39
+     - major
+     - The inner rows' crossings add up to 544 um against 895 um in the base, whatever gap is widened, and must carry
+       at least 1,058 nets. The plan gave a 50 um gap 260 tracks, where it has 210 on Metal2 and Metal4. The first
+       floorplan's global route overflowed by 3,429 tracks, in the 50 um gaps and round the west ends of the ways.
+     - The gap west of each filter half is 110 um, the spine 190 um and the gaps between the meter state memories
+       and the counters 90 um, lined up from row to row, and each 16-bit way stands over the gap west of its filter
+       half.
+     - global route trials and detailed route of run r23
+   * - DR-40
+     - major
+     - The meter's two configuration captures stand 943 um apart in the middle channels (406 um in the base), and
+       stage 7 joins them in one cycle. The shortest route costs about 0.3 ns of the path's +0.574 ns in release 1.2.
+     - The plan takes the cost on the configuration path, because moving the configuration memories to the inner
+       rows would put the same distance on the bucket loop. The configuration memories stand over the spine and the
+       gap between the state memories.
+     - sign-off setup of the derivative, run r23
+   * - DR-41
+     - major
+     - Revision B's binding path starts at the bit-62 configuration captures (+0.278 ns in release 1.2), which move
+       into the middle channels on this shape, about 250 um farther from the meter cluster. The flow's reserve covers
+       only the length paths, so nothing would measure the select paths on this shape.
+     - The plan states that a revision B on this shape needs its own trial of the charge timing. Revision B is not
+       built on the derivative in this release.
+     - not covered: no revision B of the derivative exists
+   * - DR-42
+     - minor
+     - Six long and six short spare lines at one pitch give 6k + 6 groups, never the base's 68 on the same row area.
+       The plan had 72, 6% above the base's density.
+     - Lines in a channel and lines in the band have a pitch each (341 and 310 um on this shape, 300 and 300 um on
+       the base), which gives 68 groups.
+     - placement log of run r23 (68 groups on 12 lines) and ``make 2to1-check-spares``
+   * - DR-43
+     - major
+     - The hand-off spare list of the derivative passed the list of spares used by an ECO, which only revision B
+       writes, so ``make handoff-2to1`` stopped with a missing file.
+     - Only revision B's hand-off reads that list. ``make 2to1-TARGET`` also refuses revision B's and the hand-off's
+       own targets, which would write into the base's folders.
+     - ``make handoff-2to1`` of run r23
+   * - DR-44
+     - minor
+     - The static nets' leaf groups may span 150 um, under the base's rows of 157 um with halos, but the derivative's
+       middle rows are 139 um tall, so a group could take pins on both sides of one.
+     - The derivative holds the groups to 130 um.
+     - placement log of run r23 (widest group of each static net)
+   * - DR-45
+     - minor
+     - The plan said the bucket loop spans no more height than in the base. Its faces are 459 um apart against
+       438 um.
+     - The plan gives both figures.
+     - specification, section Derivative psfp_2to1
+   * - DR-46
+     - major
+     - The flow read hold at the fast corner up to 0.078 ns above sign-off on release 1.2's layout (worst path
+       +0.134 against +0.075 ns), and the repair after routing kept 0.025 ns of margin for it that nobody could
+       explain. The platform's wire values write 2 ohms a cut into the database, and the flow's extraction takes the
+       vias from there, where the kit's technology LEF and sign-off have 20 ohms on Via1 and 4 on Via2 to Via4.
+     - The extraction can take the kit's cut resistances (``extraction_cut_resistance``). The derivative does, and
+       repairs to 0.06 ns, while the base keeps its release's analysis. With the kit's values the flow read release
+       1.2's worst hold as +0.077 ns against sign-off's +0.075 ns.
+     - the comparison of run r23 on release 1.2's layout, sign-off hold of the derivative

@@ -544,7 +544,21 @@ power, not a count of cells. The skew bound of 0.15 ns and the memories' clock l
 
 Hold. Sign-off read 0.024 ns less hold than the flow at release 1.1, on a shift path between two gated branches. The
 global route repair keeps a margin of 0.08 ns, and the repair after routing frees the scan enable as the earlier
-stages do and repairs hold below 0.08 ns on the extracted wires, scaled by corner as sign-off does.
+stages do and repairs hold below 0.075 ns on the extracted wires, scaled by corner as sign-off does.
+
+The gap was later traced to the vias (run r23). The platform's wire values write 2 ohms a cut into the database, and
+the flow's extraction takes its vias from there, while the kit's technology LEF, which sign-off extracts with, gives
+20 ohms on Via1 and 4 ohms on Via2 to Via4. The clock tree has many vias, so the flow saw its branches faster and
+better balanced than they are, and read hold up to 0.078 ns too high between gated branches (release 1.2's worst
+path: +0.134 against sign-off's +0.075 ns). With the kit's cut resistances the flow read that path as +0.077 ns, and
+99.5% of release 1.2's hold endpoints within 0.01 ns of sign-off. The base keeps its release's extraction, so that
+its layout rebuilds as released. The derivative extracts with the kit's values and repairs hold to 0.06 ns.
+
+Memory clock leads. The placement estimates of the tree stage leave the vias out, so routing moves a memory's clock
+by up to a few tenths of a nanosecond from the tree stage's aim, and more with the kit's vias. After the repair, a
+stage reports every memory's lead at both corners, one corner a session. A memory whose lead is out of the clock
+check's bounds is tried on the taps of the tree nearest the tree stage's aim, routed and extracted each time, until
+its slow-corner leads lie within 0.28 to 0.70 ns, and the best tap tried is kept. The reports are then taken again.
 
 Revision B's charge reserve stays a constraint of synthesis. The spare plan is unchanged: the spares are placed after
 global placement as before, their tie nets are held out of every repair, and ``make check-spares`` fails if a spare
@@ -600,3 +614,161 @@ and the fill stays. Macros, pins, the power grid and the clock tree are frozen, 
 changed, spares included. A script applies the change to the base database, and the result is proved equivalent to
 the changed RTL. Revision B is signed off at
 the same targets as the base, with its own sign-off configuration.
+
+Derivative psfp_2to1
+--------------------
+
+A second chip places the block between its parser on the west and its queue manager on the east, with another block
+abutting its south edge. Level ``psfp_2to1`` hardens the released RTL, netlist, clocks, modes, chains, port budgets and
+layers again in a 2:1 outline. Only the floorplan, the pins, the power grid, the clock tree, the spare lines and the
+closure are new. The flow builds it from the same scripts as the base, with the settings of ``flow/shape_2to1.tcl``
+(``make 2to1-TARGET``), and it has limits and a sign-off configuration of its own. Revision B is not built on it.
+
+Outline
+~~~~~~~
+
+The core keeps the base's area of 5.815 mm2 in a 2:1 rectangle, 7,105 sites by 451 rows or 3,410.40 x 1,704.78 um
+(5.814 mm2). The synthesized cells and macros (3.584 mm2) fill it to 61.6%, the base's 62% starting utilization. With
+the base's margins the die is 3,430.56 x 1,727.46 um, 5.926 mm2 against the limit of 5.94 mm2, and its aspect is
+1.986, within 1% of 2.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow fixes the order from west to east: stream identification at the descriptor edge, then the filter, the
+gates, the meter, and the verdict at the east edge. The 22 macros are 14,432 um long in all, and a row of the core
+holds at most about 3,390 um of macros with their halos and gaps, so they stand in six rows, three against each long
+edge. The north rows are placed R0 and the south rows MX, so that every macro faces the middle. Rows stack inward from
+each long edge in the order of their number.
+
+============ ==================================== =================================================
+Row          West of the spine                    East of the spine
+============ ==================================== =================================================
+N1 (north)   u_cnt0, u_cnt1                       u_cnt2, u_cnt3
+N2           u_glist0, u_way0_w16                 u_mcfg0
+N3           u_way0_w64, u_filt0                  u_mst0, u_mst1
+S3           u_way1_w64, u_filt1                  u_mst2, u_mst3
+S2           u_glist1, u_way1_w16                 u_mcfg1
+S1 (south)   u_cnt4, u_cnt5                       u_cnt6, u_cnt7
+============ ==================================== =================================================
+
+The inner rows N3 and S3 face the central band, which holds the pipeline. Each 64-bit way and each filter half faces
+its twin across the band at its west end, so the tag compare and the handle select sit between them as in the base.
+The four meter state memories face each other at the east end, and the bucket loop sits between all four. They span
+1,516 um in x (1,476 um in the base), and their faces are 459 um apart (438 um in the base). The inner rows cannot hold
+the other memories as well (4,403 um of macros a side), so the middle rows take the gate lists, the 16-bit ways and
+the meter configuration memories, whose data is captured at their own pins and crosses the inner row after the
+capture. Each 16-bit way stands over the gap west of its filter half, so that its data crosses there, and each
+configuration memory over the spine and the gap between the meter state memories. The counters, which a narrow
+pipelined bus feeds, take the outer rows, as in the base.
+
+The meter's stage 7 reads both configuration captures in one cycle, and they now stand 943 um apart in the two middle
+channels, against 406 um on the band's faces in the base. At the base's 0.65 ns a millimetre of buffered wire this
+takes about 0.3 ns of the path's +0.574 ns (release 1.2, run r22). Swapping the configuration memories into the inner
+rows would move the same distance onto the state path, whose loop closes in one cycle, so the configuration path
+takes it.
+
+Each row's west group starts at the west core edge, and the spine of 190 um runs through all six rows from x = 1,546.56
+to 1,736.56 um, where the longest west group (two counters) ends. The east groups start after it and end at x = 3,262.67
+um, so a strip of 148 um at the east end of the core is free of macros from the north edge to the south edge. Gaps
+between neighbouring macros are at least 50 um between halos and are kept free of logic by soft blockages. The gap west
+of each filter half is 110 um and the gaps between the meter state memories and between the counters are 90 um, and the
+outer rows' gaps line up with the inner rows'. The open stretch of each middle row between its 16-bit way and its
+configuration memory (738 um between halos) is not blocked and holds logic, because a gap wider than 400 um sees no
+crowding.
+
+A route between the band and anything behind an inner row passes one of its crossings, whose widths add up to the core
+width less the row's macros and halos, 544 um against 895 um in the base, whichever gap is widened. The band is
+439 um x 3,410 um (1.49 mm2 of rows) against 418 um x 4,822 um (1.99 mm2) in the base, so about a quarter of the logic
+that sat in the base's band, most of it gate timers, is placed behind the inner rows, and its routes to the band take
+those crossings. The crossings are therefore placed where the demand is: over the 16-bit ways, at the spine, which
+carries the clock, the reset, the time bus, the counter bus and half of each configuration memory's data, and between
+the meter state memories.
+
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+In height, the six rows take 786 um of macros and 120 um of halos. Each row faces a channel of 90 um (between halos),
+and the central band takes the rest, 439 um. The channels are sized from the pins that face them. The outer rows bring
+472 connected memory pins each (four counters of 118) into their channel, whose capture flops and address and data
+drivers sit right at the pins, so only the counter bus and the scan and reset nets run along it. The middle rows bring
+292 (44 + 108 + 140), which leave the channel through the inner row's crossings. The 110 um gap west of a filter half
+has 229 tracks on each of Metal2 and Metal4, for the 16-bit way's 44 nets and the gate list's 108. The base's 80 um
+channels carried five memories' pins (580 nets) each, and the extra 10 um holds the spilled logic. Channels of 70 um
+and 60 um, which gave the band 100 um more, were tried: the band then held 15% more of the gate timers, but the global
+route's overflow fell only from 680 to 605 tracks and its setup slack from +0.172 to -0.138 ns.
+
+======================== ========== ======================================
+Band                     Height     Holds
+======================== ========== ======================================
+N1 to N2 channel         90 um      counter logic
+N2 to N3 channel         90 um      captures of N2, spilled gate timers
+central band             439 um     pipeline, gate timers
+S3 to S2 channel         90 um      captures of S2, spilled gate timers
+S2 to S1 channel         90 um      counter logic
+======================== ========== ======================================
+
+The middle rows with their halos are 139 um tall, less than the base's 157 um, so the static nets' leaf groups are
+held to 130 um in x and y on this shape, and no leaf group reaches across a row.
+
+Pins
+~~~~
+
+============================= =================================================
+Port group                    Edge
+============================= =================================================
+desc_* (in and out)           west, along the central band
+vd_*                          east, along the central band
+clk, rst_n, time_ns           north, at the spine
+apb_*, scan_*, test_mode      north, east of the macro rows
+(none)                        south, where another block abuts
+============================= =================================================
+
+The 138 descriptor pins take the west edge along the 439 um of the central band, so that they reach the stream
+identification logic between the ways without crossing a macro row. The verdict leaves on the east edge from the end
+of the band, about 1.1 mm from the middle of the meter at most, well within its 2.8 ns budget (release 1.2 kept
++2.244 ns on ``vd_*`` over a similar distance). The time entry samples ``time_ns`` at the spine's north end, and its
+distribution pipeline runs down the spine to the band and along it to the gate timers. The port's 3.4 ns budget covers
+only the pins to the sample registers, 644 um to the band's top, against 1.5 mm in release 1.2. APB, scan and test
+control enter through the east strip. The scan ports' 2.5 ns budget in mission mode covers up to 1.7 mm of route down
+the strip to the farthest chain's end, about 1.1 ns.
+
+Clock and memory clock leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the spine's north end, near the middle of the long edge, so the tree reaches about 3.5 mm Manhattan
+from its root to the farthest corner, as in the base. Each memory's clock pin is taken off the tree and hung on its own
+tap as in the base, with the same aim of 0.40 ns ahead of its earliest capture flop and the same bounds.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: Metal1 rails joined straight to TopMetal1 trunks of 5 um at a 100 um pitch, and Metal5 straps
+only over the macros. The chip's TopMetal2 straps cross the trunks at the pitch that the integration notes give, so the
+drop along a trunk is set by that pitch, not by the trunk's length, and the derivative's longer and fewer trunks (34
+of 1,705 um, against 48 of 1,206 um) get 782 feeds of VDD against 778. The base reads 0.085% on VDD and 0.097% on VSS
+at that pitch (run r22). The block keeps 1% of the 3% for itself and leaves the rest to the chip's grid and package.
+Doubling the trunk pitch would give back only 2.5% of the Metal2 and Metal4 tracks under the via stacks and would
+quadruple the rails' share of the drop, which would still fit, but the inner rows' crossings are the scarce routing
+resource here, and no trunk crosses them. The derivative therefore keeps the base's density. The channels need every
+Metal5 track for their east-west routes, and no Metal5 strap crosses them.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups stand on lines laid out for this floorplan by the base's rule: one line at the middle of each of the
+four channels, two in the central band, and one through each macro row in the east strip. The base's 68 groups on
+3.54 mm2 of rows set the density, and the derivative's rows cover 3.53 mm2, so it has 68 groups as well: ten on each
+channel line (a pitch of 341 um), eleven on each band line (310 um) and one on each of the six short lines. From a cell
+in a channel or the band, the nearest group is at most about 170 um away along the line. The meter cluster and the
+three select buffers stand at the same registers as in the base. A later revision B on this shape would find the same
+spares, but its select wires from the two configuration captures of bit 62, now in the middle channels, would be about
+250 um longer, and the reserve that the flow checks covers only the length paths, so such a revision needs its own
+trial of the charge timing.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by the base's rules: eight bands of equal flop count from north to south, each a serpentine
+of 40 um rows that starts and ends at the east end, clock gate by clock gate within 150 um stretches. The scan ports
+stand at the north end of the east strip, and each chain's ends are reached down the strip.
