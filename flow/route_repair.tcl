@@ -44,8 +44,10 @@ foreach bterm [$block getBTerms] {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax] - 4 * $row_height) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax] - $row_height) / double($dbu)}]
+    # A bus port's brackets would make the buffer's name read as a bit of a bus, so they become underscores.
+    set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -location [list $x $y] \
-        -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered]
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
     set_dont_touch $buffer
     lappend bare_buffers [$block findInst [get_name $buffer]]
 }
