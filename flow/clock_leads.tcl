@@ -71,14 +71,22 @@ proc capture_leads {macro} {
     list [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}] [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
 }
 
-# Route two tree nets again and time the result on its extracted wires
-proc route_tree_nets {nets} {
-    foreach net $nets {
+# Hang the memory's clock buffer on another tree net, route both nets again and time the result on its extracted wires
+# The global router must see the change of pins, so the edit stands between the start and the end of its incremental
+# run. In a trial with clusters of 200 um and the edit made before the start, a memory put back on its first tap came
+# out 0.46 ns later than it had been there; with the edit inside, 0.13 ns later. A tap is therefore timed again
+# after the memory is put back on it.
+proc move_tap {buffer input from to} {
+    global_route -start_incremental
+    $buffer setDoNotTouch 0
+    $input disconnect
+    $input connect $to
+    $buffer setDoNotTouch 1
+    foreach net [list $from $to] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -start_incremental
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -bottom_routing_layer $::detail_bottom_layer \
         -top_routing_layer $::max_routing_layer -verbose 0
@@ -125,11 +133,7 @@ dict for {name corners} $leads {
     set current $present
     foreach candidate [lrange [lsort -real -index 1 [lsort -unique -index 0 $ranked]] 0 $sram_lead_attempts-1] {
         set net [lindex $candidate 0]
-        $buffer setDoNotTouch 0
-        $input disconnect
-        $input connect $net
-        $buffer setDoNotTouch 1
-        route_tree_nets [list $current $net]
+        move_tap $buffer $input $current $net
         set current $net
         lassign [capture_leads $macro] first last
         set cost [expr {max(0.0, $accept_low - $first) + max(0.0, $last - $accept_high)}]
@@ -141,11 +145,9 @@ dict for {name corners} $leads {
         if {$cost == 0.0} break
     }
     if {$current ne $best} {
-        $buffer setDoNotTouch 0
-        $input disconnect
-        $input connect $best
-        $buffer setDoNotTouch 1
-        route_tree_nets [list $current $best]
+        move_tap $buffer $input $current $best
+        lassign [capture_leads $macro] first last
+        puts [format "leads: %s back on %s leads by %.3f to %.3f ns" $name [$best getName] $first $last]
     }
     if {$best ne $present} {
         lappend moved $buffer
