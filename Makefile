@@ -202,16 +202,18 @@ $(BUILD)/repair/$(DESIGN).odb: $(BUILD)/repair/inputs.sha256
 	@sed -n '/^repair:/p;/^route:/p' $(@D)/log.txt
 
 # Memory clock leads on the routed tree
-# Each round reports the leads at both corners, one corner a session, and steps the clock buffer of each memory that
-# is out of bounds by one size. A round that changes nothing ends the stage.
+# Each round reports the leads at both corners, one corner a session, and hangs the clock buffer of each memory that
+# is out of bounds on another tree net. A round that changes nothing ends the stage. A moved buffer loads another tree
+# net and shifts the clocks of its registers, so when any moved, the repair after routing runs again on the result.
 $(BUILD)/leads/inputs.sha256: $(BUILD)/repair/$(DESIGN).odb FORCE
 	$(call hash_inputs,$< $(BUILD)/repair/$(DESIGN).spef flow/clock_leads.tcl flow/clock_report.tcl flow/read_design.tcl \
-		flow/route_steps.tcl $(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
+		flow/route_steps.tcl flow/route_repair.tcl flow/corner_spef.tcl flow/corner_rc.tcl scripts/scale_spef.py \
+		$(SETTINGS) $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,$(PNR_VERSION))
 
 $(BUILD)/leads/$(DESIGN).odb: $(BUILD)/leads/inputs.sha256
 	@echo "== memory clock leads started"
 	@mkdir -p $(@D)
-	@start=$$(date +%s); db=$(BUILD)/repair/$(DESIGN).odb; spef=$(BUILD)/repair/$(DESIGN).spef; \
+	@start=$$(date +%s); db=$(BUILD)/repair/$(DESIGN).odb; spef=$(BUILD)/repair/$(DESIGN).spef; moved=0; \
 	rounds=$$(echo 'source $(SETTINGS); puts $$sram_lead_rounds' | FLOW_SHAPE=$(FLOW_SHAPE) tclsh); \
 	for round in $$(seq 1 $$rounds); do \
 		reports=""; \
@@ -228,8 +230,17 @@ $(BUILD)/leads/$(DESIGN).odb: $(BUILD)/leads/inputs.sha256
 		grep '^leads:' $(@D)/log_$$round.txt; \
 		db=$(@D)/round_$$round/$(DESIGN).odb; spef=$(@D)/round_$$round/$(DESIGN).spef; \
 		grep -q '^leads: 0 memory clock buffers moved' $(@D)/log_$$round.txt && break; \
+		moved=1; \
 	done; \
 	grep -h '^route:' $(@D)/log_$$round.txt; \
+	if [ $$moved = 1 ]; then \
+		rm -rf $(@D)/repair; mkdir -p $(@D)/repair; \
+		IN_DB=$$db SDC_FILE=$(FUNC_SDC) REPAIR_SDC=$(RESERVE_SDC) OUT_DIR=$(@D)/repair $(PNR_RUN) flow/route_repair.tcl \
+			> $(@D)/repair/log.txt 2>&1 || \
+			{ tail -n 30 $(@D)/repair/log.txt; echo "== memory clock leads failed"; exit 1; }; \
+		sed -n 's/^repair:/leads: repair:/p;s/^route:/leads: route:/p' $(@D)/repair/log.txt; \
+		db=$(@D)/repair/$(DESIGN).odb; \
+	fi; \
 	cp $$db $@; \
 	echo "== memory clock leads finished in $$(( $$(date +%s) - start )) s"
 

@@ -12,6 +12,7 @@ file mkdir $::env(OUT_DIR)
 
 # Read each memory's leads from the routed clock reports, one a corner
 set leads [dict create]
+set clocks [dict create]
 foreach report $::env(LEAD_REPORTS) {
     set stream [open $report]
     set corner ""
@@ -23,6 +24,7 @@ foreach report $::env(LEAD_REPORTS) {
         if {$corner ne "" && [llength $line] == 8 && [string is double [lindex $line 4]]} {
             lassign $line name flops clock earliest first latest last
             dict set leads $name $corner [list $first $last]
+            dict set clocks $name $corner $clock
         }
     }
     close $stream
@@ -127,8 +129,29 @@ dict for {name corners} $leads {
         set guess [expr {$arrival + $sram_stage_delay + $sram_wire_delay * $distance}]
         lappend ranked [list $net [expr {abs($guess - $target)}]]
     }
+    # Where the settings give an accepted range at the fast corner too, the fast leads of each tap are estimated from
+    # the slow ones: a memory's clock moves at the fast corner by the share of its slow move that its fast arrival
+    # bears to its slow one in the reports.
+    set fast_aware [info exists sram_lead_accept_fast]
+    if {$fast_aware} {
+        lassign $sram_lead_accept_fast fast_low fast_high
+        lassign [dict get $leads $name fast] fast_first fast_last
+        set fast_share [expr {[dict get $clocks $name fast] / [dict get $clocks $name slow]}]
+        set slow_first $first
+    }
+    proc lead_cost {first last} {
+        upvar accept_low accept_low accept_high accept_high fast_aware fast_aware
+        set cost [expr {max(0.0, $accept_low - $first) + max(0.0, $last - $accept_high)}]
+        if {$fast_aware} {
+            upvar fast_low fast_low fast_high fast_high fast_first fast_first fast_last fast_last \
+                fast_share fast_share slow_first slow_first
+            set shift [expr {$fast_share * ($first - $slow_first)}]
+            set cost [expr {$cost + max(0.0, $fast_low - ($fast_first + $shift)) + max(0.0, $fast_last + $shift - $fast_high)}]
+        }
+        return $cost
+    }
     set best $present
-    set best_cost [expr {max(0.0, $accept_low - $first) + max(0.0, $last - $accept_high)}]
+    set best_cost [lead_cost $first $last]
     puts [format "leads: %s on %s leads by %.3f to %.3f ns at the slow corner" $name [$present getName] $first $last]
     set current $present
     foreach candidate [lrange [lsort -real -index 1 [lsort -unique -index 0 $ranked]] 0 $sram_lead_attempts-1] {
@@ -136,7 +159,7 @@ dict for {name corners} $leads {
         move_tap $buffer $input $current $net
         set current $net
         lassign [capture_leads $macro] first last
-        set cost [expr {max(0.0, $accept_low - $first) + max(0.0, $last - $accept_high)}]
+        set cost [lead_cost $first $last]
         puts [format "leads: %s on %s leads by %.3f to %.3f ns" $name [$net getName] $first $last]
         if {$cost < $best_cost} {
             set best $net
