@@ -414,7 +414,7 @@ the comparison of the flow's and sign-off's hold on release 1.2's layout.
      - The flow read hold at the fast corner up to 0.078 ns above sign-off on release 1.2's layout (worst path
        +0.134 against +0.075 ns), and the repair after routing kept 0.025 ns of margin for it that nobody could
        explain. The platform's wire values write 2 ohms a cut into the database, and the flow's extraction takes the
-       vias from there, where the kit's technology LEF and sign-off have 20 ohms on Via1 and 4 on Via2 to Via4.
+       vias from there, where the kit's technology LEF and sign-off have 20 ohms on each of Via1 to Via4.
      - The extraction can take the kit's cut resistances (``extraction_cut_resistance``). The derivative does, and
        repairs to 0.06 ns, while the base keeps its release's analysis. With the kit's values the flow read release
        1.2's worst hold as +0.077 ns against sign-off's +0.075 ns.

@@ -548,7 +548,7 @@ stages do and repairs hold below 0.075 ns on the extracted wires, scaled by corn
 
 The gap was later traced to the vias (run r23). The platform's wire values write 2 ohms a cut into the database, and
 the flow's extraction takes its vias from there, while the kit's technology LEF, which sign-off extracts with, gives
-20 ohms on Via1 and 4 ohms on Via2 to Via4. The clock tree has many vias, so the flow saw its branches faster and
+20 ohms on each of Via1 to Via4. The clock tree has many vias, so the flow saw its branches faster and
 better balanced than they are, and read hold up to 0.078 ns too high between gated branches (release 1.2's worst
 path: +0.134 against sign-off's +0.075 ns). With the kit's cut resistances the flow read that path as +0.077 ns, and
 99.5% of release 1.2's hold endpoints within 0.01 ns of sign-off. The base keeps its release's extraction, so that
