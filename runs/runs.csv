@@ -25,3 +25,4 @@ r20,709f047,measure,20,125855,20983,3.593,5.949,,0.157,0,0.036,,0,release 1.1's 
 r21v12,e2d5223+,global route,20,117383,20983,3.584,5.949,,0.021,0,0.060,31,,trial: static-net leaves; slew 1.5 ns; chains by clock gate; tree aim 0.18 ns; RTL clock gates; placement buffers with 1 ns of slack removed; 4 threads
 r21v16,e2d5223+,global route,20,119264,20983,3.584,5.949,,0.167,0,0.096,43,,trial: v12 with leaf span 150 um; tree clusters 200 um at aim 0.25 ns; hold margin 0.10 ns; 4 threads
 r22,116412a,release,20,122568,20983,3.584,5.949,,0.184,0,0.075,31,0,clean checkout make signoff with --record: SIGNOFF PASS for the base; cells exclude the 1805 spares; 62.7 mW
+r23,4e536d7,final,20,122536,20983,3.584,5.926,,0.184,0,0.096,628,0,derivative psfp_2to1 (trial d5): the flow's final stage; cells exclude the 1805 spares
