@@ -1,0 +1,81 @@
+The kit's extra DRC rules on the release candidates
+==================================================
+
+``make extra-drc`` (``make revb-extra-drc`` for revision B) runs the sign-off's DRC check alone with the kit's extra
+rules switched on, on a GDS that the flow has built. The rules come in parts, each run by the kit's deck on one core:
+
+========  ===================================================================================================
+Part      Rules
+========  ===================================================================================================
+extra0    the remaining front-end and fill rules (Act, Cnt, CntB, Gat, NW, NBL, MIM, EXTB, LBE, AFil, GFil
+          and more)
+extra1    latch-up LU.a
+extra2    latch-up LU.d
+extra3    latch-up LU.d1
+extra4    latch-up LU.c and LU.c1
+extra5    metal width, density, fill and slot rules (M1.c to M5Fil.d, Slt.a to Slt.c)
+wells     the well tables (nwell, nbulay)
+front     the deck's front-end rules, in tiles
+back      the deck's back-end rules, in tiles
+========  ===================================================================================================
+
+Each run is started alone at the start of a working session, on a machine that runs no whole sign-off beside it, with
+a memory guard that stops it if less than 6 GB of the machine's memory is free. The guard did not act in any run
+below. Times are wall-clock times from each part's start to the end of its report.
+
+Release 1.2's base, first attempt
+---------------------------------
+
+The GDS was rebuilt from commit 116412a (tag ``v1.2``). The parts started at 11:26 on 2026-12-21. The machine was
+replaced at about 13:40, which stopped the run; the reports of the parts that had finished were lost with it, before
+they had been read.
+
+========  =====================  ========================================
+Part      Time                   Result
+========  =====================  ========================================
+extra1    23 min                 finished; report lost, not read
+extra2    67 min                 finished; report lost, not read
+extra3    61 min                 finished; report lost, not read
+extra4    92 min                 finished; report lost, not read
+extra5    38 min                 finished; report lost, not read
+wells     13 min                 finished; report lost, not read
+front     about 40 min           unfinished when the machine was replaced
+back      about 35 min           unfinished when the machine was replaced
+extra0    about 2 h 14 min       unfinished when the machine was replaced
+========  =====================  ========================================
+
+Release 1.2's base, second attempt
+----------------------------------
+
+The GDS was rebuilt again from commit 116412a on the new machine. Its final DEF and final netlist are byte for byte
+those that the current flow builds, and the two GDS files differ only in their date fields (run r24). The run started
+at 13:51 on 2026-12-21 with the sign-off's own reading of the GDS, and its parts at 14:05.
+
+========  ==============  ==============  ========================================
+Part      Start           Time            Result
+========  ==============  ==============  ========================================
+extra1    14:05           23 min          LU.a: no marker
+extra2    14:05           60 min          LU.d: no marker
+extra4    14:05           81 min          LU.c, LU.c1: no marker
+extra3    14:29           50 min          LU.d1: no marker
+extra5    15:05           31 min          no marker
+wells     15:18           12 min          no marker
+front     15:26           24 min          no marker
+back      15:30           23 min          no marker
+extra0    14:05           3 h 13 min      no marker
+========  ==============  ==============  ========================================
+
+The run ended at 17:19 after 3 hours 28 minutes, with the sign-off's verdict on its one check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12466 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+So release 1.2's base GDS has no marker of the kit's extra rules outside the memories, which are the kit's own
+layouts and are not checked inside. The sign-off notes that it did not check density; part extra5, whose rules
+include the metal fill rules, ran and found nothing. The run found nothing to fix.
+
+Still to run: revision B's GDS of release 1.2, then the derivative's candidate, each at the start of a session.
