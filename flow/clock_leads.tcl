@@ -76,8 +76,8 @@ proc capture_leads {macro} {
 # Hang the memory's clock buffer on another tree net, route both nets again and time the result on its extracted wires
 # The global router must see the change of pins, so the edit stands between the start and the end of its incremental
 # run. In a trial with clusters of 200 um and the edit made before the start, a memory put back on its first tap came
-# out 0.46 ns later than it had been there; with the edit inside, 0.13 ns later. A tap is therefore timed again
-# after the memory is put back on it.
+# out 0.46 ns later than it had been there; with the edit inside, 0.13 ns later. The tap that the memory settles on
+# after its trials is therefore timed again.
 proc move_tap {buffer input from to} {
     global_route -start_incremental
     $buffer setDoNotTouch 0
@@ -170,7 +170,7 @@ dict for {name corners} $leads {
     if {$current ne $best} {
         move_tap $buffer $input $current $best
         lassign [capture_leads $macro] first last
-        puts [format "leads: %s back on %s leads by %.3f to %.3f ns" $name [$best getName] $first $last]
+        puts [format "leads: %s settled on %s leads by %.3f to %.3f ns" $name [$best getName] $first $last]
     }
     if {$best ne $present} {
         lappend moved $buffer
