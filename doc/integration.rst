@@ -77,6 +77,7 @@ Layout    Power    Sources   VDD worst drop     VSS worst drop     Limit
 ========= ======== ========= ================== ================== =======
 1.2, r22  62.7 mW  778, 776  1.02 mV (0.085%)   1.16 mV (0.097%)   3%
 1.1, r19  73.1 mW  778, 776  1.10 mV (0.092%)   1.05 mV (0.087%)   3%
+2to1, r24 63.0 mW  782, 782  2.17 mV (0.181%)   1.51 mV (0.126%)   3%
 ========= ======== ========= ================== ================== =======
 
 The drop is set by the block's rails rather than by the straps. On release 1.1's layout, with a strap of each supply
@@ -222,3 +223,55 @@ where it is, fill included, because a moved, added or resized cell changes the b
 through its data input and output without touching the chain, because the flop is already clocked and stitched.
 Keep its scan input (``SCD``), its scan enable and the wire from its output to the next scan input as they are, or
 the chain shifts other data than the test patterns expect. A spare diode protects a gate on a long new route.
+
+Derivative psfp_2to1
+--------------------
+
+``psfp_2to1`` is the same block, with the same netlist, ports, clocks, modes, chains and port budgets as ``psfp``,
+hardened again for a chip that places it between the parser on the west and the queue manager on the east, with
+another block abutting its south edge. Everything above holds for it except where this section says otherwise.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The block is 3,430.56 x 1,727.46 um (5.93 mm2). The pins are on Metal3 along the west and east edges and on Metal2
+along the north edge, and none are on the south edge, so the neighbour there can abut.
+
+========================================== ====================================================================
+Ports                                      Place
+========================================== ====================================================================
+desc_* (in and out)                        west edge, y = 644 to 1,083 um, level with the central band
+vd_*                                       east edge, y = 644 to 1,083 um
+clk, rst_n, time_ns                        north edge, x = 1,547 to 1,737 um (``clk`` at x = 1,698.5 um)
+apb_*, scan_*, test_mode                   north edge, x = 3,273 to 3,420 um
+========================================== ====================================================================
+
+Face the parser to the west edge's middle and the queue manager to the east edge's middle. The time source and the
+APB and test controllers are reached from the north. Signals inside the block use Metal1 to Metal5, and TopMetal2 is
+free for the chip over the whole block.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the north edge's middle. On the routed block it reaches the registers 1.88 to 2.33 ns after its pin
+at the slow corner and 0.89 to 1.18 ns at the fast corner, and ``apb_clk`` 0.42 to 0.44 ns after its pin at the fast
+corner (flow's extraction, runs r23 and r24). The timing models of the derivative's hand-off give the values that
+your tree reads.
+
+Power feed
+~~~~~~~~~~
+
+The supply pins are TopMetal1 trunks of 5 um, running north-south over the full height, each supply at a 100 um pitch
+with the two alternating, 34 of each across the 3,410 um core. Feed them from your TopMetal2 straps by TopVia2 where
+these cross, as for the base, with straps at least 2.2 um wide and each supply every 75.6 um, which gives about 23 feeds
+on each trunk. At that pitch the block's own drop is 0.181% on VDD and 0.126% on VSS, on the derivative's sign-off power
+of 62.96 mW (row ``2to1, r24`` of the table in section Power); sign-off, feeding every pin shape, reads 0.079% and
+0.105%. The trunks are fewer and longer than the base's (34 of each supply over 1,705 um, against 48 over 1,206 um), and
+the drop is up to about twice the base's, far within the 3% per rail.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-2to1`` writes the same set of views as for the base, from ``build/psfp_2to1/final`` into
+``build/handoff/2to1``. The spare list has no ``used`` column, because no ECO has been made on the derivative.
+Revision B is not built on the derivative.

@@ -558,7 +558,10 @@ Memory clock leads. The placement estimates of the tree stage leave the vias out
 by up to a few tenths of a nanosecond from the tree stage's aim, and more with the kit's vias. After the repair, a
 stage reports every memory's lead at both corners, one corner a session. A memory whose lead is out of the clock
 check's bounds is tried on the taps of the tree nearest the tree stage's aim, routed and extracted each time, until
-its slow-corner leads lie within 0.28 to 0.70 ns, and the best tap tried is kept. The reports are then taken again.
+its slow-corner leads lie within 0.28 to 0.70 ns, and the best tap tried is kept. Each move is made inside the global
+router's incremental run, and the tap that the memory settles on is timed again. The reports are then taken again.
+A moved buffer loads another tree net and shifts its registers' clocks, so when any memory moved, the repair after
+routing runs once more on the result (run r24).
 
 Revision B's charge reserve stays a constraint of synthesis. The spare plan is unchanged: the spares are placed after
 global placement as before, their tie nets are held out of every repair, and ``make check-spares`` fails if a spare
@@ -747,7 +750,8 @@ The grid is the base's: Metal1 rails joined straight to TopMetal1 trunks of 5 um
 only over the macros. The chip's TopMetal2 straps cross the trunks at the pitch that the integration notes give, so the
 drop along a trunk is set by that pitch, not by the trunk's length, and the derivative's longer and fewer trunks (34
 of 1,705 um, against 48 of 1,206 um) get 782 feeds of VDD against 778. The base reads 0.085% on VDD and 0.097% on VSS
-at that pitch (run r22). The block keeps 1% of the 3% for itself and leaves the rest to the chip's grid and package.
+at that pitch (run r22), and the derivative 0.181% and 0.126% (run r24), about twice as much and well within what it
+keeps. The block keeps 1% of the 3% for itself and leaves the rest to the chip's grid and package.
 Doubling the trunk pitch would give back only 2.5% of the Metal2 and Metal4 tracks under the via stacks and would
 quadruple the rails' share of the drop, which would still fit, but the inner rows' crossings are the scarce routing
 resource here, and no trunk crosses them. The derivative therefore keeps the base's density. The channels need every
@@ -772,3 +776,15 @@ Scan chains
 The chains are stitched by the base's rules: eight bands of equal flop count from north to south, each a serpentine
 of 40 um rows that starts and ends at the east end, clock gate by clock gate within 150 um stretches. The scan ports
 stand at the north end of the east strip, and each chain's ends are reached down the strip.
+
+Power
+~~~~~
+
+The derivative is held to release 1.2's 62.7 mW on the workload and draws 62.96 mW (run r24). Its clock tree serves
+registers that the macro rows split among the channels and the band, and has 6,212 cells against the base's 5,789. Tree
+buffers from size 2 save 2.5 mW, but with them two memories' clock leads left the clock check's bounds by up to 16 ps,
+and the repairs took 2,700 cells more than the cell target allows; larger leaf clusters spread a memory's capture flops
+over more of the tree, and no tap kept all of their leads within bounds. The lead stage can weigh each tap's estimated
+fast-corner leads (``sram_lead_accept_fast``); in a first trial with the smaller buffers it moved fifteen memories'
+clocks, and the repair after it stopped on the global router's congestion. Until the smaller buffers hold every check
+and the cell target, the derivative keeps its tree of size 4 and up at 62.96 mW.

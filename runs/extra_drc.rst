@@ -1,5 +1,5 @@
 The kit's extra DRC rules on the release candidates
-==================================================
+===================================================
 
 ``make extra-drc`` (``make revb-extra-drc`` for revision B) runs the sign-off's DRC check alone with the kit's extra
 rules switched on, on a GDS that the flow has built. The rules come in parts, each run by the kit's deck on one core:

@@ -26,3 +26,8 @@ r21v12,e2d5223+,global route,20,117383,20983,3.584,5.949,,0.021,0,0.060,31,,tria
 r21v16,e2d5223+,global route,20,119264,20983,3.584,5.949,,0.167,0,0.096,43,,trial: v12 with leaf span 150 um; tree clusters 200 um at aim 0.25 ns; hold margin 0.10 ns; 4 threads
 r22,116412a,release,20,122568,20983,3.584,5.949,,0.184,0,0.075,31,0,clean checkout make signoff with --record: SIGNOFF PASS for the base; cells exclude the 1805 spares; 62.7 mW
 r23,4e536d7,final,20,122536,20983,3.584,5.926,,0.184,0,0.096,628,0,derivative psfp_2to1 (trial d5): the flow's final stage; cells exclude the 1805 spares
+r24a1,f08ce4a+,partial sign-off,20,,20983,3.584,5.926,,0.175,0,0.069,,,trial: derivative with leaf clusters of 160 um; 63.02 mW; clock check fails on a counter memory
+r24a1b,b3887c6+,partial sign-off,20,,20983,3.584,5.926,,-0.175,-0.175,-0.202,,,trial: derivative with leaf clusters of 200 um; 62.35 mW; a filter memory's clock after its flops
+r24a2,f08ce4a+,partial sign-off,20,,20983,3.584,5.926,,0.047,0,0.023,,,trial: derivative with tree buffers from size 2; 60.46 mW; clock check fails on a meter state memory
+r24a3,9091bdc+,partial sign-off,20,125272,20983,3.584,5.926,,0.195,0,0.099,,,trial: a2 with the lead stage's fixes and slow leads accepted from 0.33 ns; 60.45 mW; clock check fails on two memories by 0.016 and 0.013 ns
+r24,33b42ca,sign-off,20,122536,20983,3.584,5.926,,0.247,0,0.066,628,0,derivative psfp_2to1 whole sign-off on the working build: SIGNOFF PASS; cells exclude the 1805 spares; 62.96 mW
