@@ -30,9 +30,9 @@ build ran its last stages at 8 threads and CI at 6.
 CI on a fresh clone of commit 4e536d7, with an empty ``HOME``, passed in 32 minutes 32 seconds, the derivative's steps
 (floorplan check, early sign-off, flow to the final stage, equivalence) included. CI on a fresh clone of commit d744478
 passed in 28 minutes; the first lines of its log were overwritten by an earlier attempt on the same path, stopped a few
-seconds after its start, whose make went on failing in its deleted folder. CI therefore ran again on a fresh clone of commit eaa40e9,
-which holds this record, and passed in 25 minutes 33 seconds with a clean log; it too rebuilt both revisions' final
-DEFs as release 1.2's and the derivative's as the one signed off.
+seconds after its start, whose make went on failing in its deleted folder. CI therefore ran again on a fresh clone of
+commit eaa40e9, which holds this record, and passed in 25 minutes 33 seconds with a clean log; it too rebuilt both
+revisions' final DEFs as release 1.2's and the derivative's as the one signed off.
 
 Faults found on the derivative
 ------------------------------
