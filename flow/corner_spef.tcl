@@ -56,3 +56,10 @@ proc read_corner_spefs {out_dir design} {
         read_spef -corner $corner $out_dir/${design}_$corner.spef
     }
 }
+
+# Read each corner's scaled parasitics again, as the last extraction wrote them
+proc reread_corner_spefs {out_dir design} {
+    foreach {corner scale} $::extracted_cap_scale {
+        read_spef -corner $corner $out_dir/${design}_$corner.spef
+    }
+}

@@ -150,6 +150,11 @@ set_propagated_clock [all_clocks]
 # Leave the scan enable free, so that the shift paths between neighbouring flops get their hold repair too
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
+reference_ports_on_wires cts {
+    unset_case_analysis [get_ports $scan_enable_port]
+} {
+    estimate_parasitics -placement
+}
 report_clock_latency -digits 3
 
 # Keep the spare flops as placed

@@ -27,6 +27,11 @@ write_verilog $::env(OUT_DIR)/$::env(DESIGN).v
 # Time the extracted wires at both corners, the shift paths included
 unset_case_analysis [get_ports $scan_enable_port]
 read_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
+reference_ports_on_wires final {
+    unset_case_analysis [get_ports $scan_enable_port]
+} {
+    reread_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
+}
 foreach corner {slow fast} {
     puts [format "final: %s corner, setup %.3f ns, hold %.3f ns" $corner [worst_slack $corner max] [worst_slack $corner min]]
     report_checks -corner $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end

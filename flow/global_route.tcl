@@ -76,6 +76,12 @@ global_route -verbose -congestion_report_file $::env(OUT_DIR)/congestion.rpt {*}
 
 # Repair timing on the routed wires
 estimate_parasitics -global_routing
+reference_ports_on_wires groute {
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]
+} {
+    estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set_max_transition $repair_max_slew [current_design]

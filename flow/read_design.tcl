@@ -29,3 +29,22 @@ if {[info exists ::env(REPAIR_SDC)]} {
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Choose the port budgets' reference register again on the timed wires
+# The constraints choose it as they are read, before the stage times any wire. In the stages that
+# port_reference_stages names, they are read again once the wires are timed; the stage's own settings of the test
+# controls and the scan inputs are then made again, and the wires timed again, since a load set after the parasitics
+# counts only once they are read again.
+proc reference_ports_on_wires {stage stage_settings time_wires} {
+    if {$stage ni $::port_reference_stages} {
+        return
+    }
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::env(REPAIR_SDC)]} {
+        read_sdc $::env(REPAIR_SDC)
+    }
+    set_propagated_clock [all_clocks]
+    uplevel #0 $stage_settings
+    uplevel #0 $time_wires
+    puts "ports: budgets count from [get_full_name [lindex [at_mean_arrival clk] 3]] on the timed wires"
+}

@@ -69,6 +69,13 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]
 
 # Time the extracted wires as sign-off does
 time_extracted repair
+reference_ports_on_wires repair {
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports $scan_in_port*]
+} {
+    reread_corner_spefs $::env(OUT_DIR) $::env(DESIGN)
+    report_slack repair
+}
 
 # Repair setup and hold on the extracted wires
 # The repair changes a few cells at a time on the paths below the margins. Registers, the clock tree and the spares

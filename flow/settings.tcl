@@ -221,6 +221,22 @@ set route_setup_margin 0.15
 # +0.05 ns at sign-off.
 set route_hold_margin 0.075
 set route_repair_rounds 3
+
+# Port budgets
+# The constraints count every port budget from one reference register, the one whose clock arrival lies nearest the
+# mean at both corners, and choose it as they are read. A stage reads them before it estimates or extracts any wire,
+# so the choice is made on bare clock nets. In the final databases, that register clocks 0.016 ns (fast) and
+# 0.026 ns (slow) after the mean of the extracted wires in the base, and 0.12 and 0.11 ns after it in the derivative,
+# whose flow then read the descriptor inputs' hold 0.12 ns above sign-off, which chooses the register on its own
+# extraction. The stages named here (cts, groute, repair, final) read the constraints again once their wires are
+# timed. The final stage does, after it has written the layout, and then reads the derivative's descriptor inputs
+# within 0.002 ns of sign-off. The repairs keep the choice on bare nets. On the derivative, choosing on the extracted
+# wires in the repair after routing found no input below its hold margin, but its hold repair inserted 2,892 cells
+# against 2,613 for one endpoint fewer; choosing so in the tree and global route stages as well put hold cells on the
+# descriptor inputs, which sign-off reads at +0.066 ns without any, and ended with 314 more hold cells.
+set port_reference_stages {final}
+
+# Antennas
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 
