@@ -419,3 +419,18 @@ the comparison of the flow's and sign-off's hold on release 1.2's layout.
        repairs to 0.06 ns, while the base keeps its release's analysis. With the kit's values the flow read release
        1.2's worst hold as +0.077 ns against sign-off's +0.075 ns.
      - the comparison of run r23 on release 1.2's layout, sign-off hold of the derivative
+   * - DR-47
+     - minor
+     - The flow read the derivative's descriptor inputs' hold at the fast corner 0.12 ns above sign-off
+       (``desc_data[128]`` to ``u_stream_id.s0_port[0]``: +0.182 against +0.066 ns on run r24's layout). The port
+       budgets count from the register whose clock arrival lies nearest the mean, which the constraints choose as
+       they are read, and every stage read them before it timed any wire: on bare clock nets the flow chose a
+       register that clocks 0.12 ns after the mean of the extracted wires. Sign-off chooses it on its own
+       extraction. The base's choice lay 0.016 ns off.
+     - The final stage reads the constraints again once the extracted wires are read (``port_reference_stages``),
+       after the layout is written, and reads that path at +0.067 ns. The repairs keep the choice on bare nets:
+       choosing on the extracted wires there gave 279 more hold cells (repair after routing alone) or 314 (from the
+       tree on), where sign-off read the descriptor inputs at +0.066 ns on run r24's layout without them. The
+       flow's repairs therefore still read the port paths' hold 0.12 ns (derivative) and 0.016 ns (base) above
+       sign-off, and only the final stage shows a port path that needs repair.
+     - run r25 (the traced path, both trials, and the base's and revision B's final DEFs unchanged)

@@ -369,9 +369,12 @@ apb_* in and out    9 ns     of the 20 ns APB period
 scan_* (shift)      10 ns    of the 40 ns shift period
 =================== ======== ===================================================
 
-Port budgets count from the mean clock arrival at the registers. Setup uncertainty is 0.19 ns on ``clk`` and 0.6 ns on
-``apb_clk``, hold uncertainty 0.05 ns, with 5% derates on cells and nets, at the slow corner (1.08 V, 125 C) for setup
-and at the slow and fast corners for hold.
+Port budgets count from the mean clock arrival at the registers, through the register whose clock arrives nearest that
+mean, which the constraints choose as they are read. The flow's final stage chooses it on the extracted wires, as
+sign-off does on its own; the repairs choose it on bare clock nets, where it can lie 0.12 ns from the extracted mean
+(design review row DR-47). Setup uncertainty is 0.19 ns on ``clk`` and 0.6 ns on ``apb_clk``, hold uncertainty 0.05
+ns, with 5% derates on cells and nets, at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+for hold.
 
 The memory read path sets the clock tree. Clock-to-output is 5.25 to 5.39 ns at the slow corner, 5.66 ns after the 5%
 derate. With 0.19 ns of uncertainty and 0.27 to 0.30 ns of scan-flop setup, about 0.1 ns is left with ideal clocks, so

@@ -31,3 +31,6 @@ r24a1b,b3887c6+,partial sign-off,20,,20983,3.584,5.926,,-0.175,-0.175,-0.202,,,t
 r24a2,f08ce4a+,partial sign-off,20,,20983,3.584,5.926,,0.047,0,0.023,,,trial: derivative with tree buffers from size 2; 60.46 mW; clock check fails on a meter state memory
 r24a3,9091bdc+,partial sign-off,20,125272,20983,3.584,5.926,,0.195,0,0.099,,,trial: a2 with the lead stage's fixes and slow leads accepted from 0.33 ns; 60.45 mW; clock check fails on two memories by 0.016 and 0.013 ns
 r24,33b42ca,sign-off,20,122536,20983,3.584,5.926,,0.247,0,0.066,628,0,derivative psfp_2to1 whole sign-off on the working build: SIGNOFF PASS; cells exclude the 1805 spares; 62.96 mW
+r25a1,beff605+,final stage,20,122815,20983,3.584,5.926,,0.181,0,0.096,,,trial: derivative with the port reference chosen on the extracted wires in the repair after routing; 279 more hold cells; no sign-off
+r25a2,beff605+,final stage,20,122865,20983,3.584,5.926,,0.156,0,0.099,,,trial: derivative with the port reference chosen on the wires from the tree stage on; 314 more hold cells; one capacitance violation; no sign-off
+r25,f1725a4,final stage,20,122536,20983,3.584,5.926,,0.184,0,0.067,,,derivative rebuilt with the port reference chosen on the extracted wires in the final stage: every database byte for byte run r24's; base and revision B final DEFs as release 1.2's
