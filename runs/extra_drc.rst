@@ -79,3 +79,39 @@ layouts and are not checked inside. The sign-off notes that it did not check den
 include the metal fill rules, ran and found nothing. The run found nothing to fix.
 
 Still to run: revision B's GDS of release 1.2, then the derivative's candidate, each at the start of a session.
+
+Release 1.2's revision B
+------------------------
+
+The GDS is revision B of release 1.2, built with ``make revb`` in the rebuild of commit 116412a (tag ``v1.2``) of run
+r24; its final DEF and final netlist are byte for byte those that the current flow builds (run r25). ``make
+revb-extra-drc`` started at 19:30 on 2026-12-21, at the start of a working session, beside no sign-off: the machine
+ran only flow stages and the flow's timing reports of run r25 beside it. The same memory guard watched it and did not
+act. The sign-off's own reading of the GDS took until 19:41, when the parts started.
+
+========  ==============  ==============  ========================================
+Part      Start           Time            Result
+========  ==============  ==============  ========================================
+extra1    19:41           19 min          LU.a: no marker
+extra2    19:41           54 min          LU.d: no marker
+extra4    19:41           74 min          LU.c, LU.c1: no marker
+extra3    20:01           47 min          LU.d1: no marker
+extra5    20:35           26 min          no marker
+wells     20:48           9 min           no marker
+front     20:55           19 min          no marker
+back      20:57           20 min          no marker
+extra0    19:41           3 h 10 min      no marker
+========  ==============  ==============  ========================================
+
+The run ended at 22:51 after 3 hours 21 minutes, with the sign-off's verdict on its one check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12032 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.2's revision B GDS has no marker of the kit's extra rules outside the memories, as the base's had none. The
+run found nothing to fix. The derivative's candidate is still to run, at the start of a session and beside no whole
+sign-off.

@@ -83,3 +83,11 @@ psfp_2to1 (derivative)       every stage's database to detailed route, and the f
 ============================ ======================================================================================
 
 So run r24's sign-off of the derivative and its record stand for the layout that this flow builds.
+
+Hand-off timing views
+---------------------
+
+The hand-off Liberty views are written one corner a session, since with both corners loaded the fast view would take
+the slow corner's clock-to-output and hide hold misses at the chip. On run r24's views of the derivative, the arc
+from ``clk`` to ``vd_valid`` rises in 1.43 to 1.95 ns (fast view) against 3.62 to 4.89 ns (slow view) at the least
+clock slew over its load range (8 to 300 fF).
