@@ -91,3 +91,12 @@ The hand-off Liberty views are written one corner a session, since with both cor
 the slow corner's clock-to-output and hide hold misses at the chip. On run r24's views of the derivative, the arc
 from ``clk`` to ``vd_valid`` rises in 1.43 to 1.95 ns (fast view) against 3.62 to 4.89 ns (slow view) at the least
 clock slew over its load range (8 to 300 fF).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 7610f6e, with an empty ``HOME``, passed in 26 minutes 6 seconds. It rebuilt the
+final DEFs of the base and revision B byte for byte as release 1.2's, and the derivative's, at 6 threads, byte for
+byte as the build above at 8. Its final stage chose ``u_gate_array.g_gate[19].u_timer.pend_base[18]`` as the
+derivative's reference register, where the build at 8 threads chose ``u_gate_array.u_decision.group_view[1][8]``,
+and the two final stages read the same setup and hold at both corners.
