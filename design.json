@@ -38,7 +38,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep"]
+    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep", "+test=edges"]
   },
   "spec": "doc/plan.rst",
   "model": "model/psfp_model.py",

@@ -5,8 +5,8 @@ diff --git a/design.json b/design.json
      "inc": [],
      "data": ["tests/cases"],
      "seconds": 40,
--    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep"]
-+    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep",
+-    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep", "+test=edges"]
++    "plusargs": ["+test=workload", "+test=lookup", "+test=meter", "+test=gate", "+test=timestep", "+test=counters", "+test=reset_core", "+test=reset_apb", "+test=config_race", "+test=meter_sweep", "+test=edges",
 +                 "+test=onwire"]
    },
    "spec": "doc/plan.rst",
@@ -23,7 +23,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  
  # Edges from reset release to the first edge with desc_ready high
  READY_DELAY = 259
-@@ -1615,8 +1615,189 @@ def gen_meter_sweep(num_gates):
+@@ -1792,8 +1792,189 @@ def gen_edges(num_gates):
      return case.finish()
  
  
@@ -208,12 +208,12 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +
 +
  GENERATORS = [gen_workload, gen_lookup, gen_meter, gen_gate, gen_timestep, gen_counters, gen_reset_core,
-               gen_reset_apb, gen_config_race, gen_meter_sweep]
+               gen_reset_apb, gen_config_race, gen_meter_sweep, gen_edges]
 +REVISION_B_GENERATORS = [gen_onwire]
  
  
  def main():
-@@ -1628,7 +1809,7 @@ def main():
+@@ -1805,7 +1986,7 @@ def main():
      OUT_DIR = arguments.out
      REVISION = arguments.revision
      os.makedirs(OUT_DIR, exist_ok=True)

@@ -1615,8 +1615,185 @@ def gen_meter_sweep(num_gates):
     return case.finish()
 
 
+# Edges
+
+# The bench's clocks, in ps. Its cycle count reaches zero READY_DELAY + 15 clk cycles into the run, and apb_clk first
+# rises 13.71 ns into it.
+CYCLE_PS = 6_250
+COUNT_ZERO_PS = (READY_DELAY + 15) * CYCLE_PS
+APB_PERIOD_PS = 20_000
+APB_RISE_PS = 13_710
+
+# Cycles from the core's take of an arm to the schedule unit's, at most: a visit of every gate and a schedule read
+SCHEDULE_TAKE = MAX_GATES + 16
+
+# Gate and phases of the short-lead arms, as the core's take edge modulo MIN_GATES. A design of MIN_GATES gates then
+# takes the arm up 10 to 12 cycles later, the soonest its schedule unit can, which puts every base in the sweep after
+# the time that the unit samples.
+ARM_GATE = 9
+ARM_PHASES = (8, 7, 6)
+
+# Cycles of rst_n low where a transfer meets the start of the reset, and where a transfer on its way meets it
+LONG_RESET = 1500
+SHORT_RESET = 100
+
+
+def setup_edge(cycle):
+    """The time in ps of the apb_clk edge that samples the setup phase of a transfer that the APB thread, idle until
+    then, starts after apb_wait(cycle). The thread reads the cycle count at falling edges and sets up at the fall
+    after the one that ends the wait."""
+    count = COUNT_ZERO_PS + cycle * CYCLE_PS
+    first_fall = APB_RISE_PS + APB_PERIOD_PS // 2
+    fall = first_fall + ((count - first_fall) // APB_PERIOD_PS + 1) * APB_PERIOD_PS
+    return fall + APB_PERIOD_PS * 3 // 2
+
+
+def clk_edge_after(at):
+    """The first rising clk edge after `at` ps"""
+    return (at - COUNT_ZERO_PS - CYCLE_PS // 2) // CYCLE_PS + 1
+
+
+def take_edge(cycle):
+    """The clk edge at which the core takes a transfer started after apb_wait(cycle), the second after its setup"""
+    return clk_edge_after(setup_edge(cycle)) + 1
+
+
+def reset_fall(cycle):
+    """The time in ps at which rst_n falls for a core reset at `cycle`, the clk fall ahead of that edge"""
+    return COUNT_ZERO_PS + cycle * CYCLE_PS
+
+
+def gen_edges(num_gates):
+    case = Case("edges", num_gates)
+    stream = Stream(11, 0x02FC00000000, 700, 30)
+    saturating = Stream(11, 0x02FC00000001, 701, 31)
+    used = set()
+    place(case, stream, used)
+    place(case, saturating, used)
+    case.table_write(7, 10, list_word(5_000, 1, 1, 1))
+    case.table_write(7, 0, list_word(1_000, 0, 1, 7))
+    case.table_write(3, stream.handle, filter_word(gate=ARM_GATE, gate_en=1))
+
+    # Arms of entry 0 with a base 75 to 240 ns after the edge at which the core takes the command. The base is short
+    # of the lead, so the change comes at base + 2,000 or base + 3,000 ns, whichever the unit's take-up allows.
+    for number, lead in enumerate((75, 95, 120, 140, 165, 190, 215, 240)):
+        # back onto entry 10
+        margin = COMMAND_IDLE + 5 * ACCESS_HIGH + pm.SCHEDULE_LEAD_NS * 4 // 25 + SCHEDULE_TAKE + 40
+        back = case.time(case.apb_high + margin)
+        case.table_write(8, ARM_GATE, schedule_word(back, 5_000, 10, 1))
+
+        # the arm, at its phase
+        arm = max(case.apb_high + 4 * ACCESS_HIGH + 16, first_cycle_at(case, back) + 16)
+        while take_edge(arm) % MIN_GATES != ARM_PHASES[number % len(ARM_PHASES)]:
+            arm += 1
+        take = take_edge(arm)
+        base = case.time(take) + lead
+        word = schedule_word(base, 1_000, 0, 1)
+        case.set_data(word, TABLE_WORDS[8])
+        case.set_index(ARM_GATE)
+        assert case.apb_high < arm, "%s: arm at cycle %d comes too soon" % (case.name, arm)
+        case.apb_wait(arm)
+        case.command(8, True)
+
+        # change times of the earliest and the latest take-up
+        early = copy.deepcopy(case.model)
+        early.table(8, ARM_GATE, 1, word, case.meter_time(take), case.time(take))
+        late = copy.deepcopy(case.model)
+        late.table(8, ARM_GATE, 1, word, case.meter_time(take + SCHEDULE_TAKE), case.time(take + SCHEDULE_TAKE))
+        first = early.gates[ARM_GATE].change_time
+        last = late.gates[ARM_GATE].change_time
+        assert base < first <= last <= first + 1_000, "%s: change times %d and %d" % (case.name, first, last)
+
+        # A descriptor at every edge from the take to past the latest change. Wait for the last arm's verdicts
+        # first, since a race verdict that comes after the race is opened would set this arm's new side.
+        case.wait(case.desc_cycle + 16)
+        case.race(False)
+        assert take - 4 > case.desc_cycle, "%s: arm at cycle %d meets the traffic" % (case.name, arm)
+        for cycle in range(take - 4, first_cycle_at(case, last) + 8):
+            if first <= case.time(cycle) < last:
+                case.descriptor(cycle, stream.desc(100, pcp=2), model=late, new_model=early)
+            else:
+                case.descriptor(cycle, stream.desc(100, pcp=2), model=late)
+        case.model = late
+        case.after_traffic()
+
+    # Only the total count is known, as each arm's change time decides the gate drops
+    case.table_read(9, ARM_GATE)
+    case.table_read(8, ARM_GATE)
+    case.table_read(6, stream.handle, mask=pm.MASK32)
+
+    def cut(address, write, relation, length=SHORT_RESET):
+        """Start a transfer, and a core reset whose rst_n falls at `relation` to the transfer's setup edge: with
+        "E+1" or "E+2" that edge is the first or the second apb_clk edge after the fall, with a number that many clk
+        edges lie between that edge and the fall, and with "slot" the fall comes while a counter read waits for its
+        slot. A transfer to TABLE_CMD is a counter read on a full link."""
+        start = case.sync()
+        wait = start + 40
+        setup = setup_edge(wait)
+        if relation == "E+1":
+            reset_at = (setup - COUNT_ZERO_PS - 1) // CYCLE_PS
+            assert setup - APB_PERIOD_PS < reset_fall(reset_at) < setup
+        elif relation == "E+2":
+            reset_at = (setup - APB_PERIOD_PS - COUNT_ZERO_PS) // CYCLE_PS
+            assert setup - 2 * APB_PERIOD_PS < reset_fall(reset_at) <= setup - APB_PERIOD_PS
+        elif relation == "slot":
+            reset_at = take_edge(wait) + 32
+        else:
+            # The core raises its acknowledge at the fourth edge
+            assert 1 <= relation <= 3, "%s: %d clk edges to the fall" % (case.name, relation)
+            reset_at = clk_edge_after(setup) + relation
+
+        if address == ADDR_CMD:
+            for cycle in range(start, reset_at):
+                case.descriptor(cycle, saturating.desc(64))
+        case.apb_wait(wait)
+        ready = case.core_reset(reset_at, length)
+        if address == ADDR_CMD:
+            case.command(6, False, error=1)
+        elif write:
+            case.write(address, 0x0FFFFFFF, error=1)
+        else:
+            case.read(address, 0, error=1)
+        return reset_at, ready
+
+    # A read set up just after rst_n falls for a long reset, and a write after it
+    case.write(ADDR_KEY_MODE, 0x3C3C)
+    case.model.key_mode = 0x3C3C
+    reset_at, ready = cut(ADDR_ID, False, "E+1", length=LONG_RESET)
+    case.write(ADDR_KEY_MODE, 0xFF, error=1)
+    case.sync()
+    assert case.apb_high < reset_at + 100, "%s: transfers run past the reset" % case.name
+    case.desc_cycle = ready
+    case.apb_wait(ready)
+    case.read(ADDR_ID, MAGIC)
+    case.read(ADDR_KEY_MODE, 0)
+    case.read(ADDR_STATUS, 1, 0x7)
+
+    # Transfers set up just after rst_n falls, or already on their way to the core when it falls
+    meetings = [(ADDR_ID, False, "E+2"), (ADDR_KEY_MODE, True, "E+1"), (ADDR_KEY_MODE, True, 1),
+                (ADDR_KEY_MODE, False, 2), (ADDR_INDEX, True, 3), (ADDR_STATUS, False, 3), (ADDR_CMD, True, 2),
+                (ADDR_CMD, True, "slot")]
+    for address, write, relation in meetings:
+        if address == ADDR_KEY_MODE:
+            case.write(ADDR_KEY_MODE, 0x1A5)
+            case.model.key_mode = 0x1A5
+        elif address == ADDR_INDEX:
+            case.set_index(0x1A5)
+        elif address == ADDR_CMD:
+            case.set_index(saturating.handle)
+        reset_at, ready = cut(address, write, relation)
+        case.sync()
+        assert case.apb_high < reset_at + SHORT_RESET, "%s: transfer runs past the reset" % case.name
+        case.desc_cycle = ready
+        case.apb_wait(ready)
+        case.read(ADDR_STATUS, 1, 0x7)
+        if address in (ADDR_KEY_MODE, ADDR_INDEX):
+            case.read(address, 0)
+    return case.finish()
+
+
 GENERATORS = [gen_workload, gen_lookup, gen_meter, gen_gate, gen_timestep, gen_counters, gen_reset_core,
-              gen_reset_apb, gen_config_race, gen_meter_sweep]
+              gen_reset_apb, gen_config_race, gen_meter_sweep, gen_edges]
 
 
 def main():

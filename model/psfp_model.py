@@ -10,7 +10,7 @@ GREEN_COLOUR, YELLOW_COLOUR, RED_COLOUR = range(3)
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
-# The schedule unit needs this much time to take up a pending schedule whose base time has passed
+# A change time lies at least this far after the time that the schedule unit samples when it takes up an arm
 SCHEDULE_LEAD_NS = 2048
 
 # Revisions of the block. Revision B charges on-wire meters for preamble and inter-frame gap, up to a 16-bit charge.
@@ -132,8 +132,8 @@ def next_cycle_start(now, base, cycle):
 
 
 def change_time(now, base, cycle):
-    if base >= now:
-        return base
+    """The first pending cycle start, the base included, that lies at least the lead after `now`. A base that is
+    still ahead but nearer than the lead is not the change time: the unit's result would reach the gate after it."""
     return next_cycle_start(now + SCHEDULE_LEAD_NS, base, cycle)
 
 

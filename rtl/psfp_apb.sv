@@ -109,8 +109,7 @@ module psfp_apb (
                         request     <= 1'b1;
                         state       <= BUSY;
                     end else if (start) begin
-                        // Answer here while the core is held in reset. A request
-                        // that is already up is answered by the core after its reset.
+                        // Answer here while the core is held in reset
                         apb_pready  <= 1'b1;
                         apb_pslverr <= 1'b1;
                         state       <= DONE;
@@ -120,6 +119,11 @@ module psfp_apb (
                     if (matched) begin
                         apb_pready  <= 1'b1;
                         apb_pslverr <= ack_err;
+                        state       <= DONE;
+                    end else if (!running_seen) begin
+                        // The core went into reset before it answered, so the transfer has no effect
+                        apb_pready  <= 1'b1;
+                        apb_pslverr <= 1'b1;
                         state       <= DONE;
                     end
                 end

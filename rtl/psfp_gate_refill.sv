@@ -291,9 +291,9 @@ module psfp_gate_refill #(
         FINISH
     } sched_state_t;
 
-    // A computed cycle start lies at least this far after the sampled time,
-    // so it is still ahead when the gate receives it and the first entry of a
-    // pending list can arrive before it
+    // The change time lies at least this far after the sampled time, so it is
+    // still ahead when the gate receives it and the first entry of a pending
+    // list can arrive before it
     localparam logic [63:0] LEAD_NS = 64'd2048;
 
     sched_state_t state;
@@ -351,14 +351,15 @@ module psfp_gate_refill #(
 
     assign divide_sum = {remainder[30:0], dividend[63]} + (remainder[31] ? cycle : ~cycle) + {31'd0, !remainder[31]};
 
-    // Classify the sampled time against the base. The difference is the
-    // sampled time plus the lead minus the base, so a base at or after the
-    // sampled time leaves at most the lead, and a base more than 2^30 ns
+    // Classify the base against the sampled time plus the lead. The
+    // difference is the sampled time plus the lead minus the base, so a base
+    // at least the lead after the sampled time borrows, or leaves zero, which
+    // the division then takes to the base itself. A base more than 2^30 ns
     // after it leaves the upper bits short of all ones.
     logic base_ahead;
     logic base_far;
 
-    assign base_ahead = borrow || (dividend[63:12] == 52'd0 && (!dividend[11] || dividend[10:0] == 11'd0));
+    assign base_ahead = borrow;
     assign base_far   = borrow && dividend[63:30] != {34{1'b1}};
 
     // The unit reads only the base and cycle time of the schedule

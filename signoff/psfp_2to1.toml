@@ -147,4 +147,4 @@ reason = "APB reset port, asserted asynchronously and released through the APB r
 [[crossing]]
 scheme = "reset"
 from = ["u_config.core_running"]
-reason = "clears the APB side's copy of the core's running state at once when the core enters reset; its rise is synchronized into the APB domain"
+reason = "the core's running state, which the core reset clears at once; its fall and its rise reach the APB side through a two-flop synchronizer, and a transfer that waits on the core ends with PSLVERR once the synchronized state shows the reset"

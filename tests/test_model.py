@@ -170,10 +170,21 @@ class ScheduleTest(unittest.TestCase):
     def test_lead_after_arming(self):
         # A past base leaves 2,048 ns for the schedule unit: 12,048 ns is passed, so the change is at 12,150 ns
         self.assertEqual(pm.change_time(10_000, 150, 1000), 12_150)
-        self.assertEqual(pm.change_time(10_000, 12_000, 1000), 12_000)
+        self.assertEqual(pm.change_time(10_000, 12_500, 1000), 12_500)
         self.model.table(8, 0, 1, schedule_word(150, 1000, 0, 1), 0, 10_000)
         self.assertEqual(self.model.descriptor(self.frame, 0, 12_149).reason, pm.PASS)
         self.assertEqual(self.model.descriptor(self.frame, 0, 12_150).reason, pm.GATE_CLOSED)
+
+    def test_base_within_lead(self):
+        # A base still ahead but less than 2,048 ns after the take-up gives way to the next cycle start past the lead
+        self.assertEqual(pm.change_time(10_000, 12_048, 1000), 12_048)
+        self.assertEqual(pm.change_time(10_000, 12_047, 1000), 13_047)
+        self.assertEqual(pm.change_time(10_000, 10_000, 1000), 13_000)
+        self.assertEqual(pm.change_time(10_000, 10_150, 1000), 12_150)
+        self.model.table(8, 0, 1, schedule_word(10_150, 1000, 0, 1), 0, 10_000)
+        for now in (10_150, 11_150, 12_149):
+            self.assertEqual(self.model.descriptor(self.frame, 0, now), pm.Verdict(pm.PASS, 6, 0, 511), now)
+        self.assertEqual(self.model.descriptor(self.frame, 0, 12_150), pm.Verdict(pm.GATE_CLOSED, 3, 0, 511))
 
     def test_write_without_arm_disarms(self):
         self.model.table(8, 0, 1, schedule_word(20_000, 1000, 0, 1), 0, 10_000)
