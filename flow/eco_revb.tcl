@@ -206,8 +206,9 @@ puts [format "eco: every logic cell is on a spare within %.1f um of its best pla
 # Let bit 62 of the meter configuration through the read path
 # The base masks bits 62 and 63 with hide_reserved. Where a gate masks bit 62 alone, it takes a constant low from
 # the nearest tie net with room left in place of hide_reserved. Where synthesis shared one NOR of hide_reserved and
-# another term between both bits, bit 62's reader takes that other term through a spare inverter, which is the NOR
-# with hide_reserved low, and bit 63 keeps the shared gate.
+# another term between both bits, bit 62's reader takes the gate's output with hide_reserved low, and bit 63 keeps the
+# shared gate. For a NOR that is the other term through a spare inverter, and for a NOR whose other input is
+# inverted it is the other term itself.
 set hide_net [find_net u_config.hide_reserved]
 set bit62_net [find_net {u_meter.cfg_rdata[62]}]
 set bit62_readers [lmap iterm [$bit62_net getITerms] { $iterm getInst }]
@@ -259,8 +260,14 @@ if {[llength $mask_pins]} {
 } else {
     lassign $shared_pins hide_pin bit62_sinks
     set mask_inst [$hide_pin getInst]
-    if {![string match sg13g2_nor2_* [[$mask_inst getMaster] getName]]} {
-        error "eco: the shared mask of bits 62 and 63 is a [[$mask_inst getMaster] getName], not a NOR"
+    set mask_master [[$mask_inst getMaster] getName]
+    set hide_input [[$hide_pin getMTerm] getName]
+    if {[string match sg13g2_nor2_* $mask_master]} {
+        set through inverter
+    } elseif {[string match sg13g2_nor2b_* $mask_master] && $hide_input eq "A"} {
+        set through wire
+    } else {
+        error "eco: the shared mask of bits 62 and 63 is a $mask_master with hide_reserved on $hide_input, not a NOR"
     }
     set other_net NULL
     foreach iterm [$mask_inst getITerms] {
@@ -269,18 +276,25 @@ if {[llength $mask_pins]} {
         }
     }
     set mask_net [[output_iterm $mask_inst] getNet]
-    lassign [center_of [[lindex $bit62_sinks 0] getInst]] x y
-    set inverter [take_spare sg13g2_inv_2 $x $y]
-    release_spare $inverter
-    set unmasked [odb::dbNet_create $block u_config.eco_bit62_unmasked]
-    [$inverter findITerm A] connect $other_net
-    [$inverter findITerm Y] connect $unmasked
+
+    # A NOR with hide_reserved low inverts the other term, and a NOR whose other input is inverted passes it
+    if {$through eq "inverter"} {
+        lassign [center_of [[lindex $bit62_sinks 0] getInst]] x y
+        set inverter [take_spare sg13g2_inv_2 $x $y]
+        release_spare $inverter
+        set unmasked [odb::dbNet_create $block u_config.eco_bit62_unmasked]
+        [$inverter findITerm A] connect $other_net
+        [$inverter findITerm Y] connect $unmasked
+        set through [$inverter getName]
+    } else {
+        set unmasked $other_net
+    }
     foreach sink $bit62_sinks {
         $sink disconnect
         $sink connect $unmasked
     }
     lappend touched_nets $other_net $unmasked $mask_net
-    puts "eco: bit 62 reads [$other_net getName] through [$inverter getName] in place of [$mask_inst getName], which keeps masking bit 63"
+    puts "eco: bit 62 reads [$other_net getName] through $through in place of [$mask_inst getName] ($mask_master), which keeps masking bit 63"
 }
 
 # Route the changed nets only
