@@ -6,12 +6,14 @@ set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/corner_spef.tcl
 read_db $::env(IN_DB)
 
-# Extract with the rules and cut resistances of the final timing
-if {$extraction_cut_resistance eq "kit"} {
-    dict for {layer_name ohms} [kit_cut_resistances] {
-        [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
-    }
+# Extract with the kit's cut resistances, as sign-off does
+# The platform's wire values put a tenth of the kit's via resistance into the database, which moved the clock at
+# fast-corner capture flops by up to 0.15 ns, so every level's views take the technology LEF's values.
+set kit [kit_cut_resistances]
+dict for {layer_name ohms} $kit {
+    [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
 }
+puts "handoff: cut resistances of the technology LEF in ohms, $kit"
 extract_parasitics -ext_model_file $extraction_rules
 set spef $::env(OUT_SPEF)
 set raw $spef.raw
