@@ -23,7 +23,8 @@ Input        What the block needs
 ============ ================================================================================================
 clk          160 MHz, the switch core clock. Enters at the spine on the north edge (x about 2,497 um).
 rst_n        the switch core-domain reset, shared with the parser and the queue manager. It may be asserted
-             at any time. While it is low and for 259 cycles after its release, desc_ready is low.
+             at any time. While it is low and at the first 258 clk edges after its release,
+             desc_ready is low.
 apb_clk      50 MHz, asynchronous to clk.
 apb_rst_n    the APB reset. It may be asserted alone at any time.
 ============ ================================================================================================
@@ -35,10 +36,10 @@ abandons a transfer in progress, and the next transfer completes normally.
 Time bus
 --------
 
-``time_ns`` is the 64-bit synchronized time in nanoseconds, synchronous to ``clk``. It must advance by 6 or 7 ns each
-cycle in normal operation. The block treats any other change as a time step and re-synchronizes every gate to its
-schedule, which takes about 74 cycles a gate. The port budget is 3.4 ns after the clock edge, because the time source
-lies across the die.
+``time_ns`` is the 64-bit synchronized time in nanoseconds, synchronous to ``clk``. It must advance by 6 or 7 ns
+each cycle in normal operation. A change outside 4 to 9 ns is taken as a step. The block then re-synchronizes every
+gate to its schedule, within the bound that the specification gives in section Time steps. The port budget is 3.4 ns
+after the clock edge, because the time source lies across the die.
 
 Port budgets
 ------------
@@ -178,11 +179,12 @@ Netlists, parasitics and constraints
 connects VDD and VSS to every cell and SRAM (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the SRAMs), which LVS of the
 chip needs. Both contain the fill cells.
 
-The parasitics come from the extraction rules of the flow's final timing, which are nominal. The corner's factor is
-written into the unit lines (``*R_UNIT 1.11 OHM`` and ``*C_UNIT 1.11 PF`` at the slow corner), and the values
-themselves are nominal. OpenSTA applies the factor, but a reader that ignores it gets nominal parasitics. Names are
-those of the netlist, with ``/`` as the divider. The ``B_DOUT`` outputs of the two-port SRAMs drive nothing, and
-their 384 nets have no parasitics.
+The parasitics come from the extraction rules of the flow's final timing, which are nominal, and from the cut
+resistances of the kit's technology LEF (20 ohms a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2), as
+sign-off extracts, at every level. The corner's factor is written into the unit lines (``*R_UNIT 1.11 OHM`` and
+``*C_UNIT 1.11 PF`` at the slow corner), and the values themselves are nominal. OpenSTA applies the factor, but a
+reader that ignores it gets nominal parasitics. Names are those of the netlist, with ``/`` as the divider. The
+``B_DOUT`` outputs of the two-port SRAMs drive nothing, and their 384 nets have no parasitics.
 
 The models leave out the scan shift. Time it, or the block alone, from ``psfp.v``, the corner's SPEF and the mode's
 SDC, with only the corner's libraries loaded. Inside the chip, read the SPEF with ``read_spef -path`` for the

@@ -24,7 +24,8 @@ vd_ipv         out   3     clk       internal priority
 vd_dei         out   1     clk       drop eligible
 vd_filter      out   9     clk       filter index (stream handle)
 time_ns        in    64    clk       synchronized time in nanoseconds
-apb_clk        in    1               APB clock, 50 MHz, asynchronous to clk
+apb_clk        in    1               APB clock, at most 50 MHz, asynchronous to clk. It may stop
+                                     while no transfer is in progress.
 apb_rst_n      in    1     async     APB reset, active low
 apb_psel       in    1     apb_clk   APB4 completer
 apb_penable    in    1     apb_clk
@@ -41,13 +42,14 @@ scan_in        in    8               scan chain inputs
 scan_out       out   8               scan chain outputs
 ============== ===== ===== ========= ============================================================
 
-A descriptor is accepted at a rising edge of ``clk`` where both ``desc_valid`` and ``desc_ready`` are high. The
-verdict of a descriptor accepted at edge n is presented with ``vd_valid`` high at edge n + 10. Verdicts have no
-back-pressure. ``desc_ready`` is low only during core reset, during the 256-cycle memory initialization after it, and
-for one cycle when a configuration operation has waited 64 cycles for an empty slot.
+A descriptor is accepted at a rising edge of ``clk`` where both ``desc_valid`` and ``desc_ready`` are high. A
+descriptor that is not accepted may be withdrawn or changed. The verdict of a descriptor accepted at edge n is
+presented with ``vd_valid`` high at edge n + 10. Verdicts have no back-pressure. ``desc_ready`` is low only during
+core reset, during the 256-cycle memory initialization after it, and for one cycle when a configuration operation has
+waited 64 cycles for an empty slot.
 
 ``time_ns`` must advance by 6 or 7 ns a cycle (6.25 ns on average, plus the rate corrections of the time
-synchronization). Any other change is taken as a step.
+synchronization). A change outside 4 to 9 ns is taken as a step.
 
 Descriptor
 ----------
@@ -69,28 +71,29 @@ Registers
 
 Registers are 32 bits at word addresses. A write applies only the bytes whose strobe is set. An address that is not
 listed reads zero, ignores writes and completes with PSLVERR. A write to a read-only register is ignored, and a read of
-TABLE_CMD returns zero, both without an error. While the core domain is in reset or initializing,
+TABLE_CMD or STATUS_CLEAR returns zero, both without an error. While the core domain is in reset or initializing,
 every transfer completes with PSLVERR and has no effect. PRDATA reads zero in every transfer that completes with
-PSLVERR.
+PSLVERR. A core reset sets every register to zero, ID and NUM_GATES apart. An APB reset alone changes no register.
 
-======== ============== ====== ===========================================================================
+======== ============== ====== ================================================================================
 Address  Name           Access Content
-======== ============== ====== ===========================================================================
+======== ============== ====== ================================================================================
 0x0000   ID             RO     0x5053_4631
-0x0004   STATUS         RO     [0] ready, [1] gate_late (sticky), [2] resynchronization in progress
+0x0004   STATUS         RO     [0] ready, [1] gate_late (sticky), [2] set from a time step until every running
+                                gate has its new cycle start
 0x0008   STATUS_CLEAR   W1C    [1] clears gate_late
 0x000C   KEY_MODE       RW     [27:0] one bit per port, 1 selects the source MAC for the key
 0x0010   STEP_COUNT     RO     [15:0] time steps detected, wraps
 0x0014   NUM_GATES      RO     [6:0] the number of gates
 0x0020   TABLE_INDEX    RW     [8:0] entry index for the next table operation
-0x0024   TABLE_CMD      WO     [3:0] table, [8] 1 for a write; a write starts the operation
+0x0024   TABLE_CMD      WO     [3:0] table, [8] 1 for a write, other bits ignored; a write starts the operation
 0x0030   TABLE_DATA0    RW     table data bits 31:0
 0x0034   TABLE_DATA1    RW     table data bits 63:32
 0x0038   TABLE_DATA2    RW     table data bits 95:64
 0x003C   TABLE_DATA3    RW     table data bits 127:96
 0x0040   SDU_PASSING    RO     frames that passed the SDU check, from the last counter read
 0x0044   GATE_PASSING   RO     frames that passed the gate, from the last counter read
-======== ============== ====== ===========================================================================
+======== ============== ====== ================================================================================
 
 Transfer timing
 ~~~~~~~~~~~~~~~
@@ -102,15 +105,20 @@ before. A write to TABLE_CMD that starts an operation also waits for the operati
 Event                  Edge
 ====================== ==========================================================================================
 request to the core    the ``apb_clk`` edge of the setup phase, but not before the fifth ``apb_clk`` edge after
-                       PREADY of the previous transfer, nor before the sixth after ``apb_rst_n`` rises
+                       PREADY of the previous transfer (the third, if the APB side answered that transfer itself),
+                       nor before the sixth after ``apb_rst_n`` rises
 core takes the request the second ``clk`` edge after the request, but not before the fourth after ``rst_n`` rises
 acknowledge            the second ``clk`` edge after the core takes the request
 PREADY                 the third ``apb_clk`` edge after the acknowledge
 ====================== ==========================================================================================
 
-While the APB side sees the core in reset, it answers a transfer itself, with PREADY at the edge of the setup
-phase. After an APB reset that cuts a table command, the core finishes that operation before it takes the next
-request.
+While the APB side sees the core in reset, it answers a transfer itself, with PREADY at the edge of the setup phase,
+but not before the third ``apb_clk`` edge after PREADY of the previous transfer, nor before the sixth after
+``apb_rst_n`` rises. It sees a fall of ``rst_n`` through a two-flop synchronizer, at the third or fourth ``apb_clk``
+edge after the fall. A transfer that waits for the core at that edge, one set up after the fall included, gets
+PREADY with PSLVERR there, unless the core's answer came first, and so completes at the fourth or fifth ``apb_clk``
+edge after the fall. After an APB reset that cuts a table command, the core finishes that operation before it takes
+the next request.
 
 Table access
 ~~~~~~~~~~~~
@@ -183,7 +191,9 @@ Bits       Field        Description
 [95:64]    cycle_time   cycle time in ns, 1,000 to 2^30
 [104:96]   list_start   first entry in the gate list
 [114:105]  list_length  number of entries, 1 to 512 (the list wraps at 512)
-[127]      arm / run    table 8 write: 1 arms the schedule, 0 stores it and disarms; table 9 read: the gate runs
+[127]      arm / run    table 8 write: 1 arms the schedule, 0 stores it and disarms;
+                        table 8 read: 1 while armed and not yet operating;
+                        table 9 read: the gate runs
 ========== ============ ===============================================================
 
 Meter configuration entry:
@@ -239,6 +249,8 @@ Meter state write and descriptors in flight    Ordered as above. The written sta
 on the same meter                              descriptors, and newer ones start from it.
 Counter read or write and verdicts in flight   Ordered as above. A read returns every verdict of descriptors
 on the same filter                             accepted before the slot, and none after it.
+KEY_MODE write and descriptors of that port    Descriptors accepted from the write's acknowledge edge on use
+                                               the new mode, those accepted earlier the old one.
 Back-to-back descriptors on one meter, filter  Each sees the full effect of every earlier one, whatever the
 or gate                                        distance.
 Gate list write and a refill of the same entry The order is free. Write only entries that no running schedule uses.

@@ -72,19 +72,24 @@ synchronized time and are wrap-safe, so every interval and cycle time must be be
 2^30 ns are supported.
 
 To start or change a schedule, you write a pending schedule (base time, cycle time, list start and length) and arm
-it. The change time is the pending base time if that lies in the future, else the first pending cycle start that lies
-at least 2,048 ns after the schedule unit takes up the request, which leaves it time to compute the change time and
-fetch the first entry. A base time more than 2^30 ns ahead is reached in steps of 2^30 ns, so the 32-bit timers never
-see a distance that their compare cannot represent. At the change time the pending schedule becomes the operating one, its first cycle starts there,
-and the old cycle is cut. The first entry of the pending list is fetched ahead of the change time, so every gate
-shows its new state at the change time even when all gates change at once. You rewrite list entries only in parts of
-the list memory that the operating schedule does not use.
+it. The change time is the first cycle start of the pending schedule, the base time included, that lies at least
+2,048 ns after the schedule unit takes up the request, which leaves the unit time to compute the change time and the
+gate time to fetch the first entry. The unit takes up the request after the acknowledge of the TABLE_CMD write that
+arms the schedule, within ``NUM_GATES`` + 2 cycles of it when the unit has no other work, and by at most 74 +
+``NUM_GATES`` cycles later for each job that it does first (see Time steps). A base time that lies less than 2,048
+ns after the ``time_ns`` value of the acknowledge edge is therefore never the change time, and one that lies at
+least that much plus the take-up delay after it always is. A base time more than 2^30 ns ahead is reached in steps
+of 2^30 ns, so the 32-bit timers never see a distance that their compare cannot represent. At the change time the
+pending schedule becomes the operating one, its first cycle starts there, and the old cycle is cut. The first entry
+of the pending list is fetched ahead of the change time, so every gate shows its new state at the change time even
+when all gates change at once. You rewrite list entries only in parts of the list memory that the operating schedule
+does not use.
 
 A gate that has never been armed is open, gives no IPV and has no octet limit.
 
-Each gate keeps an octet budget, which is loaded with the entry's octet limit whenever the entry changes. A frame that
-passes an open gate with a limit is charged its length. A frame longer than the remaining budget is dropped with
-reason 4 and is not charged. A limit of zero means no limit.
+Each gate keeps an octet budget, which is loaded with the entry's octet limit whenever an entry starts, also when a
+one-entry list starts its next cycle. A frame that passes an open gate with a limit is charged its length. A frame
+longer than the remaining budget is dropped with reason 4 and is not charged. A limit of zero means no limit.
 
 The gates read their next entries from the list memories through one round-robin refill per memory. The refill for an
 entry is requested when the previous entry starts, and at most 96 gates can wait on one memory, so every interval must
@@ -99,11 +104,15 @@ Time steps
 
 ``time_ns`` carries the full 64-bit synchronized time, so a gate can find its phase again after a step of any size.
 The time entry compares each sample with the one before. A difference outside 4 to 9 ns is a step (a normal advance
-is 6 or 7 ns). After a step every running gate keeps its current state, IPV and budget and stops stepping. A shared
-schedule unit then computes, gate by gate, the next cycle start from the gate's base time and cycle time against the
-new time. Each gate restarts at entry 0 at that time. The unit needs about 70 cycles a gate, so all 96 gates are back
-in phase within about 45 us. A step during the resynchronization restarts it. An armed pending schedule gets a new
-change time in the same way. ``STEP_COUNT`` counts the steps.
+is 6 or 7 ns). A change at the first three ``clk`` edges after ``rst_n`` rises may or may not be taken as a step.
+Later changes are, also during the initialization. After a step every running gate keeps its current state, IPV and
+budget and stops stepping. A shared schedule unit then takes the running gates and the armed pending schedules one
+at a time, and computes for each the first cycle start that lies at least 2,048 ns after it reaches the gate. A
+running gate restarts at entry 0 at that time, and an armed pending schedule gets its change time by the rule above.
+Each job ends within 74 + ``NUM_GATES`` cycles of the one before, so after a step presented at edge P, n jobs are
+done by edge P + 8 + n x (74 + ``NUM_GATES``). STATUS bit 2 is set from the step until every running gate has its
+new cycle start, and an armed pending schedule may get its change time after the bit clears. A step during the
+resynchronization restarts it. ``STEP_COUNT`` counts the steps.
 
 Flow meters
 -----------
@@ -132,8 +141,9 @@ A descriptor reaches its meter when the filter enables the meter and no earlier 
 2. Adds credit. With an age of 2 or 3, more than 2^14 units have passed, so a bucket with a non-zero rate is filled to
    its burst size. A committed bucket with rate zero keeps its value. The excess bucket is filled if its own rate is
    non-zero or if the meter is coupled and the committed rate is non-zero. Otherwise the elapsed time d is the 15-bit
-   difference of the meter time and the last-update time, the committed bucket gains floor(CIR x d), up to CBS, and
-   the excess bucket gains floor(EIR x d) plus, when coupled, whatever overflowed the committed bucket, up to EBS.
+   difference of the meter time and the last-update time, the committed bucket gains floor(CIR x d) and is then cut
+   to CBS, a level written above CBS included, and the excess bucket gains floor(EIR x d) plus, when coupled,
+   whatever the cut removed from the committed bucket, up to EBS.
 3. Colours the frame. With mark-all-red enabled and set, the frame is red. A green frame that fits in the committed
    bucket is green and takes L from it. Otherwise a frame that fits in the excess bucket is yellow and takes L from
    it. Otherwise it is red.
@@ -151,8 +161,9 @@ set, else it passes with ``vd_dei`` set.
 
 You choose the unit so that CBS/CIR and EBS/EIR each fit in 2^14 units. For a coupled meter whose EIR is zero, choose
 it so that (CBS + EBS)/CIR fits. With this rule a saturated age always means full buckets, so the rule in step 2 is
-exact. For example a 10 Gbit/s meter (1.25 bytes/ns, 7.8125 bytes a cycle) with a CBS of 1,522 bytes refills in 195
-cycles and takes unit 0, and a 50 kbit/s meter with a CBS of 125 bytes refills in 20 ms and takes unit 8 (1.6 us).
+exact. For example a 10 Gbit/s meter (1.25 bytes/ns, 7.8125 bytes a cycle) with a CBS of 1,528 bytes (mantissa 191,
+exponent 3) refills in 196 cycles and takes unit 0, and a 50 kbit/s meter with a CBS of 125 bytes refills in 20 ms
+and takes unit 8 (1.6 us).
 
 Bits 62 and 63 of the configuration word are reserved in the base revision, and you must write them as zero. Both are
 stored and read as zero. Revision B gives bit 62 a meaning (see Revision B).
@@ -226,9 +237,10 @@ the forwarded word. Counters are read just before they are written, so they need
 and two.
 
 Configuration operations on the ways, the CAM, the filters, the meters and the counters travel down the pipeline in
-the slot of a descriptor. They take an empty slot, or force one by holding ``desc_ready`` low for one cycle after
-waiting 64 cycles. They act on their table at the stage where descriptors read it, so descriptors accepted before the
-slot see the old contents and those accepted after it see the new ones.
+the slot of a descriptor. They take the first edge without an accepted descriptor from the third ``clk`` edge after
+the core takes the request, or force one by holding ``desc_ready`` low for one cycle after 64 edges that each
+accepted a descriptor. They act on their table at the stage where descriptors read it, so descriptors accepted
+before the slot see the old contents and those accepted after it see the new ones.
 
 Memories
 --------
