@@ -48,6 +48,40 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $capture_flops] SRAM capture flops pulled to their pins"
 
+# Hold register groups in their boxes during global placement
+# Each entry names its registers by pattern and gives a box in um. The registers are laid out in rows across the
+# box in the order of their names, and the logic between them is placed around them.
+set held_registers {}
+if {[info exists register_boxes]} {
+    set core_box [$block getCoreArea]
+    foreach {pattern box} $register_boxes {
+        set members {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+                lappend members $inst
+            }
+        }
+        set members [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $members]
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        set first_row [expr {int(ceil(($y1 - [$core_box yMin]) / double($row_height)))}]
+        set last_row [expr {int(floor(($y2 - [$core_box yMin]) / double($row_height))) - 1}]
+        set rows [expr {$last_row - $first_row + 1}]
+        set per_row [expr {int(ceil([llength $members] / double($rows)))}]
+        set pitch [expr {($x2 - $x1) / $per_row}]
+        set index 0
+        foreach inst $members {
+            set row [expr {$first_row + $index / $per_row}]
+            set x [expr {$x1 + ($index % $per_row) * $pitch}]
+            set y [expr {[$core_box yMin] + $row * $row_height}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend held_registers $inst
+            incr index
+        }
+        puts "place: [llength $members] registers of $pattern held in $box, $per_row to a row"
+    }
+}
+
 # Share the SRAMs' tie cells
 # Synthesis ties the bit masks, test inputs and delay selects of every SRAM to one constant, and the repair would
 # give each of those 4,630 pins a tie cell of its own. Neighbouring pins of one macro share a tie cell instead, up
@@ -119,7 +153,7 @@ source $::env(FLOW_DIR)/static_nets.tcl
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density
-foreach inst [concat $capture_flops $port_buffers] {
+foreach inst [concat $capture_flops $port_buffers $held_registers] {
     $inst setPlacementStatus PLACED
 }
 

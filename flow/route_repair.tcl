@@ -124,6 +124,33 @@ for {set round 1} {$round <= $route_repair_rounds && ([worst_slack slow max] < $
     time_extracted repair
 }
 
+# Repair the slews and loads that the extracted wires put over the libraries' limits
+# The timing rounds leave a small repair buffer on a long detour as it is, and the final stage counts it. The step
+# runs where the settings ask for it (route_repair_design), because on the base it only changes cells that are
+# within the limits already.
+if {[info exists route_repair_design] && $route_repair_design} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    repair_design
+    set movable [dict create]
+    set design_nets {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+            dict set movable $inst 1
+            lappend design_nets {*}[signal_nets $inst]
+        }
+    }
+    puts "repair: [dict size $movable] cells changed for slew and load"
+    if {[llength $design_nets]} {
+        incr changed_cells [dict size $movable]
+        legalize_only $movable
+        incr routed_nets [route_changed $design_nets]
+        time_extracted repair
+    }
+}
+
 # Free the registers again, so that a later ECO can reconnect them
 # The held nets are freed too, so that the antenna repair can still put a diode on them.
 foreach inst $held_registers {

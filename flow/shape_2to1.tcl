@@ -38,6 +38,10 @@ set pin_edges {
 # The middle rows with their halos are 139 um tall, so a static net's leaf group must stay below that to keep from
 # reaching across one.
 set static_leaf_span 130.0
+# The CAM's entry registers stay in a box at the west end of the central band, where the stream identification's
+# pipeline runs. Left to the placer, most of them went north of the inner row, and their key and match nets crossing
+# back through the row's gap overflowed it.
+set register_boxes {u_stream_id.u_cam.* {60 660 560 1070}}
 
 # Spare cells
 # Ten groups on each channel line and eleven on each band line, with the six in the east strip, give the base's 68
@@ -51,3 +55,5 @@ set spare_band_group_pitch 310.0
 # the target of +0.05 ns.
 set extraction_cut_resistance kit
 set route_hold_margin 0.06
+# A repair buffer on a detour round the west end of an inner row came out 0.02 pF over its load limit.
+set route_repair_design 1
