@@ -338,7 +338,8 @@ use release 1.1's figures and the plan's estimates.
 DR-38 to DR-45 come from the review of the derivative's plan (specification, section Derivative psfp_2to1), read
 with the requirements, the derivative's first floorplan and run r22's figures by someone with no part in the plan.
 The figures of the failing cases come from release 1.2's layout and the derivative's floorplan. DR-46 comes from
-the comparison of the flow's and sign-off's hold on release 1.2's layout.
+the comparison of the flow's and sign-off's hold on release 1.2's layout. DR-48 to DR-50 are faults of release
+1.2's RTL and hand-off views, each shown with a failing case on that release.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +435,32 @@ the comparison of the flow's and sign-off's hold on release 1.2's layout.
        flow's repairs therefore still read the port paths' hold 0.12 ns (derivative) and 0.016 ns (base) above
        sign-off, and only the final stage shows a port path that needs repair.
      - run r25 (the traced path, both trials, and the base's and revision B's final DEFs unchanged)
+   * - DR-48
+     - major
+     - An APB transfer that meets the start of a core reset waited for the whole reset: with ``rst_n`` low for 1,500
+       cycles, a read of ID set up at the first or second ``apb_clk`` edge after the fall completed about 17 cycles
+       after the release, and a transfer already waiting on the core, a counter read for a slot on a full link
+       among them, completed only after the release. With the core clock stopped during the reset, or the reset
+       released over the same bus, the bus hung. The APB side's waiting state left only on the core's acknowledge.
+     - The waiting state answers with PSLVERR once the synchronized running state shows the core in reset, at the
+       third or fourth ``apb_clk`` edge after the fall (interface description, section Transfer timing).
+     - bench ``test=edges`` (reset part); the locked case ``test=reset_core`` still times four reads as answered
+       after the release and is listed as open
+   * - DR-49
+     - major
+     - A gate switched up to two cycles late when the pending base lay just after the schedule unit's take-up: with
+       a base 75 to 240 ns after the take of the arming write, the descriptor at base + 1 ns still passed with the
+       old IPV in some arms. The unit took any base at or after its sampled time as the change time, but its
+       result reached the gate only some cycles later.
+     - A base is the change time only when it lies at least 2,048 ns after the sampled time, the lead that computed
+       cycle starts already had, and otherwise the first cycle start past the lead is. The specification gives
+       the rule from the arm's acknowledge.
+     - bench ``test=edges`` (gate part, eight arms)
+   * - DR-50
+     - major
+     - The base's and revision B's hand-off SPEF, Liberty models and folded port delays took the platform's 2 ohms a
+       cut on Via1 to Via4, where the kit's technology LEF and sign-off have 20 ohms. On release 1.2's layout that
+       put the clock at a fast-corner capture flop 0.154 ns earlier than sign-off did, and read hold there at
+       +0.134 ns against +0.075 ns.
+     - Every level's views are extracted with the kit's cut resistances.
+     - hand-off views of run r26

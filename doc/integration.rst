@@ -79,6 +79,8 @@ Layout    Power    Sources   VDD worst drop     VSS worst drop     Limit
 1.2, r22  62.7 mW  778, 776  1.02 mV (0.085%)   1.16 mV (0.097%)   3%
 1.1, r19  73.1 mW  778, 776  1.10 mV (0.092%)   1.05 mV (0.087%)   3%
 2to1, r24 63.0 mW  782, 782  2.17 mV (0.181%)   1.51 mV (0.126%)   3%
+base, r26 64.1 mW  778, 776  1.08 mV (0.090%)   1.17 mV (0.097%)   3%
+2to1, r26 63.8 mW  782, 782  2.10 mV (0.175%)   1.32 mV (0.110%)   3%
 ========= ======== ========= ================== ================== =======
 
 The drop is set by the block's rails rather than by the straps. On release 1.1's layout, with a strap of each supply
@@ -123,9 +125,11 @@ View                Made by                          Contents
 =================== ================================ ===================================================
 
 The logs of each run and the constraints that the models were written with are in the ``work`` folder beside the
-views. The views of release 1.2 are written by the last steps of its release run r22 (commit 116412a, see ``runs/``),
-from a clean checkout whose layouts that run signed off. Those of release 1.1 come from its release run r19 (commit
-0633d2b), and those of release 1.0 from the layouts of runs r10 and r11, signed off in the release run r13.
+views. The views of release 1.2 are written by the last steps of its release run r22 (commit 116412a, see
+``runs/``), from a clean checkout whose layouts that run signed off. Those of release 1.1 come from its release run
+r19 (commit 0633d2b), and those of release 1.0 from the layouts of runs r10 and r11, signed off in the release run
+r13. The views of the current commit's three levels were written in run r26 on the working build, and no release has
+them yet.
 
 Abstract
 ~~~~~~~~
@@ -181,10 +185,12 @@ chip needs. Both contain the fill cells.
 
 The parasitics come from the extraction rules of the flow's final timing, which are nominal, and from the cut
 resistances of the kit's technology LEF (20 ohms a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2), as
-sign-off extracts, at every level. The corner's factor is written into the unit lines (``*R_UNIT 1.11 OHM`` and
-``*C_UNIT 1.11 PF`` at the slow corner), and the values themselves are nominal. OpenSTA applies the factor, but a
-reader that ignores it gets nominal parasitics. Names are those of the netlist, with ``/`` as the divider. The
-``B_DOUT`` outputs of the two-port SRAMs drive nothing, and their 384 nets have no parasitics.
+sign-off extracts, at every level. Release 1.2's base and revision B views took the platform's 2 ohms a cut on Via1
+to Via4, which put the clock at fast-corner capture flops up to 0.15 ns early. The corner's factor is written into
+the unit lines (``*R_UNIT 1.11 OHM`` and ``*C_UNIT 1.11 PF`` at the slow corner), and the values themselves are
+nominal. OpenSTA applies the factor, but a reader that ignores it gets nominal parasitics. Names are those of the
+netlist, with ``/`` as the divider. The ``B_DOUT`` outputs of the two-port SRAMs drive nothing, and their 384 nets
+have no parasitics.
 
 The models leave out the scan shift. Time it, or the block alone, from ``psfp.v``, the corner's SPEF and the mode's
 SDC, with only the corner's libraries loaded. Inside the chip, read the SPEF with ``read_spef -path`` for the
@@ -255,21 +261,20 @@ free for the chip over the whole block.
 Clocks
 ~~~~~~
 
-``clk`` enters at the north edge's middle. On the routed block it reaches the registers 1.88 to 2.33 ns after its pin
-at the slow corner and 0.89 to 1.18 ns at the fast corner, and ``apb_clk`` 0.42 to 0.44 ns after its pin at the fast
-corner (flow's extraction, runs r23 and r24). The timing models of the derivative's hand-off give the values that
-your tree reads.
+``clk`` enters at the north edge's middle. On the routed block of run r26 it reaches the registers on average 2.05
+ns after its pin at the slow corner and 0.93 ns at the fast corner, and ``apb_clk`` 1.18 ns and 0.51 ns after its
+pin (sign-off's extraction). The timing models of the derivative's hand-off give the values that your tree reads.
 
 Power feed
 ~~~~~~~~~~
 
-The supply pins are TopMetal1 trunks of 5 um, running north-south over the full height, each supply at a 100 um pitch
-with the two alternating, 34 of each across the 3,410 um core. Feed them from your TopMetal2 straps by TopVia2 where
-these cross, as for the base, with straps at least 2.2 um wide and each supply every 75.6 um, which gives about 23 feeds
-on each trunk. At that pitch the block's own drop is 0.181% on VDD and 0.126% on VSS, on the derivative's sign-off power
-of 62.96 mW (row ``2to1, r24`` of the table in section Power); sign-off, feeding every pin shape, reads 0.079% and
-0.105%. The trunks are fewer and longer than the base's (34 of each supply over 1,705 um, against 48 over 1,206 um), and
-the drop is up to about twice the base's, far within the 3% per rail.
+The supply pins are TopMetal1 trunks of 5 um, running north-south over the full height, each supply at a 100 um
+pitch with the two alternating, 34 of each across the 3,410 um core. Feed them from your TopMetal2 straps by TopVia2
+where these cross, as for the base, with straps at least 2.2 um wide and each supply every 75.6 um, which gives
+about 23 feeds on each trunk. At that pitch the block's own drop is 0.175% on VDD and 0.110% on VSS, on the
+derivative's sign-off power of 63.77 mW (row ``2to1, r26`` of the table in section Power); sign-off, feeding every
+pin shape, reads 0.119% and 0.098%. The trunks are fewer and longer than the base's (34 of each supply over 1,705
+um, against 48 over 1,206 um), and the drop is up to about twice the base's, far within the 3% per rail.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -729,6 +729,13 @@ S2 to S1 channel         90 um      counter logic
 The middle rows with their halos are 139 um tall, less than the base's 157 um, so the static nets' leaf groups are
 held to 130 um in x and y on this shape, and no leaf group reaches across a row.
 
+The CAM's 1,232 entry registers are held during global placement in a box of 500 x 410 um at the west end of the
+central band (x from 60 to 560 um, y from 660 to 1,070 um), in rows in the order of their names. The compare takes
+the 66-bit key from the pipeline and returns each entry's match to it, so entries north of the inner row put those
+nets through the gap west of the north filter half. Left free, the placer put 454 of the registers in the N2 to N3
+channel, 99 of the CAM's nets crossed the inner row west of the spine against 24 in run r24's layout, and the gap's
+overflow stopped the route (run r26).
+
 Pins
 ~~~~
 

@@ -34,3 +34,18 @@ r24,33b42ca,sign-off,20,122536,20983,3.584,5.926,,0.247,0,0.066,628,0,derivative
 r25a1,beff605+,final stage,20,122815,20983,3.584,5.926,,0.181,0,0.096,,,trial: derivative with the port reference chosen on the extracted wires in the repair after routing; 279 more hold cells; no sign-off
 r25a2,beff605+,final stage,20,122865,20983,3.584,5.926,,0.156,0,0.099,,,trial: derivative with the port reference chosen on the wires from the tree stage on; 314 more hold cells; one capacitance violation; no sign-off
 r25,f1725a4,final stage,20,122536,20983,3.584,5.926,,0.184,0,0.067,,,derivative rebuilt with the port reference chosen on the extracted wires in the final stage: every database byte for byte run r24's; base and revision B final DEFs as release 1.2's
+r26d1,c382d75,global route,20,,20983,3.592,5.926,,-14.621,-374.620,-0.425,3703,,trial: derivative flow unchanged on the mended netlist; the repair after routing then stopped on congestion
+r26d2,c382d75+,global route,20,,20983,3.592,5.926,,-14.621,-374.620,-0.425,3703,,trial: d1 with -routability_driven; the same layout as d1
+r26d3,c382d75+,global route,20,,20983,3.592,5.926,,-4.198,-134.803,-0.331,5042,,trial: d1 with a placement density of 0.75
+r26d4,c382d75+,global route,20,,20983,3.592,5.926,,,,,53268,,trial: stream identification registers in a fenced region in the band; the global route did not finish
+r26d5,c382d75+,global route,20,,20983,3.592,5.926,,,,,34828,,trial: CAM registers in an inclusive region in the band; the global route did not finish
+r26d6,c382d75+,global route,20,,20983,3.592,5.926,,-3.999,-116.364,-2.270,1315,,draw: d1 with the placer's seed 2
+r26d7,c382d75+,global route,20,,20983,3.592,5.926,,-3.852,-338.833,,4114,,draw: d1 with the placer's seed 3
+r26d8,f854db1+,global route,20,,20983,3.584,5.926,,-3.359,-29.889,,4607,,draw: release 1.2's netlist with the placer's seed 2
+r26d9,c382d75+,global route,20,,20983,3.592,5.926,,-4.087,-81.879,,2522,,trial: cell density held to 40% in the inner channels' west parts; 277 open nets at the final stage
+r26d10,c382d75+,global route,20,,20983,3.592,5.926,,-14.654,-286.223,,3681,,trial: the placer sees the router's layer derates
+r26d11,c382d75+,global route,20,,20983,3.592,5.926,,-0.144,-0.144,0.060,250,,trial: CAM registers held in a box in the band; final +0.155 ns and +0.079 ns with one load violation
+r26d12,c382d75+,global route,20,,20983,3.592,5.926,,-3.146,-257.224,-0.002,6912,,draw: d11 with the placer's seed 2
+r26,82ecdfe,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,9,0,base whole sign-off on the working build with the mended RTL: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 64.12 mW
+r26b,82ecdfe,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,,0,revision B whole sign-off on the new base's spares: SIGNOFF OPEN on the locked case reset_core; 88 spares used; 64.14 mW
+r26c,82ecdfe,sign-off,20,125222,20983,3.592,5.926,,0.198,0,0.079,250,0,derivative whole sign-off with the CAM box: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 63.77 mW
