@@ -162,8 +162,17 @@ IR drop, sign-off                0.084%        0.084%        0.119%
 The derivative's IR drop at the chip's strap pitch is 0.175% on VDD and 0.110% on VSS, and its power breakdown sums
 to sign-off's 63.77 mW.
 
+With the case ``reset_core`` left out of the bench's runs in a scratch copy, which is not the project's
+configuration, sign-off's coverage and mutant checks read 99.46% of lines and 98.95% of branches, and caught 27 of
+30 mutants (two proved equivalent, one set aside) and 19 of 20 in control logic, with survivors 30, 31 and 103 as in
+release 1.2. These figures only show what the bench still covers; the project's sign-off leaves both checks open.
+
+CI (``.ci/run`` on a fresh clone of 82ecdfe, with an empty ``HOME``) passed in 13 minutes, and rebuilt the final DEFs
+of all three levels byte for byte as on the working build.
+
 Not run
 -------
 
 No fresh clone ran ``make signoff``. The kit's extra DRC rules did not run on any of the three new layouts. Coverage
-and mutants were not measured by sign-off, because the locked case fails.
+and mutants were not measured by sign-off, because the locked case fails. No attempt was made on the derivative's cell
+and power targets.
