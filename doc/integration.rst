@@ -80,7 +80,7 @@ Layout    Power    Sources   VDD worst drop     VSS worst drop     Limit
 1.1, r19  73.1 mW  778, 776  1.10 mV (0.092%)   1.05 mV (0.087%)   3%
 2to1, r24 63.0 mW  782, 782  2.17 mV (0.181%)   1.51 mV (0.126%)   3%
 base, r26 64.1 mW  778, 776  1.08 mV (0.090%)   1.17 mV (0.097%)   3%
-2to1, r26 63.8 mW  782, 782  2.10 mV (0.175%)   1.32 mV (0.110%)   3%
+2to1, r26 63.8 mW  782, 782  2.17 mV (0.181%)   1.34 mV (0.112%)   3%
 ========= ======== ========= ================== ================== =======
 
 The drop is set by the block's rails rather than by the straps. On release 1.1's layout, with a strap of each supply
@@ -271,9 +271,9 @@ Power feed
 The supply pins are TopMetal1 trunks of 5 um, running north-south over the full height, each supply at a 100 um
 pitch with the two alternating, 34 of each across the 3,410 um core. Feed them from your TopMetal2 straps by TopVia2
 where these cross, as for the base, with straps at least 2.2 um wide and each supply every 75.6 um, which gives
-about 23 feeds on each trunk. At that pitch the block's own drop is 0.175% on VDD and 0.110% on VSS, on the
-derivative's sign-off power of 63.77 mW (row ``2to1, r26`` of the table in section Power); sign-off, feeding every
-pin shape, reads 0.119% and 0.098%. The trunks are fewer and longer than the base's (34 of each supply over 1,705
+about 23 feeds on each trunk. At that pitch the block's own drop is 0.181% on VDD and 0.112% on VSS, on the
+derivative's sign-off power of 63.78 mW (row ``2to1, r26`` of the table in section Power); sign-off, feeding every
+pin shape, reads 0.121% and 0.100%. The trunks are fewer and longer than the base's (34 of each supply over 1,705
 um, against 48 over 1,206 um), and the drop is up to about twice the base's, far within the 3% per rail.
 
 Hand-off views

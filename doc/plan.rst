@@ -567,7 +567,9 @@ the flow's extraction takes its vias from there, while the kit's technology LEF,
 better balanced than they are, and read hold up to 0.078 ns too high between gated branches (release 1.2's worst
 path: +0.134 against sign-off's +0.075 ns). With the kit's cut resistances the flow read that path as +0.077 ns, and
 99.5% of release 1.2's hold endpoints within 0.01 ns of sign-off. The base keeps its release's extraction, so that
-its layout rebuilds as released. The derivative extracts with the kit's values and repairs hold to 0.06 ns.
+its layout rebuilds as released. The derivative extracts with the kit's values and repairs hold to 0.055 ns after
+routing, and to 0.06 and 0.05 ns at the tree and the global route, because its repair after routing reads hold as
+sign-off does.
 
 Memory clock leads. The placement estimates of the tree stage leave the vias out, so routing moves a memory's clock
 by up to a few tenths of a nanosecond from the tree stage's aim, and more with the kit's vias. After the repair, a
@@ -772,7 +774,7 @@ The grid is the base's: Metal1 rails joined straight to TopMetal1 trunks of 5 um
 only over the macros. The chip's TopMetal2 straps cross the trunks at the pitch that the integration notes give, so the
 drop along a trunk is set by that pitch, not by the trunk's length, and the derivative's longer and fewer trunks (34
 of 1,705 um, against 48 of 1,206 um) get 782 feeds of VDD against 778. The base reads 0.085% on VDD and 0.097% on VSS
-at that pitch (run r22), and the derivative 0.181% and 0.126% (run r24), about twice as much and well within what it
+at that pitch (run r22), and the derivative 0.181% and 0.112% (run r26), about twice as much and well within what it
 keeps. The block keeps 1% of the 3% for itself and leaves the rest to the chip's grid and package.
 Doubling the trunk pitch would give back only 2.5% of the Metal2 and Metal4 tracks under the via stacks and would
 quadruple the rails' share of the drop, which would still fit, but the inner rows' crossings are the scarce routing
@@ -802,11 +804,13 @@ stand at the north end of the east strip, and each chain's ends are reached down
 Power
 ~~~~~
 
-The derivative is held to release 1.2's 62.7 mW on the workload and draws 62.96 mW (run r24). Its clock tree serves
-registers that the macro rows split among the channels and the band, and has 6,212 cells against the base's 5,789. Tree
+The derivative is held to release 1.2's 62.7 mW on the workload and draws 63.78 mW (run r26; 62.96 mW with release
+1.2's netlist, run r24). Its clock tree serves
+registers that the macro rows split among the channels and the band, and had 6,212 cells against the base's 5,789 in
+run r24 (5,663 against 5,492 in run r26). Tree
 buffers from size 2 save 2.5 mW, but with them two memories' clock leads left the clock check's bounds by up to 16 ps,
 and the repairs took 2,700 cells more than the cell target allows; larger leaf clusters spread a memory's capture flops
 over more of the tree, and no tap kept all of their leads within bounds. The lead stage can weigh each tap's estimated
 fast-corner leads (``sram_lead_accept_fast``); in a first trial with the smaller buffers it moved fifteen memories'
 clocks, and the repair after it stopped on the global router's congestion. Until the smaller buffers hold every check
-and the cell target, the derivative keeps its tree of size 4 and up at 62.96 mW.
+and the cell target, the derivative keeps its tree of size 4 and up.

@@ -119,10 +119,30 @@ that a detour round the west end of the inner row had loaded past its limit. The
 changed 12 cells although the final stage counts no violation, and without it the base's final DEF, netlist and database are byte for byte
 those of its sign-off run.
 
-The derivative's layout has 125,222 placed function cells and 1,805 spares, against its target of 122,568 (missed,
-4,735 of them hold cells), and its final stage reads +0.155 ns setup and +0.079 ns hold. It passes the floorplan
-check and the check's rejection of the base's floorplan, the spare, route and clock checks, the scan shift of all
-eight chains and the equivalence of its final netlist with the RTL.
+The first layout with the box had 125,222 placed function cells and 1,805 spares, against the derivative's target
+of 122,568, and 4,735 hold cells against the base's 2,815: besides the repair after routing, the tree's and the
+global route's hold repairs on estimated wires had added 997 and 914 hold cells (287 and 369 on the base). Because
+the derivative's repair after routing times hold on the kit's cut resistances as sign-off does, three attempts cut
+the margins or the placement buffers, each run through the final stage:
+
+=====  ===============================================================  ==========  ===========  ==========
+Trial  Change from the first layout with the box                        Cells       Final hold   Final setup
+=====  ===============================================================  ==========  ===========  ==========
+a1     repair after routing to 0.055 ns (0.06)                          124,871     +0.079 ns    +0.156 ns
+a2     tree and global route hold repairs to 0.06 and 0.05 ns (0.1,     122,811     +0.065 ns    +0.151 ns
+       0.08)
+a3     placement buffers removed from 0.6 ns of slack (1.0), another    123,296     +0.099 ns    +0.152 ns
+       placement
+a1+a2  both hold measures                                               122,509     +0.061 ns    +0.156 ns
+all    a1, a2 and a3                                                    123,051     +0.074 ns    +0.167 ns
+=====  ===============================================================  ==========  ===========  ==========
+
+The flow keeps a1 and a2 (commit 0386525), which meets the cell target with 59 cells to spare and leaves hold at
+sign-off at +0.060 ns against the target of +0.05 ns. The derivative passes the floorplan check and the check's
+rejection of the base's floorplan, the spare, route and clock checks, the scan shift of all eight chains, the
+equivalence of its final netlist with the RTL, the power breakdown and the IR drop at the chip's strap pitch (0.181%
+on VDD, 0.112% on VSS). It draws 63.78 mW against its target of 62.7 mW, which stays missed; no attempt was made on
+power in this run.
 
 The hand-off views
 ------------------
@@ -140,7 +160,7 @@ Sign-off
 Each level's whole sign-off ran on the working build with ``SIGNOFF_FLAGS=--record``. The base ran at commit
 1978ee1 and again at 82ecdfe, whose flow changes leave the base's final DEF, netlist and database byte for byte as
 they were, with the same figures; revision B ran on the same layouts with the pending rows of 82ecdfe; the derivative
-ran at 82ecdfe.
+ran at 82ecdfe and, after the attempts above, at 0386525, whose figures the table gives.
 
 ================================ ============= ============= =============
 Figure                           psfp          psfp_revb     psfp_2to1
@@ -151,28 +171,28 @@ Open (locked case reset_core)    bench,        bench,        bench,
                                  gatesim,      gatesim,      gatesim,
                                  coverage,     coverage,     coverage,
                                  mutants       mutants       mutants
-Setup, func, slow corner         +0.109 ns     +0.109 ns     +0.198 ns
-Hold, fast corner                +0.076 ns     +0.076 ns     +0.079 ns
-Setup, shift, slow corner        +2.302 ns     +2.302 ns     +2.958 ns
-Power on the workload            64.12 mW      64.14 mW      63.77 mW
-Cell area                        2.3072 mm2    2.3072 mm2    2.3486 mm2
-IR drop, sign-off                0.084%        0.084%        0.119%
+Setup, func, slow corner         +0.109 ns     +0.109 ns     +0.169 ns
+Hold, fast corner                +0.076 ns     +0.076 ns     +0.060 ns
+Setup, shift, slow corner        +2.302 ns     +2.302 ns     +3.038 ns
+Power on the workload            64.12 mW      64.14 mW      63.78 mW
+Cell area                        2.3072 mm2    2.3072 mm2    2.3270 mm2
+IR drop, sign-off                0.084%        0.084%        0.121%
 ================================ ============= ============= =============
 
-The derivative's IR drop at the chip's strap pitch is 0.175% on VDD and 0.110% on VSS, and its power breakdown sums
-to sign-off's 63.77 mW.
+The derivative's IR drop at the chip's strap pitch is 0.181% on VDD and 0.112% on VSS, and its power breakdown sums
+to sign-off's 63.78 mW.
 
 With the case ``reset_core`` left out of the bench's runs in a scratch copy, which is not the project's
 configuration, sign-off's coverage and mutant checks read 99.46% of lines and 98.95% of branches, and caught 27 of
 30 mutants (two proved equivalent, one set aside) and 19 of 20 in control logic, with survivors 30, 31 and 103 as in
 release 1.2. These figures only show what the bench still covers; the project's sign-off leaves both checks open.
 
-CI (``.ci/run`` on a fresh clone of 82ecdfe, with an empty ``HOME``) passed in 13 minutes, and rebuilt the final DEFs
-of all three levels byte for byte as on the working build.
+CI (``.ci/run`` on a fresh clone with an empty ``HOME``) passed at 82ecdfe and again at 0386525, in 13 minutes each,
+and rebuilt the final DEFs of all three levels byte for byte as on the working build.
 
 Not run
 -------
 
 No fresh clone ran ``make signoff``. The kit's extra DRC rules did not run on any of the three new layouts. Coverage
-and mutants were not measured by sign-off, because the locked case fails. No attempt was made on the derivative's cell
-and power targets.
+and mutants were not measured by sign-off, because the locked case fails. No attempt was made on the derivative's
+power target.

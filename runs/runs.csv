@@ -49,3 +49,8 @@ r26d12,c382d75+,global route,20,,20983,3.592,5.926,,-3.146,-257.224,-0.002,6912,
 r26,82ecdfe,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,9,0,base whole sign-off on the working build with the mended RTL: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 64.12 mW
 r26b,82ecdfe,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,,0,revision B whole sign-off on the new base's spares: SIGNOFF OPEN on the locked case reset_core; 88 spares used; 64.14 mW
 r26c,82ecdfe,sign-off,20,125222,20983,3.592,5.926,,0.198,0,0.079,250,0,derivative whole sign-off with the CAM box: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 63.77 mW
+r26a1,82ecdfe+,final stage,20,124871,20983,3.592,5.926,,0.156,0,0.079,250,,attempt: derivative repair after routing to 0.055 ns hold; 4384 hold cells
+r26a2,82ecdfe+,final stage,20,122811,20983,3.592,5.926,,0.151,0,0.065,250,,attempt: derivative tree and global route hold repairs to 0.06 and 0.05 ns; 4929 hold cells
+r26a3,82ecdfe+,final stage,20,123296,20983,3.592,5.926,,0.152,0,0.099,,,attempt: derivative placement buffers removed from 0.6 ns of slack; another placement; 2879 hold cells
+r26a4,82ecdfe+,final stage,20,123051,20983,3.592,5.926,,0.167,0,0.074,,,attempt: a1 a2 and a3 together; 2566 hold cells
+r26c2,0386525,sign-off,20,122509,20983,3.592,5.926,,0.169,0,0.060,250,0,derivative whole sign-off with a1 and a2: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 63.78 mW

@@ -18,19 +18,19 @@ psfp,wire_length_um,9.10744e+06
 psfp_2to1,bench_cycles,15110
 psfp_2to1,bench_descriptors_per_kcycle,1000
 psfp_2to1,bench_latency_max_cycles,10
-psfp_2to1,cell_area_um2,2.34864e+06
+psfp_2to1,cell_area_um2,2.32698e+06
 psfp_2to1,core_area_um2,5.81398e+06
 psfp_2to1,die_area_um2,5.92616e+06
 psfp_2to1,excepted_endpoints,380
 psfp_2to1,exceptions,16
-psfp_2to1,hold_slack_ns,0.07888
+psfp_2to1,hold_slack_ns,0.05996
 psfp_2to1,max_delays_ns,6.25
 psfp_2to1,period_ns,6.25
-psfp_2to1,power_mw,63.7705
-psfp_2to1,setup_slack_ns,0.197552
+psfp_2to1,power_mw,63.7811
+psfp_2to1,setup_slack_ns,0.168972
 psfp_2to1,synth_cells,94305
 psfp_2to1,timed_endpoints,97783
-psfp_2to1,wire_length_um,1.01834e+07
+psfp_2to1,wire_length_um,1.01532e+07
 psfp_revb,bench_cycles,15110
 psfp_revb,bench_descriptors_per_kcycle,1000
 psfp_revb,bench_latency_max_cycles,10
