@@ -123,6 +123,8 @@ module psfp_tb;
   // apb_edges counts the apb_clk rising edges, so the first after apb_rst_n rises is apb_release + 1.
   longint core_release = 0;
   int core_resets = 0;
+  // apb_clk edges counted when rst_n last fell, so the first edge after the fall is core_fall_apb + 1
+  longint core_fall_apb = 0;
   longint apb_edges = 0;
   longint apb_release = 0;
 
@@ -344,6 +346,7 @@ module psfp_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     core_resets++;
+    core_fall_apb = apb_edges;
     in_reset = 1'b1;
     offer = 1'b0;
     queue_head = 0;
@@ -595,42 +598,51 @@ module psfp_tb;
     end
   end
 
-  // apb_clk edges of PREADY: the one that a timed register access must rise at, and the last one seen
+  // apb_clk edges of PREADY: the one that a timed register access must rise at (or the other, where the
+  // specification leaves two), and the last one seen
   longint ready_due = -1;
+  longint ready_due_other = -1;
   longint ready_last = -8;
 
   task automatic time_transfer();
+    longint request_apb;
     longint request_edge;
     longint ack_edge;
     int resets;
 
     // Request at the first edge of the setup phase at which the APB side is idle
     ready_due = -1;
+    ready_due_other = -1;
     do begin
       @(posedge apb_clk);
     end while (apb_edges < apb_release + 6 || apb_edges < ready_last + 5);
+    request_apb = apb_edges;
 
     // The core takes the request at the second clk edge after it, but not before the fourth after rst_n rises,
-    // and acknowledges two edges later. A core reset on the way starts it again.
+    // and acknowledges two edges later
     repeat (2) @(posedge clk);
     request_edge = cycle;
-    forever begin
-      if (!rst_n) begin
-        @(posedge rst_n);
-      end
-      resets = core_resets;
+    resets = core_resets;
+    if (rst_n) begin
       ack_edge = ((request_edge > core_release + 3) ? request_edge : core_release + 3) + 2;
       while (cycle < ack_edge && core_resets == resets) begin
         @(posedge clk);
       end
-      if (core_resets == resets) begin
-        break;
-      end
+    end
+
+    // A core reset that falls before the acknowledge ends the transfer: the APB side sees the fall through its
+    // two-flop synchronizer at the third or fourth apb_clk edge after it and raises PREADY, with PSLVERR, there,
+    // or at the request edge if that is later
+    if (!rst_n || core_resets != resets) begin
+      ready_due = (core_fall_apb + 3 > request_apb) ? core_fall_apb + 3 : request_apb;
+      ready_due_other = (core_fall_apb + 4 > request_apb) ? core_fall_apb + 4 : request_apb;
+      return;
     end
 
     // Two synchronizer edges and the edge that raises PREADY
     repeat (3) @(posedge apb_clk);
     ready_due = apb_edges;
+    ready_due_other = ready_due;
   endtask
 
   // APB driver
@@ -670,7 +682,7 @@ module psfp_tb;
     error = apb_pslverr;
     ready_last = apb_edges;
     if (timed) begin
-      if (apb_edges != ready_due) begin
+      if (apb_edges != ready_due && apb_edges != ready_due_other) begin
         fail($sformatf("APB transfer to 0x%04h: PREADY at apb_clk edge %0d, expected edge %0d", address, apb_edges,
                        ready_due));
       end
