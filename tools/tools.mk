@@ -35,6 +35,7 @@ SIM_THREADS := 3
 XCHECK_LIST ?= tests/xcheck.f
 XCHECK_RUN = TMPDIR=/tmp $(SIM) sim -f $(XCHECK_LIST) --top psfp_xcheck_tb --seed 1 -DFUNCTIONAL
 SCAN_SIM_RUN = TMPDIR=/tmp $(SIM) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed 1 -f {files} --top {top}
+COMPARE_RUN = TMPDIR=/tmp $(SIM) sim --top psfp_request_compare_tb --seed 1 -DFUNCTIONAL
 
 # Equivalence
 EQUIV := eqcheck
