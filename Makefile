@@ -283,7 +283,7 @@ SIGNOFF_FLAGS ?=
 # that revision B changed and of its timing through the charge logic, and the hand-off views of both revisions.
 # The derivative's steps follow, on its own build, sign-off run and hand-off views.
 SIGNOFF_STEPS := signoff-base power-breakdown ir-straps test-ir-straps check-floorplan check-spares check-route check-clocks \
-	xcheck gate-proof mutant-proof scan-check \
+	xcheck gate-proof mutant-proof request-compare scan-check \
 	equiv revb-signoff-run revb-check-route revb-eco-size revb-layers revb-xcheck revb-scan-check revb-equiv handoff \
 	revb-charge-timing \
 	2to1-signoff-base 2to1-power-breakdown 2to1-ir-straps 2to1-check-floorplan test-check-floorplan-2to1 \
@@ -599,6 +599,37 @@ test-mutant-proof:
 		tail -n 5 proof.log; echo "== the miter stopped without a counterexample"; exit 1; \
 	fi
 
+# Comparison of the RTL with a copy whose request synchronizer's first stage is not reset (mutant 20), through core
+# resets of at least the 16 clk cycles that the interface allows, met by APB transfers at every phase
+COMPARE_DIR := build/request_compare
+COMPARE_ARGS ?= +trials=5000 +min_width_ns=100 +max_width_ns=2000
+
+define request_compare_sources
+	rm -rf $(COMPARE_DIR)/$(1)
+	python3 tests/gen_request_mutant.py --mutant $(1) --out $(COMPARE_DIR)/$(1)
+	sed '/xcheck_tb.sv/d' tests/xcheck.f > $(COMPARE_DIR)/$(1)/files.f
+	ls $(COMPARE_DIR)/$(1)/*.sv >> $(COMPARE_DIR)/$(1)/files.f
+	echo tests/request_compare_tb.sv >> $(COMPARE_DIR)/$(1)/files.f
+endef
+
+.PHONY: request-compare test-request-compare
+request-compare:
+	$(call request_compare_sources,request_meta)
+	$(COMPARE_RUN) -f $(COMPARE_DIR)/request_meta/files.f $(COMPARE_ARGS)
+
+# The comparison must fail on a copy whose APB side keeps a transfer waiting through a core reset.
+test-request-compare:
+	$(call request_compare_sources,busy_wait)
+	@echo "== comparison with a copy that waits through a core reset, which must fail"
+	@if $(COMPARE_RUN) -f $(COMPARE_DIR)/busy_wait/files.f +trials=500 > $(COMPARE_DIR)/busy_wait/log.txt 2>&1; then \
+		tail -n 5 $(COMPARE_DIR)/busy_wait/log.txt; echo "== the comparison passed a copy with other outputs"; exit 1; \
+	elif grep -q 'COMPARE ERROR.*PREADY' $(COMPARE_DIR)/busy_wait/log.txt; then \
+		grep -m 1 'COMPARE ERROR' $(COMPARE_DIR)/busy_wait/log.txt; \
+		echo "== the comparison found the copy different, as it must"; \
+	else \
+		tail -n 5 $(COMPARE_DIR)/busy_wait/log.txt; echo "== the comparison stopped without a difference"; exit 1; \
+	fi
+
 # Revision B
 # The ECO runs on the routed base database. Its RTL, bench and case changes are patches applied to a copy of the
 # sources, so the base sources and scripts stay as they are.
@@ -763,7 +794,8 @@ check-tools:
 
 # Continuous integration
 # Every step runs even after one fails, so that a failing testbench still leaves the layout checked.
-CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof mutant-proof test-mutant-proof place report \
+CI_STEPS := check-tools check-front xcheck gate-proof test-gate-proof mutant-proof test-mutant-proof request-compare \
+	test-request-compare place report \
 	early test-check-floorplan \
 	check-floorplan test-check-floorplan-2to1 test-check-spares check-spares gds check-route test-check-route check-clocks test-check-clocks \
 	equiv test-equiv scan-check test-scan-check picture routed-picture check-front-revb revb revb-check-route \

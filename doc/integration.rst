@@ -23,8 +23,9 @@ Input        What the block needs
 ============ ================================================================================================
 clk          160 MHz, the switch core clock. Enters at the spine on the north edge (x about 2,497 um).
 rst_n        the switch core-domain reset, shared with the parser and the queue manager. It may be asserted
-             at any time. While it is low and at the first 258 clk edges after its release,
-             desc_ready is low.
+             at any time, and held low for at least the time that the interface description gives
+             (section Transfer timing). While it is low and at the first 258 clk edges after its
+             release, desc_ready is low.
 apb_clk      50 MHz, asynchronous to clk.
 apb_rst_n    the APB reset. It may be asserted alone at any time.
 ============ ================================================================================================

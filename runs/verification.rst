@@ -56,12 +56,12 @@ Control logic (20 drawn)  18      19
 Mutant 15 survived because the reads during the core reset were checked for PSLVERR alone, with PRDATA masked. The
 interface description now states that PRDATA reads zero in every transfer answered with PSLVERR, and the case generator
 expects zero under a full mask for every such read. Mutant 20 lets the core see a request one ``clk`` edge early when
-the request is up as the core leaves reset. The bench now checks PREADY of a timed read against the edges of the
-interface description (section Transfer timing), and reset_core times a read across four core resets at whole 16-cycle
-clock patterns from each other, one cycle longer each. One of the four acknowledges then always lies less than a ``clk``
-cycle after an ``apb_clk`` edge, which the early request moves. An APB reset in mid-transfer does not reach this mutant,
-because that synchronizer is reset by the core reset alone. The lookup run times four back-to-back reads, and reset_apb
-times the first read after an APB reset that cut a read.
+the request is up as the core leaves reset. The bench then checked PREADY of a timed read against the edges of the
+interface description (section Transfer timing), and reset_core timed a read across four core resets at whole 16-cycle
+clock patterns from each other, one cycle longer each, which the RTL of that time completed after the release. Since
+the APB side answers such a read during the reset, that case no longer reaches the mutant (section Release 1.3
+below). The lookup run times four back-to-back reads, and reset_apb times the first read after an APB reset that cut a
+read.
 
 Mutant 30 shows only when a far change time is reached, more than 2^30 ns after it was computed, and a time step
 computes the change time again, so no bench run reaches it. It is killed by the gate timer proof instead
@@ -141,3 +141,37 @@ nothing. The route check gained the count of slew, capacitance and fanout violat
 slack of revision B's charge paths against their reserve, and ``make test-check-route`` shows it reject each. The
 power breakdown and the IR drop at the chip's strap pitch each reject a bad input (``make test-power-breakdown``,
 ``make test-ir-straps``).
+
+Release 1.3
+-----------
+
+The sign-off of run r27 (commit c544e77) drew mutants from the RTL with the APB side's reset answer and ran them
+against the bench whose timing model ends a transfer met by a core reset during the reset. It caught 27 of 30 and
+19 of 20, with line coverage 99.46% and branch coverage 98.95%. The survivors are 30, 31 and 103 as in release 1.2
+(the gate timer proof, the argument above, ``make mutant-proof``), and mutant 20 again, since the case reset_core now
+expects its reads to end with PSLVERR during the reset.
+
+Mutant 20 leaves the first stage of the request synchronizer (``u_config.u_request_sync.meta``) without its reset,
+so that it samples the request through a core reset. It can change an output only when a request is still up when
+the core leaves reset. The APB side withdraws a waiting request one ``apb_clk`` edge after it answers it, at the
+latest at the fifth edge (100 ns) after the fall of ``rst_n``, and the mutant's synchronizer takes nothing before the
+second ``clk`` edge after the release (the RTL's, the third). A reset of the 16 ``clk`` cycles (100 ns) that the
+interface description requires (section Transfer timing) therefore leaves nothing for the mutant to see. In zero-delay
+simulation the APB side sees the fall at the third edge and withdraws the request by the fourth (80 ns), so resets
+from about 74 ns on already hide the mutant there.
+
+``make request-compare`` runs the RTL beside a copy with the mutation (``tests/gen_request_mutant.py`` writes it) and
+compares every output at every edge of both clocks, while random APB transfers meet core resets of 100 ns to 2 us at
+random phases:
+
+.. code-block:: text
+
+   COMPARE: 5000 transfers, 3789 core resets, 2393 core answers
+   COMPARE: first synchronizer stages differed in 235187 cycles, requests seen differed in 0
+   COMPARE PASS: the outputs of both copies agreed at every edge
+
+With resets of 6 to 100 ns, and of 50 to 75 ns, the same target (``COMPARE_ARGS`` with ``+min_width_ns`` and
+``+max_width_ns``) found PREADY different after a reset that the core left while the request was up, and with 75 to
+100 ns it found no difference. ``make test-request-compare`` fails, as it must, on a copy whose APB side waits for
+the core through a reset. Mutant 20 is therefore equivalent at the outputs for every reset that the interface allows,
+as far as these random runs reach. This is a simulation, not a proof.
