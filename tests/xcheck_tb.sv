@@ -499,7 +499,7 @@ module psfp_xcheck_tb;
             rst_n = 1'b0;
             accepted = 0;
             verdicts = 0;
-            repeat (8) @(negedge clk);
+            repeat (16) @(negedge clk);
             rst_n = 1'b1;
             $display("XCHECK: core reset released at cycle %0d", cycle);
           end
