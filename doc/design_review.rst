@@ -444,8 +444,8 @@ the comparison of the flow's and sign-off's hold on release 1.2's layout. DR-48 
        released over the same bus, the bus hung. The APB side's waiting state left only on the core's acknowledge.
      - The waiting state answers with PSLVERR once the synchronized running state shows the core in reset, at the
        third or fourth ``apb_clk`` edge after the fall (interface description, section Transfer timing).
-     - bench ``test=edges`` (reset part); the locked case ``test=reset_core`` still times four reads as answered
-       after the release and is listed as open
+     - bench ``test=edges`` (reset part) and ``test=reset_core``, whose timed reads across a core reset end with
+       PSLVERR during the reset
    * - DR-49
      - major
      - A gate switched up to two cycles late when the pending base lay just after the schedule unit's take-up: with

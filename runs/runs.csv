@@ -54,3 +54,6 @@ r26a2,82ecdfe+,final stage,20,122811,20983,3.592,5.926,,0.151,0,0.065,250,,attem
 r26a3,82ecdfe+,final stage,20,123296,20983,3.592,5.926,,0.152,0,0.099,,,attempt: derivative placement buffers removed from 0.6 ns of slack; another placement; 2879 hold cells
 r26a4,82ecdfe+,final stage,20,123051,20983,3.592,5.926,,0.167,0,0.074,,,attempt: a1 a2 and a3 together; 2566 hold cells
 r26c2,0386525,sign-off,20,122509,20983,3.592,5.926,,0.169,0,0.060,250,0,derivative whole sign-off with a1 and a2: SIGNOFF OPEN on the locked case reset_core; cells exclude the 1805 spares; 63.78 mW
+r27,c544e77,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,9,0,release 1.3 clean checkout: base SIGNOFF PASS; layout byte-identical to r26; cells exclude the 1805 spares; 64.12 mW; mutants 27 of 30 and 19 of 20
+r27b,c544e77,sign-off,20,120941,20983,3.592,5.949,,0.109,0,0.076,,0,release 1.3 clean checkout: revision B SIGNOFF PASS; 88 spares used; 64.14 mW
+r27c,c544e77,sign-off,20,122509,20983,3.592,5.926,,0.169,0,0.060,250,0,release 1.3 clean checkout: derivative SIGNOFF PASS; layout byte-identical to r26; cells exclude the 1805 spares; 63.78 mW
