@@ -327,8 +327,12 @@ signoff-base: $(BUILD)/final/$(DESIGN).gds $(BUILD)/cts/clock.rpt
 .PHONY: extra-drc revb-extra-drc
 EXTRA_DRC_CONFIG := signoff/psfp_extra_drc.toml
 
+# The derivative's run (make 2to1-extra-drc) is named after its shape.
+EXTRA_DRC_NAME := $(if $(FLOW_SHAPE),$(FLOW_SHAPE),base)
+
 extra-drc: $(BUILD)/final/$(DESIGN).gds
-	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D revision=base -D layout=$(BUILD)/final --out build/signoff/extra_drc_base
+	$(SIGNOFF) run $(EXTRA_DRC_CONFIG) --only drc -D revision=$(EXTRA_DRC_NAME) -D layout=$(BUILD)/final \
+		--out build/signoff/extra_drc_$(EXTRA_DRC_NAME)
 
 # Floorplan check
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def
