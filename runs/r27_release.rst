@@ -72,6 +72,40 @@ mutant 103 miter, scan shift through all eight chains and equivalence of the fin
 where it applies, revision B's metal-only size check and layer record, the power breakdown and the IR drop at the
 chip's strap pitch, each with its run on a bad input.
 
+Power against release 1.2
+-------------------------
+
+The base draws 1.38 mW more than release 1.2. To tell the layout from the sign-off, release 1.2's base was rebuilt from
+its tag to the GDS in a scratch clone and its power alone run by the current sign-off (``--only power``), which gave
+62.741 mW as recorded in run r22. ``make power-breakdown`` on both runs:
+
+===================  ==============  ==============  ========
+Class                r22 mW          r27 mW          Change
+===================  ==============  ==============  ========
+clock tree           19.115          20.511          +1.396
+registers            35.484          35.471          -0.013
+combinational logic  3.528           3.525           -0.003
+memories             3.674           3.673           -0.001
+spare cells          0.940           0.941           +0.001
+total                62.741          64.121          +1.380
+===================  ==============  ==============  ========
+
+The whole rise is in the clock tree's buffers (18.556 mW with 5,789 cells against 19.951 mW with 5,492), and most of
+it in their internal power (8.578 mW against 9.735 mW for the class). The final DEFs hold 5,767 and 5,470 tree
+buffers, 331 and 317 of size 16, 4,800 and 4,517 of size 4 and 636 of size 8 in both, and release 1.3 has about 8%
+less clock wire. Fewer buffers, each with more internal power, point to slower edges in the new tree. The
+tree was built anew on the placement of the mended netlist with the same settings, and why the builder chose fewer
+buffers was not traced.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 7151736 with an empty ``HOME`` passed in 20 minutes, beside the kit's extra
+DRC rules on the derivative (below), with ``make request-compare`` and ``make test-request-compare`` among its steps.
+The commits after the release change ``tools/tools.mk``, whose content every layout stage hashes, so that clone
+rebuilt every stage, and its final DEFs of all three levels and the base's final netlist are byte for byte those of
+this run.
+
 Not run
 -------
 
