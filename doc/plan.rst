@@ -287,7 +287,8 @@ mode (``test_mode`` = 1) the synchronizer output is held inactive. A reset of on
 * Core reset (``rst_n``): descriptors in flight are discarded without a verdict and ``vd_valid`` is cleared.
   ``desc_ready`` stays low through the reset and the 256-cycle initialization. APB transfers during that time complete
   with PSLVERR and no effect. ``rst_n`` is the switch's core-domain reset, which the parser and the queue manager share,
-  so no frame is left waiting for a verdict.
+  so no frame is left waiting for a verdict. It must last at least as long as the interface description gives
+  (section Transfer timing), so that the APB side withdraws a waiting request before the core can take it again.
 * APB reset (``apb_rst_n``): the request is dropped. The core finishes an access it has started but its acknowledge
   carries the old tag, so it completes nothing. After the reset the APB side starts no request until it sees the
   acknowledge low.
