@@ -197,8 +197,8 @@ DR-18 to DR-23 come from the review of the revision B change (on-wire metering).
      - revision B bench ``test=onwire``: a full bucket with L = CBS - 19, red with the bit set and green with it clear,
        and the model tests
 
-DR-24 to DR-31 come from the review of the spare cell plan, read with the requirements, the specification and the
-record of the revision B ECO of release 1.0 by someone with no part in the plan. Figures in the failing cases are
+DR-24 to DR-31 come from the review of the spare cell plan, read against the requirements, the specification and
+the record of the revision B ECO of release 1.0. Figures in the failing cases are
 estimates from the Liberty tables and the placed base, except where a run is named.
 
 .. list-table::
@@ -268,8 +268,8 @@ estimates from the Liberty tables and the placed base, except where a run is nam
      - The Test section gives the chain lengths of the base with spares.
      - scan shift check of run r14, which reads the lengths from the chains file
 
-DR-32 to DR-37 come from the review of the area and power recovery of release 1.2, read with the requirements, the
-specification and the cell and power breakdowns of run r20 by someone with no part in the plan. The failing cases
+DR-32 to DR-37 come from the review of the area and power recovery of release 1.2, read against the requirements,
+the specification and the cell and power breakdowns of run r20. The failing cases
 use release 1.1's figures and the plan's estimates.
 
 .. list-table::
@@ -336,10 +336,11 @@ use release 1.1's figures and the plan's estimates.
      - ``make check-route`` of run r22 and its failing case ``tests/cases/route_bad``
 
 DR-38 to DR-45 come from the review of the derivative's plan (specification, section Derivative psfp_2to1), read
-with the requirements, the derivative's first floorplan and run r22's figures by someone with no part in the plan.
+against the requirements, the derivative's first floorplan and run r22's figures.
 The figures of the failing cases come from release 1.2's layout and the derivative's floorplan. DR-46 comes from
 the comparison of the flow's and sign-off's hold on release 1.2's layout. DR-48 to DR-50 are faults of release
-1.2's RTL and hand-off views, each shown with a failing case on that release.
+1.2's RTL and hand-off views, each shown with a failing case on that release, and DR-51 a limit of the RTL on the
+length of a core reset, which the interface description now states.
 
 .. list-table::
    :header-rows: 1
@@ -464,3 +465,13 @@ the comparison of the flow's and sign-off's hold on release 1.2's layout. DR-48 
        +0.134 ns against +0.075 ns.
      - Every level's views are extracted with the kit's cut resistances.
      - hand-off views of run r26
+   * - DR-51
+     - minor
+     - After a core reset shorter than about 12 ``clk`` cycles, a transfer that waited for the core was still held
+       when the core left reset, so the core took it again and answered it with PSLVERR. Its answer and the edge of
+       the next request then depended on the clocks' phase (in a comparison with mutant 20, PREADY moved after resets
+       of 6 to 74 ns), and a pulse of about one ``clk`` cycle could pass the APB side unseen.
+     - The interface description requires ``rst_n`` low for at least 16 ``clk`` cycles, by which the APB side has
+       withdrawn a waiting request; the RTL is unchanged.
+     - ``make request-compare`` (resets of 100 ns to 2 us, no output different from mutant 20), every bench case's
+       core resets of 20 cycles or more
