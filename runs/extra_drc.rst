@@ -113,5 +113,39 @@ The run ended at 22:51 after 3 hours 21 minutes, with the sign-off's verdict on 
            note: density was not checked
 
 Release 1.2's revision B GDS has no marker of the kit's extra rules outside the memories, as the base's had none. The
-run found nothing to fix. The derivative's candidate is still to run, at the start of a session and beside no whole
-sign-off.
+run found nothing to fix.
+
+Release 1.3's derivative
+------------------------
+
+The GDS is the derivative's of run r27, the clean checkout of commit c544e77 (tag ``v1.3``), whose final DEF is byte
+for byte run r26's. The run is what ``make 2to1-extra-drc`` does, started in that clone at 05:52 on 2026-12-23, after
+the release run and beside no sign-off; a CI run on a fresh clone shared the machine for its first 19 minutes. The
+same memory guard watched it and did not act. The sign-off's own reading of the GDS took until 05:59, when the parts
+started.
+
+========  ==============  ==============  ========================================
+Part      Start           Time            Result
+========  ==============  ==============  ========================================
+extra1    05:59           13 min          LU.a: no marker
+extra2    05:59           30 min          LU.d: no marker
+extra4    05:59           32 min          LU.c, LU.c1: no marker
+extra3    06:12           24 min          LU.d1: no marker
+extra5    06:29           14 min          no marker
+wells     06:32           5 min           no marker
+front     06:36           13 min          no marker
+back      06:36           14 min          no marker
+extra0    05:59           1 h 22 min      no marker
+========  ==============  ==============  ========================================
+
+The run ended at 07:21 after 1 hour 29 minutes, with the sign-off's verdict on its one check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5320 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The derivative's GDS of release 1.3 has no marker of the kit's extra rules outside the memories. Each part took less
+than half its time on release 1.2's base, on a layout of about the same area; the run does not show why.
