@@ -149,3 +149,38 @@ The run ended at 07:21 after 1 hour 29 minutes, with the sign-off's verdict on i
 
 The derivative's GDS of release 1.3 has no marker of the kit's extra rules outside the memories. Each part took less
 than half its time on release 1.2's base, on a layout of about the same area; the run does not show why.
+
+Release 1.3's base
+------------------
+
+The GDS is the base's of the same clean checkout, whose final DEF is byte for byte run r26's. The run is what ``make
+extra-drc`` does, started in that clone at 07:23 on 2026-12-23 beside the same run on revision B's GDS and no
+sign-off. With both runs' parts going, the machine had 10 GB free at 07:53, so revision B's run was stopped there, with
+only its first part finished, to let the base's end within the session. The memory guard did not act. The parts
+started at 07:28.
+
+========  ==============  ==============  ========================================
+Part      Start           Time            Result
+========  ==============  ==============  ========================================
+extra1    07:28           9 min           LU.a: no marker
+extra2    07:28           27 min          LU.d: no marker
+extra4    07:28           36 min          LU.c, LU.c1: no marker
+extra3    07:37           25 min          LU.d1: no marker
+extra5    07:55           13 min          no marker
+wells     08:02           4 min           no marker
+front     08:04           9 min           no marker
+back      08:06           9 min           no marker
+extra0    07:28           1 h 32 min      no marker
+========  ==============  ==============  ========================================
+
+The run ended at 09:00 after 1 hour 37 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5818 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.3's base GDS has no marker of the kit's extra rules outside the memories. Revision B's GDS of release 1.3 is
+still to run.

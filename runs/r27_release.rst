@@ -109,5 +109,7 @@ this run.
 Not run
 -------
 
-The kit's extra DRC rules did not run on these layouts. ``make request-compare`` and the four-state check with the
+The kit's extra DRC rules are not part of the run. They ran afterwards on this clone's GDS of the base and of the
+derivative, with no marker outside the memories (`runs/extra_drc.rst <extra_drc.rst>`_); revision B's run was
+stopped unfinished. ``make request-compare`` and the four-state check with the
 longer reset were not part of this run; they passed on the working tree at commits 4df461f and 7151736.
