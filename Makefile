@@ -603,8 +603,9 @@ test-mutant-proof:
 		tail -n 5 proof.log; echo "== the miter stopped without a counterexample"; exit 1; \
 	fi
 
-# Comparison of the RTL with a copy whose request synchronizer's first stage is not reset (mutant 20), through core
-# resets of at least the 16 clk cycles that the interface allows, met by APB transfers at every phase
+# Comparison of the RTL with a copy whose request synchronizer's first stage is not reset (mutant 20), at the rated
+# clocks, through core resets of at least the 100 ns that the interface allows there, met by APB transfers at every
+# phase
 COMPARE_DIR := build/request_compare
 COMPARE_ARGS ?= +trials=5000 +min_width_ns=100 +max_width_ns=2000
 

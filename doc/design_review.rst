@@ -467,11 +467,12 @@ length of a core reset, which the interface description now states.
      - hand-off views of run r26
    * - DR-51
      - minor
-     - After a core reset shorter than about 12 ``clk`` cycles, a transfer that waited for the core was still held
-       when the core left reset, so the core took it again and answered it with PSLVERR. Its answer and the edge of
-       the next request then depended on the clocks' phase (in a comparison with mutant 20, PREADY moved after resets
-       of 6 to 74 ns), and a pulse of about one ``clk`` cycle could pass the APB side unseen.
-     - The interface description requires ``rst_n`` low for at least 16 ``clk`` cycles, by which the APB side has
-       withdrawn a waiting request; the RTL is unchanged.
-     - ``make request-compare`` (resets of 100 ns to 2 us, no output different from mutant 20), every bench case's
-       core resets of 20 cycles or more
+     - After a core reset shorter than about 12 ``clk`` cycles at the rated clocks, or than up to five ``apb_clk``
+       periods at a slower ``apb_clk``, a transfer that waited for the core was still held when the core left reset,
+       so the core took it again and answered it with PSLVERR. Its answer and the edge of the next request then
+       depended on the clocks' phase (in a comparison with mutant 20 at the rated clocks, PREADY moved after resets of
+       6 to 74 ns), and a pulse of about one ``clk`` cycle could pass the APB side unseen.
+     - The interface description requires ``rst_n`` low for at least 16 ``clk`` cycles and at least five ``apb_clk``
+       periods, by which the APB side has withdrawn a waiting request; the RTL is unchanged.
+     - ``make request-compare`` (rated clocks, resets of 100 ns to 2 us, no output different from mutant 20), every
+       bench case's core resets of 20 cycles or more

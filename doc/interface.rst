@@ -120,11 +120,11 @@ PREADY with PSLVERR there, unless the core's answer came first, and so completes
 edge after the fall. After an APB reset that cuts a table command, the core finishes that operation before it takes
 the next request.
 
-A core reset must hold ``rst_n`` low for at least 16 ``clk`` cycles (100 ns). The APB side then withdraws a waiting
-request, at the latest at the fifth ``apb_clk`` edge after the fall, before the core can take it after the release.
-After a shorter reset the core can take the still waiting transfer again and answer it with PSLVERR, so the answer of
-that transfer and the edge of the next request depend on the phase of the two clocks, and a pulse of about one
-``clk`` cycle can pass the APB side unseen.
+A core reset must hold ``rst_n`` low for at least 16 ``clk`` cycles and at least five ``apb_clk`` periods (both 100 ns
+at the rated clocks). The APB side then withdraws a waiting request, at the latest at the fifth ``apb_clk`` edge after
+the fall, before the core can take it after the release. After a shorter reset the core can take the still waiting
+transfer again and answer it with PSLVERR, so the answer of that transfer and the edge of the next request depend on
+the phase of the two clocks, and a pulse of about one ``clk`` cycle can pass the APB side unseen.
 
 Table access
 ~~~~~~~~~~~~

@@ -154,15 +154,17 @@ expects its reads to end with PSLVERR during the reset.
 Mutant 20 leaves the first stage of the request synchronizer (``u_config.u_request_sync.meta``) without its reset,
 so that it samples the request through a core reset. It can change an output only when a request is still up when
 the core leaves reset. The APB side withdraws a waiting request one ``apb_clk`` edge after it answers it, at the
-latest at the fifth edge (100 ns) after the fall of ``rst_n``, and the mutant's synchronizer takes nothing before the
-second ``clk`` edge after the release (the RTL's, the third). A reset of the 16 ``clk`` cycles (100 ns) that the
-interface description requires (section Transfer timing) therefore leaves nothing for the mutant to see. In zero-delay
-simulation the APB side sees the fall at the third edge and withdraws the request by the fourth (80 ns), so resets
-from about 74 ns on already hide the mutant there.
+latest at the fifth ``apb_clk`` edge after the fall of ``rst_n``, which lies at most five ``apb_clk`` periods after it
+(100 ns at the rated 50 MHz), and the mutant's synchronizer takes nothing before the second ``clk`` edge after the
+release (the RTL's, the third). A reset of at least 16 ``clk`` cycles and at least five ``apb_clk`` periods, which the
+interface description requires (section Transfer timing), therefore leaves nothing for the mutant to see. In
+zero-delay simulation at the rated clocks the APB side sees the fall at the third edge and withdraws the request by
+the fourth (80 ns), so resets from about 74 ns on already hide the mutant there.
 
 ``make request-compare`` runs the RTL beside a copy with the mutation (``tests/gen_request_mutant.py`` writes it) and
 compares every output at every edge of both clocks, while random APB transfers meet core resets of 100 ns to 2 us at
-random phases:
+random phases. It runs ``clk`` at 160 MHz and ``apb_clk`` at 50 MHz, where 100 ns is both limits; it runs no slower
+``apb_clk``:
 
 .. code-block:: text
 
@@ -174,4 +176,4 @@ With resets of 6 to 100 ns, and of 50 to 75 ns, the same target (``COMPARE_ARGS`
 ``+max_width_ns``) found PREADY different after a reset that the core left while the request was up, and with 75 to
 100 ns it found no difference. ``make test-request-compare`` fails, as it must, on a copy whose APB side waits for
 the core through a reset. Mutant 20 is therefore equivalent at the outputs for every reset that the interface allows,
-as far as these random runs reach. This is a simulation, not a proof.
+as far as these random runs at the rated clocks reach. This is a simulation, not a proof.
